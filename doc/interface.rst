@@ -9,37 +9,37 @@ Cycle numbers count rising edges of ``clk_core``. A value "sampled at edge
 Ports
 -----
 
-==================  =====  ========  ===========================================
-port                dir    clock     function
-==================  =====  ========  ===========================================
-``rx_clk``          in               receiver clock, 160.32 MHz, asynchronous
-``rx_rst_n``        in     async     receiver reset, active low
-``hitP_valid``      in     rx_clk    hit word valid on receiver P (P = 0 to 5)
-``hitP_word[15:0]`` in     rx_clk    hit word of receiver P
-``clk_core``        in               core clock, 160.32 MHz (6.237 ns)
-``core_rst_n``      in     async     core reset, active low
-``req_valid``       in     clk_core  band request valid
-``req_band[6:0]``   in     clk_core  band number
-``req_phi[5:0]``    in     clk_core  phi sector, carried to the frame
-``req_bcid[11:0]``  in     clk_core  crossing number that the request asks for
-``req_bcr``         in     clk_core  crossing counter reset (orbit marker)
-``linkL_word[29:0]`` out   clk_core  link word of link L (L = 0 to 3)
-``pclk``            in               APB clock, 40 MHz, asynchronous
-``presetn``         in     async     APB reset, active low
-``apb_sel``         in     pclk      APB PSEL
-``apb_enable``      in     pclk      APB PENABLE
-``apb_write``       in     pclk      APB PWRITE
-``apb_addr[11:0]``  in     pclk      APB PADDR, byte address
-``apb_wdata[31:0]`` in     pclk      APB PWDATA
-``apb_rdata[31:0]`` out    pclk      APB PRDATA
-``apb_ready``       out    pclk      APB PREADY
-``apb_slverr``      out    pclk      APB PSLVERR
-``scan_clk``        in               scan shift clock, 50 MHz
-``test_mode``       in     static    1 selects scan_clk on every clock root and holds resets off
-``scan_en``         in     scan_clk  scan shift enable, also opens every clock gate
-``scan_in[15:0]``   in     scan_clk  scan chain inputs
-``scan_out[15:0]``  out    scan_clk  scan chain outputs
-==================  =====  ========  ===========================================
+====================  =====  ========  ===========================================
+port                  dir    clock     function
+====================  =====  ========  ===========================================
+``rx_clk``            in               receiver clock, 160.32 MHz, asynchronous
+``rx_rst_n``          in     async     receiver reset, active low
+``hitP_valid``        in     rx_clk    hit word valid on receiver P (P = 0 to 5)
+``hitP_word[15:0]``    in     rx_clk    hit word of receiver P
+``clk_core``          in               core clock, 160.32 MHz (6.237 ns)
+``core_rst_n``        in     async     core reset, active low
+``req_valid``         in     clk_core  band request valid
+``req_band[6:0]``     in     clk_core  band number
+``req_phi[5:0]``      in     clk_core  phi sector, carried to the frame
+``req_bcid[11:0]``    in     clk_core  crossing number that the request asks for
+``req_bcr``           in     clk_core  crossing counter reset (orbit marker)
+``linkL_word[29:0]``  out    clk_core  link word of link L (L = 0 to 3)
+``pclk``              in               APB clock, 40 MHz, asynchronous
+``presetn``           in     async     APB reset, active low
+``apb_sel``           in     pclk      APB PSEL
+``apb_enable``        in     pclk      APB PENABLE
+``apb_write``         in     pclk      APB PWRITE
+``apb_addr[11:0]``    in     pclk      APB PADDR, byte address
+``apb_wdata[31:0]``    in     pclk      APB PWDATA
+``apb_rdata[31:0]``    out    pclk      APB PRDATA
+``apb_ready``         out    pclk      APB PREADY
+``apb_slverr``        out    pclk      APB PSLVERR
+``scan_clk``          in               scan shift clock, 50 MHz
+``test_mode``         in     static    1 selects scan_clk on every clock root and holds resets off
+``scan_en``           in     scan_clk  scan shift enable, also opens every clock gate
+``scan_in[15:0]``     in     scan_clk  scan chain inputs
+``scan_out[15:0]``    out    scan_clk  scan chain outputs
+====================  =====  ========  ===========================================
 
 In functional operation ``test_mode`` and ``scan_en`` are 0. The scan chains
 exist only in the layout, so the RTL drives ``scan_out`` low.
@@ -228,21 +228,21 @@ Frame format
 The 120 frame bits F[119:0] are sent as word 0 = F[119:90], word 1 = F[89:60],
 word 2 = F[59:30], word 3 = F[29:0].
 
-============  ========  ==============================================
-bits          field     content
-============  ========  ==============================================
-F[119:118]    TYPE      2'b01 for a result, 2'b00 for an idle frame
-F[117]        MISMATCH  see Centre number and flags
-F[116]        REALIGNED see Centre number and flags
-F[115]        reserved  0
-F[114:108]    BAND      ``req_band`` of the request
-F[107:102]    PHI       ``req_phi`` of the request
-F[101:90]     BCID      ``req_bcid`` of the request
-F[89:74]      MASK      MASK[15:0], MASK[*k*] at F[74 + *k*]
-F[73:10]      CODES     CODE[*k*] at F[10 + 4*k* + 3 : 10 + 4*k*]
-F[9:8]        reserved  0
-F[7:0]        CRC       CRC-8 of F[119:8]
-============  ========  ==============================================
+============  =========  ==============================================
+bits          field      content
+============  =========  ==============================================
+F[119:118]    TYPE       2'b01 for a result, 2'b00 for an idle frame
+F[117]        MISMATCH   see Centre number and flags
+F[116]        REALIGNED  see Centre number and flags
+F[115]        reserved   0
+F[114:108]    BAND       ``req_band`` of the request
+F[107:102]    PHI        ``req_phi`` of the request
+F[101:90]     BCID       ``req_bcid`` of the request
+F[89:74]      MASK       MASK[15:0], MASK[*k*] at F[74 + *k*]
+F[73:10]      CODES      CODE[*k*] at F[10 + 4*k* + 3 : 10 + 4*k*]
+F[9:8]        reserved   0
+F[7:0]        CRC        CRC-8 of F[119:8]
+============  =========  ==============================================
 
 The CRC uses the polynomial x^8 + x^2 + x + 1 (0x07), an initial value of 0,
 no reflection and no final inversion, over F[119] first down to F[8]. An idle
@@ -319,23 +319,22 @@ Each reset is asserted asynchronously and released inside the block through a
 two-stage synchronizer on its own clock. No port accepts a transfer while the
 logic behind it is in reset.
 
-=============  ===========================================================  ==========================
-reset          effect of this reset alone                                   minimum length
-=============  ===========================================================  ==========================
-``core_rst_n`` every ``clk_core`` register returns to its reset value:       8 ``clk_core`` cycles
-               registers and band table, counters, aligners, stores,
-               window, lanes and framer. Links send idle frames. Requests
-               are ignored and APB transfers end with PSLVERR. Each FIFO
-               stops taking hits and is emptied, and hits are taken again
-               once both sides have run for a few cycles after the reset.
-               The phase waits for the next ``req_bcr``.
-``rx_rst_n``   the receivers and FIFOs are emptied, and hits in them are     8 ``rx_clk`` cycles
-               lost. FIFO_DROP counts restart at 0. The aligners, stores,
-               lanes and frames go on unchanged.
-``presetn``    the APB side of the configuration returns to idle. A         4 ``pclk`` cycles
-               transfer under way is still carried out by ``clk_core``.
-               Registers keep their values.
-=============  ===========================================================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 18
+
+   * - reset
+     - effect of this reset alone
+     - minimum length
+   * - ``core_rst_n``
+     - the ``clk_core`` state returns to its reset values: registers and band table, counters, aligners, stores, window, lanes and framer. Links send idle frames. Requests are ignored and APB transfers end with PSLVERR. Each FIFO stops taking hits and is emptied, and hits are taken again once both sides have run for a few cycles after the reset. The phase runs from the reset until the next ``req_bcr`` sets it.
+     - 8 ``clk_core`` cycles
+   * - ``rx_rst_n``
+     - the receivers and FIFOs are emptied, and hits in them are lost. FIFO_DROP counts restart at 0. The aligners, stores, lanes and frames go on unchanged.
+     - 8 ``rx_clk`` cycles
+   * - ``presetn``
+     - the APB side of the configuration returns to idle. A transfer under way is still carried out by ``clk_core``. Registers keep their values.
+     - 4 ``pclk`` cycles
 
 The FIFO of a port is cleared by a handshake between its two sides, so that a
 reset of one side alone never moves a pointer that the other side is reading.
@@ -357,27 +356,33 @@ four ``pclk`` cycles while ``clk_core`` runs.
 Requests and resources that meet
 --------------------------------
 
-==============================================  ==================================================
-case                                            outcome
-==============================================  ==================================================
-a BAND_B write and a lookup of band B in the     the lookup sees the old or the new entry; which
-same cycle                                       one is not specified
-a THRESHOLD write while a lane encodes           each code uses the old or the new threshold;
-                                                 which one is not specified
-a LATENCY change in mid-traffic                  takes effect at a crossing start and empties the
-                                                 window (see Window)
-an ORBIT change in mid-traffic                   takes effect at the next crossing start; a
-                                                 crossing number at or above the new ORBIT − 1
-                                                 is followed by 0
-``req_bcr`` with a request in the same cycle     the request is the first of the group that starts
-                                                 at that edge
-more requests than free lanes                    the requests that find no lane are dropped and
-                                                 counted in REQ_DROP
-results pushed and frames popped in one cycle    the frames take the oldest results present before
-                                                 the push
-a hit for a crossing whose line is being         the hit is late: dropped and counted in LATE_DROP
-written out
-a counter event and COUNTER_CLEAR together       the clear wins and the event is not counted
-a counter event and an APB read of it            the read returns the value before or after the
-                                                 event
-==============================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - a BAND_B write and a lookup of band B in the
+     - the lookup sees the old or the new entry; which
+   * - same cycle
+     - one is not specified
+   * - a THRESHOLD write while a lane encodes
+     - each code uses the old or the new threshold; which one is not specified
+   * - a LATENCY change in mid-traffic
+     - takes effect at a crossing start and empties the window (see Window)
+   * - an ORBIT change in mid-traffic
+     - takes effect at the next crossing start; a crossing number at or above the new ORBIT − 1 is followed by 0
+   * - ``req_bcr`` with a request in the same cycle
+     - the request is the first of the group that starts at that edge
+   * - more requests than free lanes
+     - the requests that find no lane are dropped and counted in REQ_DROP
+   * - results pushed and frames popped in one cycle
+     - the frames take the oldest results present before the push
+   * - a hit for a crossing whose line is being
+     - the hit is late: dropped and counted in LATE_DROP
+   * - written out
+     - \
+   * - a counter event and COUNTER_CLEAR together
+     - the clear wins and the event is not counted
+   * - a counter event and an APB read of it
+     - the read returns the value before or after the event

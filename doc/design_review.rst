@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below gives the
+failing case, its severity, the fix taken into the specification and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+Findings S1 to S3 come from a second reading of the plan against the
+requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``req_bcr`` restarted the one counter that addressed the aligner lines and SRAMs. An orbit of 3564 crossings is no multiple of 8 or 256, so hits were filed under the wrong crossing after every orbit.
+     - high
+     - A free-running 8-bit store pointer addresses lines and SRAMs. The crossing number counts modulo ORBIT and is zeroed by ``req_bcr``.
+     - bench ``orbit`` (ORBIT 3564, L = 8, 100 and 255, hits and requests around each wrap)
+   * - R2
+     - A request was given only to a lane that was not matching, so at four requests per crossing accepted groups alternated 4 and 0.
+     - high
+     - Each lane has a pending register, moved to the active one at the lane start. Free means an empty pending register.
+     - bench ``workload``, FIGURE bands_per_kcrossing at least 4000 with no drop
+   * - R3
+     - The window that a request saw depended on its arrival cycle, so one request in four was matched a crossing late.
+     - high
+     - A request group is the four edges from a crossing start, fixed by the phase that ``req_bcr`` sets.
+     - bench ``groups`` (all four positions, each checked against the model)
+   * - R4
+     - After power-up or a core reset, reads of addresses not written since reset returned stale or random hits.
+     - high
+     - Each store counts lines written since reset and reads an unwritten address as empty.
+     - bench ``core_reset``, gate-level runs from random and all-ones starts
+   * - R5
+     - A ``req_bcr`` at another phase re-phased the block in mid-crossing and cut every frame in flight.
+     - medium
+     - Only the first ``req_bcr`` after reset sets the phase. A later one at another phase is counted and ignored.
+     - bench ``misaligned``
+   * - R6
+     - Gating an idle store stopped its line writes, so old hits stayed in lines that were not rewritten.
+     - high
+     - A store sleeps only after 256 empty line writes in a row and wakes on the next hit.
+     - bench ``sleep``
+   * - R7
+     - A reset of one FIFO side moved its Gray pointer by several bits at once, and with ``rx_clk`` stopped a core reset left a stale write pointer.
+     - high
+     - The FIFO is cleared by a handshake between its sides. No side clears a pointer that the other side still reads, and a side resumes only after the other has stopped and resumed.
+     - bench ``rx_reset`` (rx reset alone, core reset with ``rx_clk`` stopped), ``reset_min``
+   * - R8
+     - A core reset during an APB access left the toggles unequal, so a write answered with PSLVERR took effect later, and a stopped ``clk_core`` hung the bus.
+     - high
+     - The APB side never sets its toggle back. The core side answers every pending toggle with an error for four cycles after its reset. A timeout ends a transfer with PSLVERR.
+     - bench ``apb`` and ``core_reset``
+   * - R9
+     - The FIFO drop count crossed into ``clk_core`` through no listed crossing and could tear.
+     - medium
+     - The drop count is a Gray count on ``rx_clk``, synchronized like a pointer.
+     - crossings check at sign-off, bench ``errors`` (drops counted while they occur)
+   * - R10
+     - The store column held the aligners and window in           h 0.46 mm², 68 to 73% at the start, with the bus on Metal2.
+     - igh      E
+     - ach aligner sits beside its SRAM pair. The bus runs on Metal4. Column widths come from unit areas.
+     - placement run record with the density of each column
+   * - R11
+     - The FRAMER_FILL offset cannot speed the fill-level update, a register's path to itself.
+     - medium
+     - The fill level is one-hot. The offset serves only the lane results into it.
+     - placed timing of the fill path, run record
+   * - R12
+     - In idle running the stores, capture registers, window and link registers kept their clocks, so idle power was about 19% of full load.
+     - high
+     - A sleeping store stops its accesses, capture and window slots. Idle frames are all zero, so the link registers hold still.
+     - power of the idle and full-load windows of the workload
+   * - R13
+     - The window bus crosses up to 2.4 mm to each lane.
+     - medium
+     - The bus is registered at the window and at each lane's input, and slot 0 is driven from the values being shifted in, so latency is unchanged.
+     - placed timing of the bus paths, run record
+   * - R14
+     - The SRAM read budget used 0.25 ns of flop setup, where the scan flop needs 0.33 ns.
+     - low
+     - The budget uses 0.33 ns, and the SRAM input hold cells are counted in the 2% budget.
+     - hold-buffer area on the routed database
+   * - S1
+     - A store could fall asleep with a hit still waiting in its aligner. A hit for crossing 260 that arrived at pointer 261 was lost when the store slept at pointer 263.
+     - high
+     - Every hit placed in the aligner restarts the empty-line count, and a hit placed in the cycle of the sleep decision keeps the store awake.
+     - bench ``sleep`` (gaps of 256 to 262 empty crossings, then a hit)
+   * - S2
+     - ``rx_rst_n`` asynchronously cleared clk_core FIFO flops that fed the running aligner, which could take a false hit or a short clock-gate pulse.
+     - high
+     - The receive path has no asynchronous reset from the other clock. Each side stops on a synchronized copy of the other side's reset and clears its pointers only after the other side has stopped.
+     - bench ``rx_reset`` and ``reset_min``
+   * - S3
+     - Setting the APB toggle back while ``clk_core`` ran made extra accesses and completed new reads with stale data.
+     - high
+     - The toggle and payload are never reset. After ``presetn`` or a timeout, transfers end with PSLVERR until the acknowledge matches.
+     - bench ``apb`` (``presetn`` alone during a transfer, stopped ``clk_core``)
+
+The reviewers also worked through the frame's bit count (88 of 90 bits in words
+1 to 3), *L* from 8 to 255 against the write at *c* − 7, the 8-entry FIFO at
+full rate, the port pair *p* and *p* + 1 with *p* at most 4, the port budgets
+and pin counts, TopMetal2 spacing and IR drop, and found them sound.
+
+Changes after the review
+------------------------
+
+The specification departs from the plan in a few places:
+
+* The request to first link word latency is 10 to 13 cycles, not 9 to 12,
+  because the move from the pending to the active register takes a cycle of
+  its own. The limit of 13 still holds. Covered by the FIGURE
+  request_latency_cycles of the workload run.
+* A unit ``crossing_timer`` holds the phase, store pointer, crossing number and
+  centre number that every other unit reads.
+* PARITY counts crossings with at least one parity error, and
+  CONTROL.PARITY_INJECT inverts stored strip parity to test that path.
