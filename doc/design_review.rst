@@ -121,3 +121,69 @@ The specification departs from the plan in a few places:
   centre number that every other unit reads.
 * PARITY counts crossings with at least one parity error, and
   CONTROL.PARITY_INJECT inverts stored strip parity to test that path.
+
+Review of the changed plan
+--------------------------
+
+The changed specification was given, with the requirements, to a reviewer who
+had no part in it. The findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With both resets together and ``rx_clk`` stopped until after both were released, a FIFO side waited to see a stop flag that had already fallen, and the port dropped every hit until the next reset. A core reset alone never stopped the write side.
+     - high
+     - Each side publishes a hold level that includes the other side's stop flag, so both sides hold while either is stopped, and a side lowers its flag only after it has seen the other side hold. A side clears its pointer only while both hold.
+     - bench ``rx_reset`` and ``reset_min`` (each reset alone, both together, stopped ``rx_clk``)
+   * - C2
+     - The APB toggles and the response had no reset, so a four-state simulation compared unknown toggles, never completed a transfer and could not configure the block.
+     - high
+     - The request toggle is cleared while the APB side sees the core in reset, and the acknowledge is reset with the core. The response is read only after an answer.
+     - four-state check of the control outputs after reset, bench ``apb`` in the four-state simulator
+   * - C3
+     - The realignment count, loaded when ``req_bcr`` was seen, missed the last flagged group.
+     - medium
+     - The count is loaded with *L* + 2 at the crossing start that gives number 0.
+     - bench ``groups`` (REALIGNED checked on every frame)
+   * - C4
+     - A transfer whose setup phase fell while the APB side was still in reset could hang the bus.
+     - medium
+     - The APB side starts on the access phase, so it answers such a transfer when it leaves reset.
+     - bench ``apb`` (transfer in the first cycle after ``presetn``)
+   * - C5
+     - A transfer answered just before a core reset ended OKAY, while the interface promised PSLVERR.
+     - medium
+     - The interface states that such a transfer ends normally and the reset then undoes its write, and that a read answered in the cycle of the reset may mix old and reset values.
+     - bench ``core_reset``
+   * - C6
+     - The first ``req_bcr`` can also lose or delay the results of groups up to eleven edges before it.
+     - low
+     - The interface leaves requests from *b* − 11 to *b* + 3 undefined.
+     - bench sends no request near the first ``req_bcr``
+   * - C7
+     - An ORBIT write had no defined crossing of effect, so the wrap and the centre number could use different values.
+     - low
+     - ORBIT has an active copy loaded at a crossing start, as LATENCY has.
+     - bench ``errors`` (ORBIT changed in mid-traffic)
+   * - C8
+     - The tag history had no reset, so hits in the first crossings after reset resolved against crossings that never existed.
+     - low
+     - The tag history carries a valid bit for each element, reset to 0.
+     - bench ``core_reset`` (hits in the first crossings after reset)
+   * - C9
+     - Parity injection on empty slots would fail every crossing, and an upset valid bit passed both parity checks.
+     - low
+     - The first parity bit covers valid and strip, every slot is checked, and injection touches valid slots only.
+     - bench ``errors`` (PARITY_INJECT)
+   * - C10
+     - The hold text had the effect of the early SRAM clock reversed, and the hold-cell area was 0.74%, not 0.5%.
+     - low
+     - The specification was corrected.
+     - hold-buffer area on the routed database

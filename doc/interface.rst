@@ -67,12 +67,13 @@ ORBIT − 1.
 
 * After core reset, let *e* be the first edge that samples ``core_rst_n``
   high. Edge *e* + 2 is a crossing start, with crossing number 0, and every
-  fourth edge after it is a crossing start.
+  fourth edge after it is a crossing start. Request pins are sampled from edge
+  *e* + 2 on.
 * The first ``req_bcr`` sampled after core reset, at edge *b*, sets the phase.
   Edge *b* is taken as a crossing start and crossing starts follow every four
   edges. The crossing in progress at *b* is cut short or lengthened, so
-  requests sampled within eight edges of *b* and hits tagged for that crossing
-  have undefined results. The status bit PHASE_LOCKED is set.
+  requests sampled from edge *b* − 11 to edge *b* + 3 and hits tagged for that
+  crossing have undefined results. The status bit PHASE_LOCKED is set.
 * A ``req_bcr`` sampled at a crossing start *S* makes the crossing that starts
   at *S* + 4 crossing number 0. Without it, each crossing number is the
   previous one plus 1, modulo ORBIT.
@@ -97,6 +98,9 @@ of 8, a tag can name two of those crossings for a few crossings after each
 wrap, and the newer one is taken. A hit whose tag names none of the seven
 crossings is late, is dropped and is counted in LATE_DROP of its port.
 
+In the first six crossings after core reset, a tag is resolved only against
+the crossings since the reset, and a hit whose tag names none of them is late.
+
 A hit normally reaches the aligner between 3 and 6 ``clk_core`` cycles after
 the ``rx_clk`` edge that sampled it, so a hit tagged with the number of the
 crossing in which it is sent is placed in that crossing.
@@ -116,10 +120,12 @@ Hit store
 The hits of crossing *y* of a port are written to its store at the start of
 crossing *y* + 7, and read back *L* crossings after they were collected. *L* is
 the LATENCY register, from 8 to 255, after reset 100. The store holds 256
-crossings. Stored hits carry a parity bit over the strip and one over the
-charge. A hit read back with a parity error is dropped, and each crossing read
-with at least one such hit is counted once in PARITY of its port. CONTROL.PARITY_INJECT inverts the strip parity bit of every
-hit written while it is set, to test this path.
+crossings. Each stored hit slot carries a parity bit over its valid bit and strip and
+one over its charge, and every slot is checked when it is read back, so an
+upset valid bit is caught too. A slot read back with a parity error is dropped,
+and each crossing read with at least one such slot is counted once in PARITY
+of its port. While CONTROL.PARITY_INJECT is set, the first parity bit of every
+valid hit written is inverted, to test this path.
 
 After a core reset, crossings collected before the reset read back as empty.
 The SRAM contents are not cleared, so each store counts the crossings written
@@ -154,8 +160,8 @@ during crossing *y* (newest *y* = *g*, centre *y* = *g* − 1, oldest
 *y*, up to and including the start of crossing *g* + 1. Otherwise it holds the
 crossing that started *L* crossings before *y*, with *L* as in force during *y*.
 
-A LATENCY write takes effect at the first crossing start that comes at least
-two cycles after ``clk_core`` performs the write.
+A LATENCY or ORBIT write takes effect at the first crossing start that comes
+at least two cycles after ``clk_core`` performs the write.
 
 Requests
 --------
@@ -200,7 +206,8 @@ The frame of a request of group *g* has two flags:
   of the crossing after *g* and *L* and ORBIT are those in force at that
   crossing. Each such request is counted in MISMATCH.
 * REALIGNED is 1 when the crossing number was realigned at the start of a
-  crossing *r* with *r* ≤ *g* + 1 ≤ *r* + *L* + 1. The centre number is then
+  crossing *r* (the crossing that was given number 0) with
+  *r* ≤ *g* + 1 ≤ *r* + *L* + 1. The centre number is then
   computed across the realignment and may be wrong.
 
 To ask for the hits of crossing number *B* in the centre slot, a request is
@@ -301,12 +308,18 @@ effect when:
 * a write to LATENCY is below 8 or above 255, to ORBIT below 258 or above
   4095, or to BAND_B has FIRST above 752;
 * the ``clk_core`` logic is in reset, or was reset while the transfer was under
-  way;
+  way and before it was answered;
 * the ``clk_core`` side has not answered within 64 ``pclk`` cycles
   (clock stopped);
 * an earlier transfer has timed out and its ``clk_core`` part has not yet
   completed, or the APB side was reset and the ``clk_core`` side has not yet
   answered the transfer that was under way then.
+
+A transfer that ``clk_core`` answered before a core reset ends normally, and
+the reset then returns the registers to their reset values. A read answered in
+the cycle in which the core reset is asserted may return a mix of old and reset
+values. An access phase met while the APB side is in reset, or without a setup
+phase that the APB side saw, is answered as soon as the APB side leaves reset.
 
 A transfer that timed out stays pending on the ``clk_core`` side. If
 ``clk_core`` resumes without a core reset, it is carried out then. A transfer
@@ -346,7 +359,7 @@ may be stopped during any reset; the minimum lengths count cycles of a running
 clock.
 
 After ``core_rst_n`` rises, an APB transfer whose request reaches ``clk_core``
-in the first four cycles after its reset ends is answered with PSLVERR and has
+in the first 16 cycles after its reset ends is answered with PSLVERR and has
 no effect. A transfer started in the first ``pclk`` cycle after the core reset
 ends thus either completes normally or ends with PSLVERR and no effect,
 depending on the phase of the two clocks. After ``presetn`` rises, transfers end
@@ -371,7 +384,7 @@ Requests and resources that meet
    * - a LATENCY change in mid-traffic
      - takes effect at a crossing start and empties the window (see Window)
    * - an ORBIT change in mid-traffic
-     - takes effect at the next crossing start; a crossing number at or above the new ORBIT − 1 is followed by 0
+     - takes effect at a crossing start as LATENCY does; a crossing number at or above the new ORBIT − 1 is followed by 0
    * - ``req_bcr`` with a request in the same cycle
      - the request is the first of the group that starts at that edge
    * - more requests than free lanes

@@ -50,17 +50,19 @@ at E0.
   which wraps to 0 at that edge.
 * ``bcr_q`` is the registered ``req_bcr``. The first one after reset, in any
   phase, sets the next phase to 1. A later one is accepted only in phase 0.
-  An accepted one gives the next crossing number 0, and if that number would
-  not have been 0 it pulses ``ev_realign`` and loads a realignment count with
-  *L* + 2. The count falls by one at each crossing start, and
-  ``realign_flag`` is 1 while it is not zero. A refused one pulses
-  ``ev_misaligned_bcr``.
+  An accepted one gives the next crossing number 0. If that number would not
+  have been 0, ``ev_realign`` pulses and a realignment count is loaded with
+  *L* + 2 at the crossing start that gives number 0. The count falls by one at
+  each later crossing start, and ``realign_flag`` is 1 while it is not zero. A
+  refused one pulses ``ev_misaligned_bcr``.
 * ``tag_hist`` holds the low three bits of the crossing numbers of crossings
-  *c* to *c* − 6, element *k* at bits [3*k* + 2 : 3*k*].
-* The active latency *L* is loaded from the register at E3 when it differs,
-  and ``window_clear`` is then 1 in phase 3. ``centre_bcn`` is
-  (crossing number − *L* − 2) modulo ORBIT, registered at E1 and valid from
-  phase 1.
+  *c* to *c* − 6, element *k* at bits [3*k* + 2 : 3*k*], with a valid bit for
+  each element. The valid bits reset to 0, so that in the first crossings
+  after reset a tag resolves only against crossings since the reset.
+* The active latency *L* and the active ORBIT are loaded from their registers
+  at E3 when they differ, and ``window_clear`` is then 1 in phase 3 if *L*
+  changed. ``centre_bcn`` is (crossing number − *L* − 2) modulo ORBIT,
+  registered at E1 and valid from phase 1.
 
 ``hit_aligner``
 
@@ -68,15 +70,15 @@ at E0.
   (*c* − *k*) mod 8, *k* the smallest of 0 to 6 whose tag matches, and placed
   in the next free of the line's four slots at the following edge.
 * In phase 0 the aligner presents line (*c* − 7) mod 8 as ``line_data`` (four
-  stored hits of 16 bits: valid, strip, charge, strip parity, charge parity;
-  slot *s* at bits [16*s* + 15 : 16*s*]) and clears that line at E1. No hit can
-  target it in that cycle.
+  stored hits of 16 bits: valid, strip, charge, parity over valid and strip,
+  parity over charge; slot *s* at bits [16*s* + 15 : 16*s*]) and clears that
+  line at E1. No hit can target it in that cycle.
 
 ``hit_store``
 
 * Write: at E1 the write registers take ``line_data`` and address
-  (*c* − 7) mod 256. The SRAM A port writes at E2. PARITY_INJECT inverts each
-  strip parity bit at E1.
+  (*c* − 7) mod 256. The SRAM A port writes at E2. PARITY_INJECT inverts the first
+  parity bit of each valid slot at E1.
 * Read: in phase 3 the store computes address (*c* + 1 − *L*) mod 256 for the
   next crossing and loads the read registers at E0. The SRAM B port reads at
   E1 and the WIN_CAPTURE registers take the data at E2. A read of an address
@@ -93,7 +95,8 @@ at E0.
 ``window``
 
 * At E0 the three crossings shift: the newest takes the capture registers
-  after the parity check, or every slot is emptied when ``window_clear`` is 1.
+  after the parity check of every slot, or every slot is emptied when
+  ``window_clear`` is 1.
   A port whose store sleeps shifts in empty hits.
 * The bus register holds slot *q* of the 18 held hits (3 crossings × 6 ports,
   14 bits each: valid, strip, charge) in phase *q*. Slot 0 is therefore taken
@@ -150,3 +153,144 @@ request to first link word                                       10 to 13
 The plan's latency table counted 9 to 12 cycles. The move from the pending to
 the active register is a cycle of its own, because the four requests of a group
 must start together, so the figure is 10 to 13, within the limit of 13.
+
+Clocks and modes
+----------------
+
+=============  ==========  ===========  ==============================================
+clock          period      enters       registers
+=============  ==========  ===========  ==============================================
+``clk_core``   6.237 ns    east edge    all core logic and the SRAMs
+``rx_clk``     6.237 ns    west edge    receiver input registers and FIFO write sides
+``pclk``       25 ns       north edge   APB side of ``apb_config``
+``scan_clk``   20 ns       north edge   every register, in scan shift only
+=============  ==========  ===========  ==============================================
+
+The three functional clocks are asynchronous to each other. The crossings
+are:
+
+* the six hit FIFOs (4-bit Gray pointers and two-flop synchronizers in both
+  directions), their Gray drop counts, and the stop flags of the FIFO reset
+  handshake;
+* the APB handshake, a request toggle into ``clk_core`` and an acknowledge
+  back, with the payload and the response held stable while the other side
+  samples them;
+* the three reset inputs, each released through ``reset_sync`` on its own
+  clock.
+
+Each crossing is constrained by a ``set_max_delay`` of at most 6.0 ns, with the
+hold check removed, so the synchronizer sees the sampled value within a cycle.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``scan_shift`` both are 1, a ``clock_mux`` at each clock root selects
+``scan_clk``, every clock gate is held open through its test enable, and the
+reset synchronizers hold their outputs inactive. There are no divided or
+generated clocks, because the crossing rate is an enable that is active one
+cycle in four.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through ``reset_sync``. The FIFO reset handshake is the one exception to
+asynchronous assertion. The write side of each FIFO, whose registers feed the
+``clk_core`` side directly, is cleared synchronously on a synchronized copy of
+``rx_rst_n``. An asynchronous assertion could change a write pointer or a FIFO
+word while the read side samples it. Each side sets a stop flag at once on its
+own reset and publishes it to the other side. A side clears its pointers only
+while it is stopped and sees the other side stopped, and lowers its flag only
+after its reset has been released for four of its cycles and the other side has
+acknowledged.
+
+``presetn`` does not reset the APB request toggle and payload registers.
+Setting the toggle back while ``clk_core`` runs would start or finish a
+transfer that the other side did not ask for. The toggle is cleared only while
+a synchronized copy of the core reset shows the ``clk_core`` logic in reset,
+when the acknowledge toggle is held at 0 by the same reset. For 16 cycles
+after the core reset, the ``clk_core`` side answers any pending toggle with an
+error and no effect, which covers a toggle that changes while the APB side
+learns of the reset. After ``presetn`` or a timeout, the APB side answers with
+PSLVERR until the acknowledge matches its toggle. The response registers on the
+``clk_core`` side have no reset, because they are read only after an answer.
+
+The minimum reset lengths are 8 cycles of ``clk_core``, 8 of ``rx_clk`` and 4
+of ``pclk``. The longest handshake that a reset must clear is the FIFO stop,
+two synchronizer stages into the other clock and two back, plus the four-cycle
+release count, which the handshake waits for by itself. A reset of 8 cycles
+covers the two-stage release synchronizer with margin, and a stopped clock only
+delays the restart.
+
+Clock tree and skew schedule
+----------------------------
+
+``clk_core`` enters at the middle of the east edge and runs on a trunk to the
+die centre. Root-level gates with test enable (one for each lane, port store,
+the window, the dispatcher, the framer and the configuration) stop idle units.
+Leaf gates cover registers that share an enable: aligner lines, FIFO entries,
+band table rows and lane registers. The target is at least 90% of the flops
+behind a gate.
+
+The schedule counts from the mean arrival at the unscheduled ``clk_core``
+registers at the slow corner.
+
+=============  ===========================================  ===============  ============================================
+group          sinks                                        planned offset   reason
+=============  ===========================================  ===============  ============================================
+SRAM_CLK       A_CLK and B_CLK of the 12 SRAMs              −0.40 ns         earlier read data
+WIN_CAPTURE    the 384 read-capture flops (``capture_q``)   +0.40 ns         room after the SRAM access
+FRAMER_FILL    framer fill level, pointers and lane select  +0.30 ns         lane results into the one-cycle fill update
+=============  ===========================================  ===============  ============================================
+
+SRAM read budget at the slow corner (1.08 V, 125 C):
+
+=========================================================  ==========
+item                                                       ns
+=========================================================  ==========
+SRAM clock to B_DOUT, 0.1 ns clock slew, 10 fF, ×1.05      5.60
+wire from the SRAM pin to the capture flop                 0.15
+scan flop setup (sg13g2_sdfrbp_1)                          0.33
+setup uncertainty                                          0.19
+clock-path derate, launch and capture                      0.15
+total without schedule                                     6.42
+period                                                     6.237
+slack without schedule                                     −0.18
+slack with SRAM_CLK −0.40 and WIN_CAPTURE +0.40            +0.62
+=========================================================  ==========
+
+The SRAM inputs have a hold requirement of their own, up to 1.04 ns at the
+slow corner and 0.39 ns at the fast one. The early SRAM clock gives those
+inputs 0.40 ns of it back, since their data is launched by registers at the
+mean arrival. What is left needs about one delay cell (sg13g2_dlygate4sd1_1,
+14.5 µm²) on each of the 12 × 85 inputs, 0.74% of 2.0 mm² of cells, within the
+2% hold-buffer budget. The schedule adds 0.80 ns of hold on the path from
+B_DOUT to the capture flops, which the minimum SRAM access of 1.87 ns at the
+fast corner covers. The late capture clock also takes 0.40 ns from the paths
+that leave the capture flops, which pass only a parity check before the window
+shift.
+
+The planned insertion delay is 2.2 ns at the mean and 2.6 ns at WIN_CAPTURE,
+against the limit of 3.0 ns. Skew outside the groups is at most 0.6 ns, and
+each group lies within 100 ps of its offset. The port registers stay at the
+mean arrival, since sign-off allows 500 ps there. ``rx_clk`` serves the west
+strip only, and ``pclk`` and ``scan_clk`` enter on the north edge.
+
+Scan and test
+-------------
+
+Every flop is a scan flop (sg13g2_sdfrbp_1), in 16 chains of about equal
+length, stitched by location after global placement. A chain stays in one clock
+domain, or crosses once through a lockup latch (sg13g2_dllrq_1). Each skew group
+forms whole chain segments, entered and left through a lockup latch where its
+offset exceeds the hold margin. No chain ends on the first stage of a
+synchronizer. The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+``scan_en`` on the test enable. The SRAMs are disabled while ``scan_en`` is 1.
+
+Power
+-----
+
+In idle running (no hits, no requests, idle frames) the lanes, dispatcher and
+configuration registers are stopped by their gates. A store, its capture
+registers and its window slots stop once the store sleeps, 256 crossings after
+its last hit. The link registers hold zero. What keeps running is the clock
+trunk to the root gates, the crossing timer, the FIFO read sides and the framer
+fill level. The idle standard-cell power must be at most 15% of full load.
