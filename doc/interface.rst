@@ -160,8 +160,9 @@ during crossing *y* (newest *y* = *g*, centre *y* = *g* − 1, oldest
 *y*, up to and including the start of crossing *g* + 1. Otherwise it holds the
 crossing that started *L* crossings before *y*, with *L* as in force during *y*.
 
-A LATENCY or ORBIT write takes effect at the first crossing start that comes
-at least two cycles after ``clk_core`` performs the write.
+A LATENCY write takes effect at the first crossing start that comes at least
+two cycles after ``clk_core`` performs the write, and an ORBIT write at the
+first crossing start after it.
 
 Requests
 --------

@@ -59,9 +59,10 @@ at E0.
   *c* to *c* − 6, element *k* at bits [3*k* + 2 : 3*k*], with a valid bit for
   each element. The valid bits reset to 0, so that in the first crossings
   after reset a tag resolves only against crossings since the reset.
-* The active latency *L* and the active ORBIT are loaded from their registers
-  at E3 when they differ, and ``window_clear`` is then 1 in phase 3 if *L*
-  changed. ``centre_bcn`` is (crossing number − *L* − 2) modulo ORBIT,
+* The active latency *L* is loaded from its register at E3, and
+  ``window_clear`` is then 1 in phase 3 if *L* changed. The active ORBIT is
+  loaded at E0 and serves both the wrap and the centre number of that
+  crossing. ``centre_bcn`` is (crossing number − *L* − 2) modulo ORBIT,
   registered at E1 and valid from phase 1.
 
 ``hit_aligner``

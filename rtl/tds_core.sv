@@ -113,6 +113,7 @@ module tds_core #(
   logic [11:0] centre_bcn;
   logic        realign_flag;
   logic [20:0] tag_hist;
+  logic [6:0]  tag_valid;
   logic [7:0]  latency;
   logic        window_clear;
   logic        phase_locked;
@@ -137,6 +138,7 @@ module tds_core #(
     .centre_bcn        (centre_bcn),
     .realign_flag      (realign_flag),
     .tag_hist          (tag_hist),
+    .tag_valid         (tag_valid),
     .latency           (latency),
     .window_clear      (window_clear),
     .phase_locked      (phase_locked),
@@ -186,6 +188,7 @@ module tds_core #(
       .phase         (phase),
       .store_ptr     (store_ptr[2:0]),
       .tag_hist      (tag_hist),
+      .tag_valid     (tag_valid),
       .line_data     (line_data[p]),
       .line_empty    (line_empty[p]),
       .hit_placed    (hit_placed[p]),
