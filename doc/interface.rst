@@ -306,8 +306,9 @@ effect when:
 
 * the address is not word aligned or names no register;
 * a write goes to a read-only register, or a read to COUNTER_CLEAR;
-* a write to LATENCY is below 8 or above 255, to ORBIT below 258 or above
-  4095, or to BAND_B has FIRST above 752;
+* a write to LATENCY has L below 8, to ORBIT a value below 258, or to BAND_B
+  a FIRST above 752 (only the fields are checked, since the other bits are
+  ignored);
 * the ``clk_core`` logic is in reset, or was reset while the transfer was under
   way and before it was answered;
 * the ``clk_core`` side has not answered within 64 ``pclk`` cycles
