@@ -1,0 +1,20 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+# SYNTHESIS
+SYNTH_RUN = $(GATESYN) --run-record $(BUILD)/reports/synth.run.json tools/synth.tcl \
+	>$(BUILD)/logs/1_synth.log 2>&1
+
+# LAYOUT
+PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
+
+# EQUIVALENCE
+# The reference keeps scan_out, which the RTL drives low, so the proof covers it too.
+EQUIV_REF = $(GATESYN) ref --top $(TOP) --threads $(THREADS) \
+	--lib $(SLOW_LIB) $(addprefix --lib ,$(MACRO_SLOW_LIBS)) \
+	--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES))
+EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
+EQUIV_TEMPLATE = tools/equiv.yaml.in
