@@ -19,30 +19,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 6.237, "target_ns": 6.237},
-    {"port": "rx_clk", "period_ns": 6.237, "target_ns": 6.237},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 6.237,
+      "target_ns": 6.237
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 6.237,
+      "target_ns": 6.237
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tds_core_tb",
-    "files": ["tb/tds_model_pkg.sv", "tb/tds_core_tb.sv"],
+    "files": [
+      "tb/tds_model_pkg.sv",
+      "tb/tds_core_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tds_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc", "constraints/scan_shift.sdc"]},
-  "goal": {"figure": "bench_bands_per_kcrossing", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bands_per_kcrossing",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

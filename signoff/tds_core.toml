@@ -32,3 +32,39 @@ mode = "func"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+[[timing.port]]
+name = "hit*"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "req_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "link*"
+modes = ["scan_shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -1,0 +1,103 @@
+TOP := tds_core
+BUILD ?= build/$(TOP)
+THREADS ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+# KIT VIEWS
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LEFS := $(SRAM_DIR)/lef/$(SRAM).lef
+MACRO_SLOW_LIBS := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+MACRO_FAST_LIBS := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SDC_HELPER_DIR := /opt/signoff
+
+SYNTH_SDC := constraints/func.sdc
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+STAGES_DIR = $(BUILD)/stages
+REPORT_DIR = $(BUILD)/reports
+
+export TOP BUILD THREADS RTL_FILES PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB
+export MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS SDC_HELPER_DIR SYNTH_SDC STAGES_DIR REPORT_DIR
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place equiv image clean FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage depends on the stamp of its inputs, which is rewritten only when their content changes.
+define stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@{ sha256sum $(1); echo "$(THREADS) $(TOP)"; } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SETUP_SCRIPTS := flow/setup.tcl flow/settings.tcl
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/synth.sum: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl)
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	rm -rf $(STAGES_DIR)
+	NETLIST=$@ $(SYNTH_RUN)
+	grep -E '^(Cells|Area|Registers)' $(REPORT_DIR)/synth_results.txt || true
+
+# FLOORPLAN, SCAN SWAP, MACROS, PINS, GRID
+floorplan: $(BUILD)/2_floorplan.odb
+
+FLOORPLAN_SCRIPTS := $(SETUP_SCRIPTS) flow/floorplan.tcl flow/columns.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+$(BUILD)/floorplan.sum: $(BUILD)/1_synth.v $(SYNTH_SDC) $(FLOORPLAN_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(SYNTH_SDC) $(FLOORPLAN_SCRIPTS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	$(PNR_RUN) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl >/dev/null
+
+# PLACEMENT AND SCAN STITCH
+place: $(BUILD)/3_place.def $(BUILD)/reports/3_place.png
+
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/channel_pull.tcl flow/report_place.tcl flow/skew_schedule.tcl
+
+$(BUILD)/place.sum: $(BUILD)/2_floorplan.odb $(SYNTH_SDC) $(PLACE_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(SYNTH_SDC) $(PLACE_SCRIPTS))
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def: $(BUILD)/place.sum
+	$(PNR_RUN) -log $(BUILD)/logs/3_place.log flow/place.tcl >/dev/null
+
+# PICTURE
+# The picture is drawn by OpenROAD from the DEF, without a display.
+$(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/image.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
+		flow/image.tcl >$(BUILD)/logs/3_image.log 2>&1
+
+# EQUIVALENCE
+equiv: $(BUILD)/equiv/result.txt
+
+$(BUILD)/equiv.sum: $(BUILD)/1_synth.v $(RTL_FILES) $(EQUIV_TEMPLATE) FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(RTL_FILES) $(EQUIV_TEMPLATE))
+
+$(BUILD)/equiv/result.txt: $(BUILD)/equiv.sum
+	rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	cp $(BUILD)/1_synth.v $(BUILD)/equiv/in/net.v
+	cp -r $(STAGES_DIR) $(BUILD)/equiv/in/stages
+	$(EQUIV_REF) >$(BUILD)/logs/equiv_ref.log 2>&1
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e 's|@MACRO_LIB@|$(MACRO_SLOW_LIBS)|g' \
+		-e 's|@THREADS@|$(THREADS)|g' $(EQUIV_TEMPLATE) >$(BUILD)/equiv/job.yaml
+	$(EQUIV_RUN) >$(abspath $(BUILD))/logs/equiv.log 2>&1; echo "exit $$?" >$(abspath $(BUILD))/equiv/status.txt
+	tail -5 $(BUILD)/logs/equiv.log >$@
+	grep -qx 'exit 0' $(BUILD)/equiv/status.txt
+
+clean:
+	rm -rf $(BUILD)
+
+.DELETE_ON_ERROR:
+
+FORCE:

@@ -1,0 +1,72 @@
+# SRAM PAIRS
+# Each port has a face-to-face pair: the hi macro upright above, the lo macro mirrored below, so that the
+# pins of both (on the master's south edge) face the channel between them.
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set sram [$db findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set pair_height [expr {2 * $sram_height + $pair_channel}]
+
+set pairs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp "^$sram_pattern\$" [$inst getName] -> port half]} {
+    utl::error FLW 20 "[$inst getName] is no SRAM of a port store"
+  }
+  dict set pairs $port $half $inst
+}
+set ports [lsort -integer [dict keys $pairs]]
+
+# One column along the west edge if it fits, else as many columns as the height needs.
+set column_height [expr {[llength $ports] * $pair_height + ([llength $ports] - 1) * $pair_gap}]
+set columns [expr {int(ceil($column_height / ($core_height - 2 * $pair_gap)))}]
+set per_column [expr {int(ceil(double([llength $ports]) / $columns))}]
+set slot [expr {$core_height / $per_column}]
+utl::info FLW 21 [format "%d SRAM pairs in %d column(s), slot %.1f um for a pair of %.1f um" \
+  [llength $ports] $columns $slot $pair_height]
+if {$slot < $pair_height + $pair_gap} {
+  utl::error FLW 22 "the core is too short for the SRAM pairs"
+}
+
+proc snap {value grid} {
+  expr {$grid * round($value / $grid)}
+}
+
+set pair_centre {}
+foreach port $ports {
+  set column [expr {$port / $per_column}]
+  set row [expr {$port % $per_column}]
+  set x [snap [expr {$core_x0 + $west_strip + $column * ($sram_width + $west_strip)}] $site_width]
+  set y_low [expr {$core_y0 + [snap [expr {$row * $slot + ($slot - $pair_height) / 2}] $row_height]}]
+  set y_high [expr {$core_y0 + [snap [expr {$y_low - $core_y0 + $sram_height + $pair_channel}] $row_height]}]
+  place_macro -macro_name [[dict get $pairs $port lo] getName] -location [list $x $y_low] -orientation MX
+  place_macro -macro_name [[dict get $pairs $port hi] getName] -location [list $x $y_high] -orientation R0
+  dict set pair_centre $port [expr {($y_low + $sram_height + $y_high) / 2}]
+  dict set pair_box $port [list $x $y_low [expr {$x + $sram_width}] [expr {$y_high + $sram_height}]]
+  dict set channel_box $port [list $x [expr {$y_low + $sram_height}] [expr {$x + $sram_width}] $y_high]
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# STORE REGISTERS IN THEIR CHANNEL
+# The write, address and capture registers of each store are held in a region over their channel, so
+# that the SRAM read data reaches the capture flops over a short wire. Other cells may share it.
+dict for {port box} $channel_box {
+  lassign $box left bottom right top
+  set region [odb::dbRegion_create $block "store_channel_$port"]
+  $region setRegionType INCLUSIVE
+  set row_bottom [expr {$core_y0 + $row_height * ceil(($bottom + $macro_halo - $core_y0) / $row_height)}]
+  set row_top [expr {$core_y0 + $row_height * floor(($top - $macro_halo - $core_y0) / $row_height)}]
+  odb::dbBox_create $region {*}[lmap value [list $left $row_bottom $right $row_top] { expr {int(round($value * $dbu))} }]
+  set group [odb::dbGroup_create $region "store_channel_$port"]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp "^g_port\\\\?\\\[$port\\\\?\\\]\\.u_store\\." [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  utl::info FLW 23 "[llength [$group getInsts]] cells of store $port held over its channel"
+}

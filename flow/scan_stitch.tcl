@@ -1,0 +1,198 @@
+# SCAN CHAINS BY LOCATION
+# Each clock domain gets its own chains, in proportion to its flops and at least one. Chains never
+# cross domains, because a crossing would add a timed path between asynchronous clocks in the
+# functional mode. A skew group stays one segment in its chain and is entered through a lockup latch,
+# because its late clock would otherwise take hold from the shift path.
+set scan_master [$db findMaster $scan_flop]
+set latch_master [$db findMaster $lockup_latch]
+set tie_master [$db findMaster sg13g2_tiehi]
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# Serpentine order over vertical strips, so that neighbours in a chain are neighbours on the die.
+proc serpentine {insts strip} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set band [expr {int($x / $strip)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+set strip [expr {int(50.0 * $dbu)}]
+set registers {}
+foreach clock {clk_core rx_clk pclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [$inst getMaster] eq $scan_master && ![dict exists $registers $inst]} {
+      dict set registers $inst $clock
+    }
+  }
+}
+set domains {}
+set registers_clock {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $scan_master} {
+    continue
+  }
+  set clock [expr {[dict exists $registers $inst] ? [dict get $registers $inst] : "clk_core"}]
+  dict lappend domains $clock $inst
+  dict set registers_clock $inst $clock
+}
+
+# Skew groups as segments, each placed where its first member falls in the domain's order.
+proc group_of {inst} {
+  set name [$inst getName]
+  foreach {group pattern} $::scan_groups {
+    if {[string match $pattern $name]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+proc domain_order {insts strip} {
+  set order {}
+  set groups {}
+  foreach inst [serpentine $insts $strip] {
+    set group [group_of $inst]
+    if {$group eq ""} {
+      lappend order $inst
+    } elseif {![dict exists $groups $group]} {
+      lappend order "group:$group"
+      dict set groups $group [list $inst]
+    } else {
+      dict lappend groups $group $inst
+    }
+  }
+  set result {}
+  foreach item $order {
+    if {[string match group:* $item]} {
+      lappend result {*}[serpentine [dict get $groups [string range $item 6 end]] $strip]
+    } else {
+      lappend result $item
+    }
+  }
+  return $result
+}
+
+# CHAIN COUNTS
+set total 0
+dict for {clock insts} $domains {
+  incr total [llength $insts]
+}
+set mean [expr {double($total) / $scan_chains}]
+set largest ""
+dict for {clock insts} $domains {
+  if {$largest eq "" || [llength $insts] > [llength [dict get $domains $largest]]} {
+    set largest $clock
+  }
+}
+set counts {}
+dict for {clock insts} $domains {
+  dict set counts $clock [expr {max(1, int(round([llength $insts] / $mean)))}]
+}
+set spare [expr {$scan_chains - [tcl::mathop::+ {*}[dict values $counts]]}]
+dict incr counts $largest $spare
+
+set chains {}
+dict for {clock count} $counts {
+  set order [domain_order [dict get $domains $clock] $strip]
+  set length [expr {double([llength $order]) / $count}]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {int(round($i * $length))}]
+    set last [expr {int(round(($i + 1) * $length)) - 1}]
+    lappend chains [lrange $order $first $last]
+  }
+}
+
+# STITCH
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "scan_[$inst getId]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc clock_net {inst} {
+  [$inst findITerm CLK] getNet
+}
+
+proc lockup {previous} {
+  set name "scan_lockup_[$previous getId]"
+  set latch [odb::dbInst_create $::block $::latch_master $name]
+  set tie [odb::dbInst_create $::block $::tie_master "${name}_tie"]
+  foreach cell [list $latch $tie] {
+    $cell setLocation {*}[location $previous]
+    $cell setPlacementStatus PLACED
+  }
+  [$latch findITerm D] connect [output_net $previous Q]
+  [$latch findITerm GATE_N] connect [clock_net $previous]
+  [$latch findITerm RESET_B] connect [output_net $tie L_HI]
+  return $latch
+}
+
+proc is_sync_first {inst} {
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set latches 0
+set report [open $build/reports/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set members [lindex $chains $chain]
+  if {[is_sync_first [lindex $members end]]} {
+    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $net
+  }
+  set previous ""
+  foreach inst $members {
+    if {$previous ne ""} {
+      if {[group_of $inst] ne "" && [group_of $inst] ne [group_of $previous]} {
+        set net [output_net [lockup $previous] Q]
+        incr latches
+      } else {
+        set net [output_net $previous Q]
+      }
+    }
+    [$inst findITerm SCD] connect $net
+    set previous $inst
+  }
+
+  # The RTL drives scan_out low, so its tie cell goes and the port takes the chain's last Q.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set cell [$iterm getInst]
+      if {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
+        odb::dbInst_destroy $cell
+      }
+    }
+    $scan_out disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $scan_out connect [output_net $previous Q]
+  puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain \
+    [dict get $registers_clock [lindex $members 0]] [llength $members] [[lindex $members 0] getName] [$previous getName]]
+}
+close $report
+utl::info FLW 40 "[llength $chains] scan chains stitched, $latches lockup latches"
