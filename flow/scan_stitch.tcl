@@ -175,19 +175,32 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous $inst
   }
 
-  # The RTL drives scan_out low, so its tie cell goes and the port takes the chain's last Q.
+  # The RTL drives scan_out low, so its tie cell and any buffers after it go, and the port takes
+  # the chain's last Q. A buffer left on the old net would keep driving the port's name.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
-  if {$old ne "NULL"} {
+  $scan_out disconnect
+  while {$old ne "NULL"} {
+    set upstream "NULL"
     foreach iterm [$old getITerms] {
       set cell [$iterm getInst]
-      if {[string match sg13g2_tie* [[$cell getMaster] getName]]} {
+      set master [[$cell getMaster] getName]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master]} {
+        set upstream [[$cell findITerm A] getNet]
+        odb::dbInst_destroy $cell
+      } elseif {[string match sg13g2_tie* $master]} {
         odb::dbInst_destroy $cell
       }
     }
-    $scan_out disconnect
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
       odb::dbNet_destroy $old
+    }
+    set old $upstream
+    if {$old ne "NULL" && [llength [$old getITerms]] > 1} {
+      break
     }
   }
   $scan_out connect [output_net $previous Q]

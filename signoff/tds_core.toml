@@ -68,3 +68,60 @@ input_ns = [0.0, 8.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters or leaves a skew group"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "write-data bits that fall in no register field are ignored, as the register map states"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset pin is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.release_q"]
+modes = ["func"]
+reason = "the core reset level reaches the FIFO handshakes and the APB side only through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_rx.write_gray_q", "g_port[*].u_rx.read_gray_q", "g_port[*].u_rx.drop_gray_q"]
+reason = "Gray-coded FIFO pointers and FIFO drop count, one bit changing per clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_rx.write_stop_q", "g_port[*].u_rx.read_stop_q", "g_port[*].u_rx.write_hold_q", "g_port[*].u_rx.read_hold_q", "g_port[*].u_rx.write_cleared_q", "g_port[*].u_rx.read_cleared_q"]
+reason = "level flags of the FIFO reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request_toggle", "u_config.acknowledge"]
+reason = "APB request and acknowledge toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_rx.g_entry[*].word_q"]
+to = ["g_port[*].u_rx.pop_word_q"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.request_write", "u_config.request_addr", "u_config.request_data"]
+to = ["u_config.capture_write", "u_config.capture_addr", "u_config.capture_data"]
+reason = "APB payload held stable from the toggle until the acknowledge, captured when the synchronized toggle moves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_error", "u_config.response_rdata"]
+to = ["u_config.apb_slverr", "u_config.apb_rdata"]
+reason = "APB response held stable with the acknowledge, taken when the synchronized acknowledge matches"
