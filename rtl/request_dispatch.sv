@@ -1,0 +1,146 @@
+// Request input register, band table and lane choice.
+module request_dispatch #(
+  parameter int N_LANES = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic [1:0]         phase,
+
+  input  logic               req_valid,
+  input  logic [6:0]         req_band,
+  input  logic [5:0]         req_phi,
+  input  logic [11:0]        req_bcid,
+  input  logic               req_bcr,
+  output logic               bcr_q,
+
+  input  logic               table_write,
+  input  logic [6:0]         table_write_addr,
+  input  logic [10:0]        table_write_data,  // {enable, first}
+  input  logic [6:0]         table_read_addr,
+  output logic [10:0]        table_read_data,
+
+  input  logic [N_LANES-1:0] lane_free,
+  output logic [N_LANES-1:0] assign_valid,
+  output logic [6:0]         assign_band,
+  output logic [5:0]         assign_phi,
+  output logic [11:0]        assign_bcid,
+  output logic [9:0]         assign_first_strip,
+  output logic               ev_req_drop,
+  output logic               ev_band_disabled
+);
+
+  localparam int N_BANDS = 128;
+
+  // INPUT REGISTERS
+  logic        valid_q;
+  logic [6:0]  band_q;
+  logic [5:0]  phi_q;
+  logic [11:0] bcid_q;
+  logic        request_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      bcr_q   <= 1'b0;
+    end else begin
+      valid_q <= req_valid;
+      bcr_q   <= req_bcr;
+    end
+  end
+
+  // The request fields are only read while valid_q is set, so they load only with req_valid.
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_q <= '0;
+      phi_q  <= '0;
+      bcid_q <= '0;
+    end else begin
+      band_q <= req_band;
+      phi_q  <= req_phi;
+      bcid_q <= req_bcid;
+    end
+  end
+
+  // BAND TABLE
+  logic [N_BANDS-1:0][10:0] band_entry;
+  logic                     table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_write),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  for (genvar b = 0; b < N_BANDS; b++) begin : g_entry
+    logic [10:0] entry_q;
+    logic        entry_write;
+    logic        entry_clk;
+
+    assign entry_write = table_write && (table_write_addr == 7'(b));
+
+    clock_gate u_entry_gate (
+      .clk         (table_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= table_write_data;
+      end
+    end
+
+    assign band_entry[b] = entry_q;
+  end
+
+  assign table_read_data = band_entry[table_read_addr];
+
+  // LOOKUP
+  logic [10:0] lookup;
+  logic        band_enabled;
+
+  assign lookup             = band_entry[band_q];
+  assign band_enabled       = lookup[10];
+  assign assign_band        = band_q;
+  assign assign_phi         = phi_q;
+  assign assign_bcid        = bcid_q;
+  assign assign_first_strip = lookup[9:0];
+
+  // LANE CHOICE
+  always_comb begin
+    logic lower_free;
+    lower_free = 1'b0;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      assign_valid[lane] = valid_q && band_enabled && lane_free[lane] && !lower_free;
+      lower_free         = lower_free | lane_free[lane];
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_band_disabled <= 1'b0;
+      ev_req_drop      <= 1'b0;
+    end else begin
+      ev_band_disabled <= valid_q && !band_enabled;
+      ev_req_drop      <= valid_q && band_enabled && !(|lane_free);
+    end
+  end
+
+  // The lane start reaches this unit through lane_free, so the phase is left unused.
+  logic unused_phase;
+  assign unused_phase = ^phase;
+
+endmodule
