@@ -50,7 +50,7 @@ module hit_store (
 
   clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      ((phase == 2'd1) & (read_done_q | capture_valid_q)),
+    .enable      ((phase == 2'd1) & read_done_q),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -148,18 +148,23 @@ module hit_store (
   );
 
   // CAPTURE
-  // A skipped read loads zeros, so a stale line never reaches the window.
+  // The SRAM data goes straight into the capture flops, whose path is the tightest of the block. A
+  // skipped read clears the valid flag instead, and the flag masks the line on its way to the window.
   always_ff @(posedge capture_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      capture_q       <= '0;
-      capture_valid_q <= 1'b0;
-    end else begin
-      capture_q       <= read_done_q ? {read_data_hi, read_data_lo} : 64'd0;
-      capture_valid_q <= read_done_q;
-    end
+    if (!rst_n)
+      capture_q <= '0;
+    else
+      capture_q <= {read_data_hi, read_data_lo};
   end
 
-  assign capture_data = capture_q;
+  always_ff @(posedge root_clk or negedge rst_n) begin
+    if (!rst_n)
+      capture_valid_q <= 1'b0;
+    else if (phase == 2'd1)
+      capture_valid_q <= read_done_q;
+  end
+
+  assign capture_data = capture_valid_q ? capture_q : 64'd0;
   assign asleep       = asleep_q;
 
 endmodule
