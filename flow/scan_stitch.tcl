@@ -1,8 +1,9 @@
 # SCAN CHAINS BY LOCATION
-# Each clock domain gets its own chains, in proportion to its flops and at least one. Chains never
-# cross domains, because a crossing would add a timed path between asynchronous clocks in the
-# functional mode. A skew group stays one segment in its chain and is entered through a lockup latch,
-# because its late clock would otherwise take hold from the shift path.
+# The domains are laid end to end, smallest first, and cut into chains of equal length, so a chain
+# crosses from one domain to the next at most once, through a lockup latch. The shift path is held off
+# in the functional mode by scan_en, so the crossing adds no timed path there. A skew group stays one
+# segment and is entered through a lockup latch, because its late clock would otherwise take hold from
+# the shift path.
 set scan_master [$db findMaster $scan_flop]
 set latch_master [$db findMaster $lockup_latch]
 set tie_master [$db findMaster sg13g2_tiehi]
@@ -80,34 +81,31 @@ proc domain_order {insts strip} {
   return $result
 }
 
-# CHAIN COUNTS
-set total 0
+# CHAIN CUTS
+set sizes {}
 dict for {clock insts} $domains {
-  incr total [llength $insts]
+  lappend sizes [list [llength $insts] $clock]
 }
-set mean [expr {double($total) / $scan_chains}]
-set largest ""
-dict for {clock insts} $domains {
-  if {$largest eq "" || [llength $insts] > [llength [dict get $domains $largest]]} {
-    set largest $clock
-  }
+set sequence {}
+foreach entry [lsort -integer -index 0 $sizes] {
+  lappend sequence {*}[domain_order [dict get $domains [lindex $entry 1]] $strip]
 }
-set counts {}
-dict for {clock insts} $domains {
-  dict set counts $clock [expr {max(1, int(round([llength $insts] / $mean)))}]
-}
-set spare [expr {$scan_chains - [tcl::mathop::+ {*}[dict values $counts]]}]
-dict incr counts $largest $spare
-
+set length [expr {double([llength $sequence]) / $scan_chains}]
 set chains {}
-dict for {clock count} $counts {
-  set order [domain_order [dict get $domains $clock] $strip]
-  set length [expr {double([llength $order]) / $count}]
-  for {set i 0} {$i < $count} {incr i} {
-    set first [expr {int(round($i * $length))}]
-    set last [expr {int(round(($i + 1) * $length)) - 1}]
-    lappend chains [lrange $order $first $last]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set first [expr {int(round($i * $length))}]
+  set last [expr {int(round(($i + 1) * $length)) - 1}]
+  set members [lrange $sequence $first $last]
+  set crossings 0
+  for {set k 1} {$k < [llength $members]} {incr k} {
+    if {[dict get $registers_clock [lindex $members $k]] ne [dict get $registers_clock [lindex $members $k-1]]} {
+      incr crossings
+    }
   }
+  if {$crossings > 1} {
+    utl::error FLW 41 "scan chain $i would cross clock domains $crossings times"
+  }
+  lappend chains $members
 }
 
 # STITCH
@@ -164,7 +162,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set previous ""
   foreach inst $members {
     if {$previous ne ""} {
-      if {[group_of $inst] ne "" && [group_of $inst] ne [group_of $previous]} {
+      set entering [expr {[group_of $inst] ne "" && [group_of $inst] ne [group_of $previous]}]
+      set crossing [expr {[dict get $registers_clock $inst] ne [dict get $registers_clock $previous]}]
+      if {$entering || $crossing} {
         set net [output_net [lockup $previous] Q]
         incr latches
       } else {
@@ -204,8 +204,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
   }
   $scan_out connect [output_net $previous Q]
-  puts $report [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain \
-    [dict get $registers_clock [lindex $members 0]] [llength $members] [[lindex $members 0] getName] [$previous getName]]
+  set clocks [lsort -unique [lmap inst $members { dict get $registers_clock $inst }]]
+  puts $report [format "chain %2d  %-16s %5d flops  first %s  last %s" $chain [join $clocks ,] \
+    [llength $members] [[lindex $members 0] getName] [$previous getName]]
 }
 close $report
 utl::info FLW 40 "[llength $chains] scan chains stitched, $latches lockup latches"
