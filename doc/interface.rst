@@ -67,13 +67,15 @@ ORBIT − 1.
 
 * After core reset, let *e* be the first edge that samples ``core_rst_n``
   high. Edge *e* + 2 is a crossing start, with crossing number 0, and every
-  fourth edge after it is a crossing start. Request pins are sampled from edge
-  *e* + 2 on.
+  fourth edge after it is a crossing start. Request pins, ``req_bcr``
+  included, are sampled from edge *e* + 2 on.
 * The first ``req_bcr`` sampled after core reset, at edge *b*, sets the phase.
-  Edge *b* is taken as a crossing start and crossing starts follow every four
-  edges. The crossing in progress at *b* is cut short or lengthened, so
-  requests sampled from edge *b* − 11 to edge *b* + 3 and hits tagged for that
-  crossing have undefined results. The status bit PHASE_LOCKED is set.
+  Edge *b* + 4 is a crossing start and crossing starts follow every four edges
+  from there. The crossing in progress at *b* lasts until *b* + 4, so it is
+  between four and seven cycles long, and edge *b* is a crossing start only if
+  it already was one. Results are undefined for requests sampled from edge
+  *b* − 11 up to the crossing start *L* + 3 crossings after *b* + 4, and for
+  hits tagged for crossings before *b* + 4. The status bit PHASE_LOCKED is set.
 * A ``req_bcr`` sampled at a crossing start *S* makes the crossing that starts
   at *S* + 4 crossing number 0. Without it, each crossing number is the
   previous one plus 1, modulo ORBIT.
@@ -102,8 +104,13 @@ In the first six crossings after core reset, a tag is resolved only against
 the crossings since the reset, and a hit whose tag names none of them is late.
 
 A hit normally reaches the aligner between 3 and 6 ``clk_core`` cycles after
-the ``rx_clk`` edge that sampled it, so a hit tagged with the number of the
-crossing in which it is sent is placed in that crossing.
+the ``rx_clk`` edge that sampled it. Late hits, fifth hits and hits of a
+disabled port do not wake a sleeping store.
+
+A hit reaches the aligner in the crossing that contains the ``clk_core`` edge at
+which the aligner registers it. Note that for a few crossings after each wrap
+a tag may name a newer crossing than the one in which the hit was sent, when
+ORBIT is not a multiple of 8.
 
 Each port keeps up to four hits of one crossing, the first four to reach the
 aligner. A fifth and later hit of that crossing is dropped and counted in
@@ -124,7 +131,7 @@ crossings. Each stored hit slot carries a parity bit over its valid bit and stri
 one over its charge, and every slot is checked when it is read back, so an
 upset valid bit is caught too. A slot read back with a parity error is dropped,
 and each crossing read with at least one such slot is counted once in PARITY
-of its port. While CONTROL.PARITY_INJECT is set, the first parity bit of every
+of its port, unless a LATENCY change empties it before it enters the window. While CONTROL.PARITY_INJECT is set, the first parity bit of every
 valid hit written is inverted, to test this path.
 
 After a core reset, crossings collected before the reset read back as empty.
@@ -208,7 +215,8 @@ The frame of a request of group *g* has two flags:
   crossing. Each such request is counted in MISMATCH.
 * REALIGNED is 1 when the crossing number was realigned at the start of a
   crossing *r* (the crossing that was given number 0) with
-  *r* ≤ *g* + 1 ≤ *r* + *L* + 1. The centre number is then
+  *r* ≤ *g* + 1 ≤ *r* + *L* + 1, where *L* is the latency in force during
+  crossing *r*. The centre number is then
   computed across the realignment and may be wrong.
 
 To ask for the hits of crossing number *B* in the centre slot, a request is
@@ -276,7 +284,7 @@ address        name             type  reset         fields
 0x008          LATENCY          RW    100           [7:0] L, 8 to 255
 0x00C          ORBIT            RW    3564          [11:0] crossings in an orbit, 258 to 4095
 0x010          STATUS           RO    0             [0] PHASE_LOCKED, [13:8] ASLEEP of ports 0 to 5
-0x014          COUNTER_CLEAR    WO    \-            a write clears every event counter; reads 0
+0x014          COUNTER_CLEAR    WO    \-            a write clears every event counter
 0x040 + 4k     THRESHOLD_k      RW    4k            [5:0] threshold k, for k = 1 to 15
 0x100 + 4P     FIFO_DROP_P      RO    0             [15:0] FIFO drops of port P, wraps
 0x120 + 4P     FIFTH_DROP_P     RO    0             [15:0] fifth hits dropped, port P
@@ -342,7 +350,7 @@ logic behind it is in reset.
      - effect of this reset alone
      - minimum length
    * - ``core_rst_n``
-     - the ``clk_core`` state returns to its reset values: registers and band table, counters, aligners, stores, window, lanes and framer. Links send idle frames. Requests are ignored and APB transfers end with PSLVERR. Each FIFO stops taking hits and is emptied, and hits are taken again once both sides have run for a few cycles after the reset. The phase runs from the reset until the next ``req_bcr`` sets it.
+     - the ``clk_core`` state returns to its reset values: registers and band table, counters, aligners, stores, window, lanes and framer. Links send idle frames. Requests are ignored and APB transfers end with PSLVERR. Each FIFO stops taking hits and is emptied. Hits are taken again at most 32 cycles of the slower clock after both resets have ended and both clocks run. Hits at the pins while a FIFO is closed are lost without a count. The phase runs from the reset until the next ``req_bcr`` sets it.
      - 8 ``clk_core`` cycles
    * - ``rx_rst_n``
      - the receivers and FIFOs are emptied, and hits in them are lost. FIFO_DROP counts restart at 0. The aligners, stores, lanes and frames go on unchanged.

@@ -88,11 +88,13 @@ module apb_config #(
   assign start        = apb_state == APB_IDLE && access_phase && !core_down;
 
   // Core reset seen from pclk
+  // No reset here: presetn must not make the core look reset, since the toggle would then be cleared
+  // while clk_core runs. At power-up pclk samples the asserted core reset and clears the toggle.
   sync_2ff #(
     .RESET_VALUE (1'b1)
   ) u_core_reset_sync (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (1'b1),
     .d     (rst_n),
     .q     (core_up_seen)
   );
