@@ -11,6 +11,10 @@ SYNTH_RUN = $(GATESYN) --run-record $(BUILD)/reports/synth.run.json tools/synth.
 # LAYOUT
 PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
+# The router's tree builder spends skew on timing and picks weak inverters unless told, so the tree is
+# built of buffers with sharp edges and no copied gates, and the schedule is then built by the flow.
+export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones
+
 # EQUIVALENCE
 # The reference keeps scan_out, which the RTL drives low, so the proof covers it too.
 EQUIV_REF = $(GATESYN) ref --top $(TOP) --threads $(THREADS) \
