@@ -21,13 +21,13 @@ EQUIV_DIR = $(realpath $(BUILD))/equiv
 STAGES_DIR = $(BUILD)/stages
 REPORT_DIR = $(BUILD)/reports
 
-export TOP BUILD THREADS RTL_FILES PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB
+export TOP BUILD THREADS RTL_FILES PLATFORM_DIR SRAM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB
 export MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS SDC_HELPER_DIR SYNTH_SDC STAGES_DIR REPORT_DIR
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equiv image clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final schedule equiv image clean FORCE
+all: final schedule
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which is rewritten only when their content changes.
@@ -77,6 +77,58 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def: $(BUILD)/place.sum
 $(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
 		flow/image.tcl >$(BUILD)/logs/3_image.log 2>&1
+
+# CLOCK TREE, SKEW SCHEDULE AND REPAIR
+cts: $(BUILD)/4_cts.odb
+
+LAYOUT_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/report_stage.tcl tools/tools.mk
+CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/skew_build.tcl
+
+$(BUILD)/cts.sum: $(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS))
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def: $(BUILD)/cts.sum
+	$(PNR_RUN) -log $(BUILD)/logs/4_cts.log flow/cts.tcl >/dev/null
+
+# ROUTING
+route: $(BUILD)/5_route.odb
+
+ROUTE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/route.tcl
+
+$(BUILD)/route.sum: $(BUILD)/4_cts.odb $(SYNTH_SDC) $(ROUTE_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(SYNTH_SDC) $(ROUTE_SCRIPTS))
+
+$(BUILD)/5_route.odb: $(BUILD)/route.sum
+	$(PNR_RUN) -log $(BUILD)/logs/5_route.log flow/route.tcl >/dev/null
+
+# FINAL DATABASE, DEF, GDS AND PICTURE
+# The DEF is written before extraction, and the GDS is merged from it with the kit's cell and SRAM views.
+final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
+
+FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) flow/final.tcl
+
+$(BUILD)/final.sum: $(BUILD)/5_route.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(SYNTH_SDC) $(FINAL_SCRIPTS))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/final.sum
+	$(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/final.tcl >/dev/null
+
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(SRAM_DIR)/gds/$(SRAM).gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/merge_gds.py
+	DEF=$< GDS=$@ LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" CELL_GDS="$(CELL_GDS) $(MACRO_GDS)" \
+		LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map klayout -zz -r flow/merge_gds.py >$(BUILD)/logs/6_gds.log 2>&1
+
+$(BUILD)/reports/6_final.png: $(BUILD)/6_final.def flow/image.tcl
+	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
+		flow/image.tcl >$(BUILD)/logs/6_image.log 2>&1
+
+# SKEW SCHEDULE TABLE
+# Measured on the final database with its extracted parasitics at the slow corner. The table is
+# rewritten on every run, and the target fails when a figure is outside its limit.
+schedule: $(BUILD)/6_final.odb
+	$(PNR_RUN) -log $(BUILD)/logs/schedule.log scripts/clock_schedule.tcl >/dev/null
 
 # EQUIVALENCE
 equiv: $(BUILD)/equiv/result.txt

@@ -37,3 +37,28 @@ set lockup_latch sg13g2_dllrq_1
 set scan_chains 16
 set scan_groups {WIN_CAPTURE *u_store.capture_q* FRAMER_FILL *u_framer.fill_*}
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
+
+# CLOCK TREE
+set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
+set schedule_corner slow
+set skew_groups {
+  SRAM_CLK    -0.40 {*u_store.u_sram_*.u_macro/A_CLK *u_store.u_sram_*.u_macro/B_CLK}
+  WIN_CAPTURE  0.40 {*u_store.capture_q*/CLK}
+  FRAMER_FILL  0.30 {*u_framer.fill_*/CLK}
+}
+set schedule_tolerance 0.05         ;# aim, inside the 100 ps that the groups allow
+set schedule_driver sg13g2_buf_4
+set sram_clock_driver sg13g2_buf_8
+set schedule_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set hold_margin 0.10                ;# SRAM data inputs need it at the fast corner
+set hold_cell_pattern {hold[0-9]*}  ;# name that hold repair gives its cells
+set hold_area_limit 0.02
+set rc_spread 0.11                  ;# max and min RC about the platform's values
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30               ;# percent under the ratio
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,45 @@
+source flow/settings.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# CORNERS
+# The SRAM view for the fast corner is characterized at -55 C, the cells at -40 C.
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+foreach liberty $::env(MACRO_SLOW_LIBS) {
+  read_liberty -corner slow $liberty
+}
+read_liberty -corner fast $::env(FAST_LIB)
+foreach liberty $::env(MACRO_FAST_LIBS) {
+  read_liberty -corner fast $liberty
+}
+
+set build $::env(BUILD)
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# WIRE RC
+# The platform's values are nominal, so the slow corner takes them raised by the RC spread and the
+# fast corner lowered by it.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+foreach {corner scale} [list slow [expr {1 + $rc_spread}] fast [expr {1 - $rc_spread}]] {
+  foreach line $rc_lines {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
+        -capacitance [expr {$capacitance * $scale}]
+    } elseif {[regexp {^set_wire_rc (-\S+) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+      set_wire_rc -corner $corner $kind -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
+set_dont_use {
+  sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1
+  sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}

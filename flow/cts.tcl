@@ -1,0 +1,49 @@
+source flow/corners.tcl
+set stage_start [clock seconds]
+
+read_db $build/3_place.odb
+read_sdc $::env(SYNTH_SDC)
+set_routing_layers -signal $signal_layers
+set db [ord::get_db]
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# CLOCK TREE
+# Tree nets are held one load under the Liberty fanout limit, so that an SRAM gate can later join an
+# earlier net of the tree without breaking the limit.
+set_max_fanout $cts_fanout [current_design]
+clock_tree_synthesis -sink_clustering_size $cts_fanout \
+  -buf_list $cts_buffers {*}$::env(CTS_TOOL_ARGS)
+set_max_fanout 8 [current_design]
+estimate_parasitics -placement
+source flow/skew_build.tcl
+
+# TIMING WITH THE TREE
+# The SDC is read again with the tree built, so that the port budgets count from its mean arrival.
+# The placement's latencies on the group pins are not read here: the tree now holds the offsets.
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+set_max_fanout 8 [current_design]
+estimate_parasitics -placement
+
+# The tree and the schedule cells are kept out of repair, so that the offsets stay as built.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $clock_nets]
+
+# REPAIR AT BOTH CORNERS
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+
+set stage cts
+source flow/report_stage.tcl

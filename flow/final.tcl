@@ -1,0 +1,24 @@
+source flow/corners.tcl
+set stage_start [clock seconds]
+
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+set block [ord::get_db_block]
+
+# SUPPLY CONNECTIONS
+global_connect
+check_placement
+
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# PARASITICS
+# The extraction rules have one model, so both corners read the same SPEF here.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+
+set stage 6_final
+source flow/report_stage.tcl
