@@ -118,6 +118,16 @@ set_input_delay {*}$apb_budget 0.0 [get_ports presetn]
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
+# SCAN CHAIN CROSSINGS
+# Two scan chains pass from one clock domain to the next through a lockup latch. The link carries data
+# only in scan shift, where scan_clk drives both ends, so here it is bounded like any other crossing and
+# hold does not apply. The latches exist only once the chains are stitched.
+set scan_crossings [get_cells -quiet {scan_lockup_cross_*}]
+if {[llength $scan_crossings]} {
+  set_max_delay 6.0 -ignore_clock_latency -from $scan_crossings
+  set_false_path -hold -from $scan_crossings
+}
+
 # TEST PORTS
 # Scan ports carry data only in scan shift, which scan_en selects. Each chain starts and ends in its
 # own clock domain, so here the scan ports are bounded like asynchronous ports, and hold does not

@@ -15,6 +15,11 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 source flow/scan_stitch.tcl
 source flow/channel_pull.tcl
 
+# The lockup latches where chains cross clock domains exist only now, so the constraints are read
+# again to bound their links.
+read_sdc $::env(SYNTH_SDC)
+source flow/skew_schedule.tcl
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

@@ -1,7 +1,7 @@
 # SCAN CHAINS BY LOCATION
 # The domains are laid end to end, smallest first, and cut into chains of equal length, so a chain
-# crosses from one domain to the next at most once, through a lockup latch. The shift path is held off
-# in the functional mode by scan_en, so the crossing adds no timed path there. A skew group stays one
+# crosses from one domain to the next at most once, through a lockup latch. The functional constraints
+# bound that link like any crossing, since it carries data only in scan shift. A skew group stays one
 # segment and is entered through a lockup latch, because its late clock would otherwise take hold from
 # the shift path.
 set scan_master [$db findMaster $scan_flop]
@@ -123,8 +123,8 @@ proc clock_net {inst} {
   [$inst findITerm CLK] getNet
 }
 
-proc lockup {previous} {
-  set name "scan_lockup_[$previous getId]"
+proc lockup {previous kind} {
+  set name "scan_lockup_${kind}[$previous getId]"
   set latch [odb::dbInst_create $::block $::latch_master $name]
   set tie [odb::dbInst_create $::block $::tie_master "${name}_tie"]
   foreach cell [list $latch $tie] {
@@ -165,7 +165,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       set entering [expr {[group_of $inst] ne "" && [group_of $inst] ne [group_of $previous]}]
       set crossing [expr {[dict get $registers_clock $inst] ne [dict get $registers_clock $previous]}]
       if {$entering || $crossing} {
-        set net [output_net [lockup $previous] Q]
+        set net [output_net [lockup $previous [expr {$crossing ? "cross_" : ""}]] Q]
         incr latches
       } else {
         set net [output_net $previous Q]
