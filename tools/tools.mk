@@ -22,3 +22,6 @@ EQUIV_REF = $(GATESYN) ref --top $(TOP) --threads $(THREADS) \
 	--findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_FILES))
 EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 EQUIV_TEMPLATE = tools/equiv.yaml.in
+
+# TOOLS THAT CI NEEDS
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
