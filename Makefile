@@ -25,6 +25,8 @@ export TOP BUILD THREADS RTL_FILES PLATFORM_DIR SRAM_DIR TECH_LEF SC_LEF SLOW_LI
 export MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS SDC_HELPER_DIR SYNTH_SDC STAGES_DIR REPORT_DIR
 
 include tools/tools.mk
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+include $(wildcard mk/*.mk)
 
 .PHONY: all synth floorplan place cts route final schedule equiv image clean FORCE
 all: final schedule

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each row is one run of the flow at full size, at 8 threads, from the commit
+named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
+setup uncertainty; before the clock tree it uses ideal clocks with the skew
+schedule modelled as clock latency. Area is standard-cell area without macros.
+A record in this folder explains each run that decided something.
+
+=====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
+run    commit   stage        WNS ns   TNS ns    hold ns   overflow  DRC    area um2    record
+=====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
+P2     b9f3fbd  placement    −0.46    −12.64    n/a       n/a       n/a    1,526,351   p2_first_placement
+P3     9a42d9b  placement    −2.25    −2.25     n/a       n/a       n/a    1,523,379   p3_scan_crossing
+=====  =======  ===========  =======  ========  ========  ========  =====  =====P5     c1157fa  placement    +0.19    0.00      n/a       n/a       n/a    1,529,458   p5_placement_met
+=====  ==================
