@@ -295,3 +295,61 @@ registers and its window slots stop once the store sleeps, 256 crossings after
 its last hit. The link registers hold zero. What keeps running is the clock
 trunk to the root gates, the crossing timer, the FIFO read sides and the framer
 fill level. The idle standard-cell power must be at most 15% of full load.
+
+Size
+----
+
+The first synthesis at N_LANES = 4 (run P2 in runs/) gave 69,870 cells: 64,589
+logic cells without buffers, 12,616 registers and the 12 SRAMs, with
+1,225,945 µm² of standard cells. The plan had assumed about 110,000 cells and
+2.0 mm². The planned size of this specification is therefore 70,000 synthesized
+cells and 1.43 mm² of standard cells after the scan swap, about 83,000 cells
+after placement repair. The design was neither padded nor cut.
+
+Floorplan
+---------
+
+The outline follows from the cell area after the scan swap, at 62% of the core
+area outside the macros, with the core 1.5 times as tall as it is wide:
+
+===============================================  ==============
+quantity                                         value
+===============================================  ==============
+standard-cell area after the scan swap           1,432,394 µm²
+core area outside the macros (÷ 0.62)            2,310,313 µm²
+macros, 12 × 702.83 × 136.97 µm                  1,155,200 µm²
+core area                                        3,465,513 µm²
+core width × height (1 : 1.5, whole sites)       1520.16 × 2279.34 µm
+die (30.24 µm margin on each side)               1580.64 × 2339.82 µm
+===============================================  ==============
+
+The six SRAM pairs stack along the west edge in one column. Each pair is the
+lower macro mirrored (MX) under the upper one (R0), so that the pins of both,
+which lie on one long edge of the macro, face a 60 µm channel between them. A
+pair is 333.9 µm tall, and the six take 2053.6 µm of the 2279.3 µm core, so
+each pair gets a slot of 379.9 µm. The store registers of each port (write
+data, address and capture flops) are held in a region over their channel, so
+that the SRAM read data reaches the capture flops over a short wire.
+
+From west to east the core has five columns. Their widths come from the
+synthesized area of the units in them, each sized to start at 62%:
+
+===========  ========  ==================================================
+column       width µm  contents
+===========  ========  ==================================================
+receivers    145.9     input registers and FIFOs, ``rx_clk`` tree
+SRAMs        702.8     six SRAM pairs, aligners in the gaps beside them
+stores       95.0      window registers and the 252-bit bus
+lanes        403.1     four lanes, dispatcher and band table at the south
+east         173.3     framer, link registers, configuration at the north
+===========  ========  ==================================================
+
+Pins sit on the edges in port order: receiver *p*'s pins at the height of its
+SRAM pair (port 0 at the south), requests on the south edge under the lanes,
+links on the east edge with ``clk_core`` in the middle, configuration and test
+on the north edge. Signals use Metal1 to Metal5. The power grid uses Metal1
+followpins, TopMetal1 vertical straps (3 µm at a 60 µm pitch) and TopMetal2
+horizontal straps (4.5 µm at a 60 µm pitch, under the 5 µm above which the
+kit's TM2.bR asks for 5 µm of spacing), with its pins on TopMetal2. Metal5
+straps (2 µm at a 20 µm pitch) cross the SRAMs to reach their Metal4 supply
+pins.
