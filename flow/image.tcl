@@ -12,4 +12,6 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/names" visible false
-save_image -resolution 2.0 $::env(IMAGE)
+# Micrometres per pixel: 2 for the review picture, coarser for the README.
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution $::env(IMAGE)

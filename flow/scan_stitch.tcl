@@ -150,8 +150,11 @@ set latches 0
 set report [open $build/reports/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set members [lindex $chains $chain]
-  if {[is_sync_first [lindex $members end]]} {
-    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+  # The last flop of a chain must not be a synchronizer's first stage, so the nearest other flop
+  # is moved to the end.
+  for {set k [expr {[llength $members] - 1}]} {$k >= 0 && [is_sync_first [lindex $members $k]]} {incr k -1} {}
+  if {$k < [llength $members] - 1} {
+    set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]
   }
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
