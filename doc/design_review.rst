@@ -41,7 +41,7 @@ requirements.
      - A ``req_bcr`` at another phase re-phased the block in mid-crossing and cut every frame in flight.
      - medium
      - Only the first ``req_bcr`` after reset sets the phase. A later one at another phase is counted and ignored.
-     - bench ``misaligned``
+     - bench ``groups`` (misaligned ``req_bcr`` in mid-traffic)
    * - R6
      - Gating an idle store stopped its line writes, so old hits stayed in lines that were not rewritten.
      - high
@@ -51,7 +51,7 @@ requirements.
      - A reset of one FIFO side moved its Gray pointer by several bits at once, and with ``rx_clk`` stopped a core reset left a stale write pointer.
      - high
      - The FIFO is cleared by a handshake between its sides. No side clears a pointer that the other side still reads, and a side resumes only after the other has stopped and resumed.
-     - bench ``rx_reset`` (rx reset alone, core reset with ``rx_clk`` stopped), ``reset_min``
+     - bench ``rx_reset`` (rx reset alone, core reset with ``rx_clk`` stopped), ``reset_lengths``
    * - R8
      - A core reset during an APB access left the toggles unequal, so a write answered with PSLVERR took effect later, and a stopped ``clk_core`` hung the bus.
      - high
@@ -66,12 +66,12 @@ requirements.
      - The store column held the aligners and window in           h 0.46 mm², 68 to 73% at the start, with the bus on Metal2.
      - igh      E
      - ach aligner sits beside its SRAM pair. The bus runs on Metal4. Column widths come from unit areas.
-     - placement run record with the density of each column
+     - run P2 record (density of each column)
    * - R11
      - The FRAMER_FILL offset cannot speed the fill-level update, a register's path to itself.
      - medium
      - The fill level is one-hot. The offset serves only the lane results into it.
-     - placed timing of the fill path, run record
+     - run P2 and P5 records (fill path +0.69 ns without the offset, which is dropped)
    * - R12
      - In idle running the stores, capture registers, window and link registers kept their clocks, so idle power was about 19% of full load.
      - high
@@ -81,7 +81,7 @@ requirements.
      - The window bus crosses up to 2.4 mm to each lane.
      - medium
      - The bus is registered at the window and at each lane's input, and slot 0 is driven from the values being shifted in, so latency is unchanged.
-     - placed timing of the bus paths, run record
+     - run P2 and P5 records (bus paths +2.84 and +3.41 ns)
    * - R14
      - The SRAM read budget used 0.25 ns of flop setup, where the scan flop needs 0.33 ns.
      - low
@@ -96,7 +96,7 @@ requirements.
      - ``rx_rst_n`` asynchronously cleared clk_core FIFO flops that fed the running aligner, which could take a false hit or a short clock-gate pulse.
      - high
      - The receive path has no asynchronous reset from the other clock. Each side stops on a synchronized copy of the other side's reset and clears its pointers only after the other side has stopped.
-     - bench ``rx_reset`` and ``reset_min``
+     - bench ``rx_reset`` and ``reset_lengths``
    * - S3
      - Setting the APB toggle back while ``clk_core`` ran made extra accesses and completed new reads with stale data.
      - high
@@ -141,7 +141,7 @@ had no part in it. The findings and their fixes follow.
      - With both resets together and ``rx_clk`` stopped until after both were released, a FIFO side waited to see a stop flag that had already fallen, and the port dropped every hit until the next reset. A core reset alone never stopped the write side.
      - high
      - Each side publishes a hold level that includes the other side's stop flag, so both sides hold while either is stopped, and a side lowers its flag only after it has seen the other side hold. A side clears its pointer only while both hold.
-     - bench ``rx_reset`` and ``reset_min`` (each reset alone, both together, stopped ``rx_clk``)
+     - bench ``rx_reset`` and ``reset_lengths`` (each reset alone, both together, stopped ``rx_clk``)
    * - C2
      - The APB toggles and the response had no reset, so a four-state simulation compared unknown toggles, never completed a transfer and could not configure the block.
      - high
