@@ -70,7 +70,7 @@ requirements.
    * - R11
      - The FRAMER_FILL offset cannot speed the fill-level update, a register's path to itself.
      - medium
-     - The fill level is one-hot. The offset serves only the lane results into it.
+     - The fill level is a thermometer code whose next values are computed ahead for each push count. Placed timing showed the fill path with +0.69 ns without the offset, so the FRAMER_FILL group is dropped from the schedule.
      - run P2 and P5 records (fill path +0.69 ns without the offset, which is dropped)
    * - R12
      - In idle running the stores, capture registers, window and link registers kept their clocks, so idle power was about 19% of full load.

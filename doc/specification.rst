@@ -239,7 +239,7 @@ group          sinks                                        planned offset   rea
 =============  ===========================================  ===============  ============================================
 SRAM_CLK       A_CLK and B_CLK of the 12 SRAMs              −0.40 ns         earlier read data
 WIN_CAPTURE    the 384 read-capture flops (``capture_q``)   +0.40 ns         room after the SRAM access
-FRAMER_FILL    framer fill level, pointers and lane select  +0.30 ns         lane results into the one-cycle fill update
+FRAMER_FILL    framer fill level and pointers               0 (dropped)      no gain at placement, see below
 =============  ===========================================  ===============  ============================================
 
 SRAM read budget at the slow corner (1.08 V, 125 C):
@@ -257,6 +257,13 @@ period                                                     6.237
 slack without schedule                                     −0.18
 slack with SRAM_CLK −0.40 and WIN_CAPTURE +0.40            +0.62
 =========================================================  ==========
+
+The plan also had a FRAMER_FILL group at +0.30 ns for the lane results into
+the framer's one-cycle fill update. The fill level is a thermometer code with
+its next values computed ahead for each push count, and placed timing (runs P2
+and P5) showed that path with +0.69 ns of slack without the offset, while the
+offset would take 0.30 ns from every path that leaves the group. The group is
+therefore dropped.
 
 The SRAM inputs have a hold requirement of their own, up to 1.04 ns at the
 slow corner and 0.39 ns at the fast one. The early SRAM clock gives those
