@@ -107,9 +107,21 @@ module hit_receiver (
   end
 
   // INPUT REGISTER
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (rx_clk),
+    .enable      (hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
   always_ff @(posedge rx_clk) begin
     input_valid_q <= hit_valid;
-    input_word_q  <= hit_word;
+  end
+
+  always_ff @(posedge input_clk) begin
+    input_word_q <= hit_word;
   end
 
   // WRITE POINTER AND DROP COUNT
@@ -134,7 +146,16 @@ module hit_receiver (
   assign write_binary_next = write_binary_q + 4'd1;
   assign drop_binary_next  = drop_binary_q + 16'd1;
 
-  always_ff @(posedge rx_clk) begin
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (rx_clk),
+    .enable      (write_clear | write_take | write_drop),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (write_clear) begin
       write_binary_q <= '0;
       write_gray_q   <= '0;
@@ -250,21 +271,52 @@ module hit_receiver (
   end
 
   // POP REGISTER
+  logic pop_clk;
+
+  clock_gate u_pop_gate (
+    .clk         (clk),
+    .enable      (read_take),
+    .test_enable (scan_en),
+    .gated_clk   (pop_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pop_valid_q <= 1'b0;
-      pop_word_q  <= '0;
-    end else begin
+    else
       pop_valid_q <= read_take;
-      if (read_take)
-        pop_word_q <= entry_word[read_binary_q[2:0]];
-    end
+  end
+
+  always_ff @(posedge pop_clk or negedge rst_n) begin
+    if (!rst_n)
+      pop_word_q <= '0;
+    else
+      pop_word_q <= entry_word[read_binary_q[2:0]];
   end
 
   // DROP COUNT
+  // The count is only read over APB, so its synchronizer samples once in four cycles, which also
+  // gives each stage four cycles to settle.
+  logic [1:0] drop_tick_q;
+  logic       drop_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      drop_tick_q <= '0;
+    else
+      drop_tick_q <= drop_tick_q + 2'd1;
+  end
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_tick_q == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
   for (genvar b = 0; b < 16; b++) begin : g_drop_sync
     sync_2ff u_sync (
-      .clk   (clk),
+      .clk   (drop_clk),
       .rst_n (rst_n),
       .d     (drop_gray_q[b]),
       .q     (drop_gray_seen[b])
@@ -278,7 +330,7 @@ module hit_receiver (
   end
 
   // The count reads zero while the core holds, because the receiver clears it then.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n)
       drop_count_q <= '0;
     else if (read_hold_q)
