@@ -79,8 +79,10 @@ module xprop_tb;
 
   always @(posedge clk_core) begin
     if (checking) begin
-      if ($isunknown({link0_word, link1_word, link2_word, link3_word, scan_out})) begin
-        $error("unknown link or scan output at %0t", $time);
+      // scan_out is not checked, because once the chains are stitched it shows the last flop of
+      // each chain, which may be a data register without reset.
+      if ($isunknown({link0_word, link1_word, link2_word, link3_word})) begin
+        $error("unknown link output at %0t", $time);
         errors++;
       end
     end

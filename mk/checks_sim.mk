@@ -1,0 +1,131 @@
+SIM_CHECKS_DIR ?= build/checks_sim
+PYTHON ?= python3
+
+SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_DIR)/verilog/$(SRAM).v
+
+.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist
+
+# STITCHED NETLIST
+# Taken from the newest layout database, so that the checks follow the flow from placement to the
+# final database. A later stage left from an older run is passed over once placement is redone.
+STITCHED_DB ?= $(firstword $(shell ls -t $(wildcard $(BUILD)/3_place.odb $(BUILD)/4_cts.odb \
+	$(BUILD)/5_route.odb $(BUILD)/6_final.odb) 2>/dev/null))
+STITCHED_NETLIST = $(SIM_CHECKS_DIR)/$(if $(STITCHED_DB),$(notdir $(STITCHED_DB:.odb=.v)),no_layout.v)
+CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+
+stitched-netlist: $(STITCHED_NETLIST)
+
+$(SIM_CHECKS_DIR)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(SIM_CHECKS_DIR)
+	NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_WRITE) >$(SIM_CHECKS_DIR)/$*_netlist.log 2>&1
+
+$(SIM_CHECKS_DIR)/no_layout.v:
+	@echo "no layout database in $(BUILD): run make place first"; exit 1
+
+# SCAN SHIFT
+scan_shift = $(SIM_RUN) $(1) tb/scan_shift_tb.sv $(call sim_top,scan_shift_tb) $(call sim_args_file,$(2)) $(3)
+
+$(SIM_CHECKS_DIR)/chain_lengths.f: $(CHAIN_REPORT)
+	@mkdir -p $(SIM_CHECKS_DIR)
+	awk '/^chain/ {for (i = 3; i < NF; i++) if ($$(i + 1) == "flops") printf "+chain_length%d=%d\n", $$2, $$i}' \
+		$< >$@
+
+# Shift runs once with the resets released and once with them asserted, since test_mode must hold
+# them off.
+scan-sim: $(STITCHED_NETLIST) $(SIM_CHECKS_DIR)/chain_lengths.f
+	$(call scan_shift,$<,$(SIM_CHECKS_DIR)/chain_lengths.f) >$(SIM_CHECKS_DIR)/scan_shift.log 2>&1 \
+		|| { tail -20 $(SIM_CHECKS_DIR)/scan_shift.log; exit 1; }
+	$(call scan_shift,$<,$(SIM_CHECKS_DIR)/chain_lengths.f,+resets_active) >$(SIM_CHECKS_DIR)/scan_shift_resets.log 2>&1 \
+		|| { tail -20 $(SIM_CHECKS_DIR)/scan_shift_resets.log; exit 1; }
+	grep -h 'SCAN PASS' $(SIM_CHECKS_DIR)/scan_shift.log $(SIM_CHECKS_DIR)/scan_shift_resets.log
+
+# FOUR-STATE RESET CHECK
+XPROP_NETLISTS ?= $(BUILD)/1_synth.v $(wildcard $(STITCHED_NETLIST))
+xprop_run = $(SIM_RUN) $(1) tb/xprop_tb.sv $(call sim_top,xprop_tb) $(2)
+
+xprop: $(XPROP_NETLISTS)
+	@mkdir -p $(SIM_CHECKS_DIR)
+	$(call xprop_run,$(RTL_FILES)) >$(SIM_CHECKS_DIR)/xprop_rtl.log 2>&1 \
+		&& grep -q '^XPROP PASS' $(SIM_CHECKS_DIR)/xprop_rtl.log || { tail -20 $(SIM_CHECKS_DIR)/xprop_rtl.log; exit 1; }
+	for netlist in $(XPROP_NETLISTS); do \
+		log=$(SIM_CHECKS_DIR)/xprop_$$(basename $$netlist .v).log; \
+		$(call xprop_run,$$netlist) >$$log 2>&1 && grep -q '^XPROP PASS' $$log || { tail -20 $$log; exit 1; }; \
+	done
+	grep -H '^XPROP' $(SIM_CHECKS_DIR)/xprop_rtl.log $(foreach netlist,$(XPROP_NETLISTS),$(SIM_CHECKS_DIR)/xprop_$(notdir $(basename $(netlist))).log)
+
+# IDLE AND FULL-LOAD POWER
+# The workload runs once to the end for BENCH PASS and its window figures, and then once for each
+# window with activity recorded. The bench and the simulation are deterministic, so the windows line
+# up. The synthesized netlist serves until the final database exists.
+POWER_NETLIST ?= $(if $(wildcard $(BUILD)/6_final.odb),$(SIM_CHECKS_DIR)/6_final.v,$(BUILD)/1_synth.v)
+POWER_DEF ?= $(if $(filter $(SIM_CHECKS_DIR)/%,$(POWER_NETLIST)),$(wildcard $(BUILD)/$(notdir $(POWER_NETLIST:.v=.def))))
+POWER_SPEF ?= $(if $(POWER_DEF),$(wildcard $(POWER_DEF:.def=.spef)))
+POWER_LIBS ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+POWER_SDC ?= constraints/func.sdc
+POWER_SCOPE := tds_core_tb/dut
+POWER_DIR = $(SIM_CHECKS_DIR)/power_$(notdir $(basename $(POWER_NETLIST)))
+POWER_BASIS = typical corner (1.20 V, 25 C), $(if $(POWER_SPEF),extracted parasitics,$(if $(POWER_DEF),wires estimated from placement,no wire load)), estimate
+BENCH_FILES := tb/tds_model_pkg.sv tb/tds_core_tb.sv
+workload_run = $(SIM_RUN) $(1) $(BENCH_FILES) $(call sim_top,tds_core_tb) +test=workload +period_ns=6.237
+figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" {print $$3}' $(1))
+
+export POWER_DEF POWER_SPEF POWER_LIBS POWER_SDC POWER_SCOPE
+
+$(POWER_DIR)/workload.log: $(POWER_NETLIST) $(BENCH_FILES)
+	@mkdir -p $(POWER_DIR)
+	$(call workload_run,$<) >$@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	grep -q '^BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/workload.log scripts/saif_pins.py scripts/netlist.py
+	start=$(call figure,$<,$*_start_ns); end=$(call figure,$<,$*_end_ns); \
+	test -n "$$start" -a -n "$$end" || { echo "$<: no $* window"; exit 1; }; \
+	$(call workload_run,$(POWER_NETLIST)) \
+		$(call sim_activity_run,$@.raw,tds_core_tb.dut,$${start}000,$${end}000,$(POWER_DIR)/$*_sim.log) \
+		|| { tail -20 $(POWER_DIR)/$*_sim.log; exit 1; }; \
+	$(PYTHON) scripts/saif_pins.py --netlist $(POWER_NETLIST) --activity $@.raw --scope $(POWER_SCOPE) \
+		--window-ns $$((end - start)) --out $@
+
+$(POWER_DIR)/%.power: $(POWER_DIR)/%.saif scripts/power_window.tcl
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SAIF=$< $(POWER_RUN) >$@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+.SECONDARY: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif
+
+$(POWER_DIR)/gating.txt: $(POWER_NETLIST) scripts/gated_flops.py scripts/netlist.py
+	@mkdir -p $(POWER_DIR)
+	$(PYTHON) scripts/gated_flops.py --netlist $< --liberty $(firstword $(POWER_LIBS)) --out $@
+
+power-idle: $(POWER_DIR)/full.power $(POWER_DIR)/idle.power $(POWER_DIR)/gating.txt
+	$(PYTHON) scripts/power_summary.py --workload $(POWER_DIR)/workload.log --full $(POWER_DIR)/full.power \
+		--idle $(POWER_DIR)/idle.power --gating $(POWER_DIR)/gating.txt --netlist $(POWER_NETLIST) \
+		--basis "$(POWER_BASIS)" --out $(POWER_DIR)/summary.txt
+
+# FAULT CASES
+# Each check must fail once on a known bad input, and for the expected reason.
+SIM_FAULT_DIR = $(SIM_CHECKS_DIR)/faults
+
+sim-check-faults: $(STITCHED_NETLIST) $(SIM_CHECKS_DIR)/chain_lengths.f $(POWER_DIR)/full.power $(POWER_DIR)/gating.txt
+	@mkdir -p $(SIM_FAULT_DIR)
+	$(PYTHON) tests/cases/break_chain.py --netlist $(STITCHED_NETLIST) --out $(SIM_FAULT_DIR)/broken_chain.v
+	! $(call scan_shift,$(SIM_FAULT_DIR)/broken_chain.v,$(SIM_CHECKS_DIR)/chain_lengths.f) >$(SIM_FAULT_DIR)/broken_chain.log 2>&1
+	grep -q 'marker not seen' $(SIM_FAULT_DIR)/broken_chain.log
+	awk -F= '/chain_length3=/ {print $$1 "=" $$2 + 1; next} {print}' $(SIM_CHECKS_DIR)/chain_lengths.f \
+		>$(SIM_FAULT_DIR)/wrong_length.f
+	! $(call scan_shift,$(STITCHED_NETLIST),$(SIM_FAULT_DIR)/wrong_length.f) >$(SIM_FAULT_DIR)/wrong_length.log 2>&1
+	grep -q 'chain 3: length' $(SIM_FAULT_DIR)/wrong_length.log
+	$(PYTHON) tests/cases/drop_reset.py --rtl rtl --out $(SIM_FAULT_DIR)/rtl_no_reset
+	! $(call xprop_run,$(addprefix $(SIM_FAULT_DIR)/rtl_no_reset/,$(notdir $(RTL_FILES)))) \
+		>$(SIM_FAULT_DIR)/xprop_no_reset.log 2>&1
+	grep -q 'unknown link' $(SIM_FAULT_DIR)/xprop_no_reset.log
+	$(PYTHON) tests/cases/ungate_clocks.py --netlist $(POWER_NETLIST) --out $(SIM_FAULT_DIR)/ungated.v
+	$(PYTHON) scripts/gated_flops.py --netlist $(SIM_FAULT_DIR)/ungated.v --liberty $(firstword $(POWER_LIBS)) \
+		--out $(SIM_FAULT_DIR)/ungated_gating.txt
+	! $(PYTHON) scripts/power_summary.py --workload $(POWER_DIR)/workload.log --full $(POWER_DIR)/full.power \
+		--idle $(POWER_DIR)/full.power --gating $(SIM_FAULT_DIR)/ungated_gating.txt --netlist $(SIM_FAULT_DIR)/ungated.v \
+		--basis "full-load window given as idle" --out $(SIM_FAULT_DIR)/power_summary.txt
+	grep -q 'idle share over its limit, gated share under its limit' $(SIM_FAULT_DIR)/power_summary.txt
+	@echo "SIM CHECK FAULTS CAUGHT"
