@@ -212,4 +212,6 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     [llength $members] [[lindex $members 0] getName] [$previous getName]]
 }
 close $report
+# The lockup latches and their ties join the supply nets like every other cell.
+global_connect
 utl::info FLW 40 "[llength $chains] scan chains stitched, $latches lockup latches"
