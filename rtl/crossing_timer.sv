@@ -84,6 +84,10 @@ module crossing_timer (
   assign number_next = (zero_pending_q | number_wrap) ? 12'd0 : number_step[11:0];
   assign realign     = zero_pending_q & ~number_wrap;
 
+  logic [8:0] realign_count_step;
+
+  assign realign_count_step = (realign_count_q != 9'd0) ? realign_count_q - 9'd1 : 9'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_ptr_q     <= 8'd255;
@@ -98,10 +102,11 @@ module crossing_timer (
       orbit_q     <= orbit_cfg;
       tag_hist_q  <= {tag_hist_q[17:0], number_next[2:0]};
       tag_valid_q <= {tag_valid_q[5:0], 1'b1};
-      if (realign)
+      // A second realignment inside the window of the first keeps the longer of the two.
+      if (realign && (({1'b0, latency_q} + 9'd2) > realign_count_step))
         realign_count_q <= {1'b0, latency_q} + 9'd2;
-      else if (realign_count_q != 9'd0)
-        realign_count_q <= realign_count_q - 9'd1;
+      else
+        realign_count_q <= realign_count_step;
     end
   end
 

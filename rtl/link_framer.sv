@@ -79,6 +79,8 @@ module link_framer #(
   logic [2:0]         fill_head_q;
   logic [2:0]         fill_tail_q;
   logic [N_LINKS-1:0] frame_active_q;
+  logic [1:0]         word_count_q;    // next word of the frames being sent
+  logic               sending_q;
   logic               framer_clk;
 
   clock_gate u_framer_gate (
@@ -238,13 +240,19 @@ module link_framer #(
 
     assign frame_tail = {frame_hold_q[87:8], 2'b00, frame_hold_q[7:0]};
 
+    // Words follow their own count from the pop, so a crossing that the first req_bcr lengthens
+    // sends each word once and then idle words until the next frame.
     always_comb begin
-      case (phase)
-        2'd0:    word_next = frame_tail[89:60];
-        2'd1:    word_next = frame_tail[59:30];
-        2'd2:    word_next = frame_tail[29:0];
-        default: word_next = pop_valid[n] ? first_word : 30'd0;
-      endcase
+      if (frame_start)
+        word_next = pop_valid[n] ? first_word : 30'd0;
+      else if (!sending_q)
+        word_next = 30'd0;
+      else if (word_count_q == 2'd1)
+        word_next = frame_tail[89:60];
+      else if (word_count_q == 2'd2)
+        word_next = frame_tail[59:30];
+      else
+        word_next = frame_tail[29:0];
     end
 
     assign link_load = frame_active_q[n] | pop_valid[n];
@@ -272,6 +280,20 @@ module link_framer #(
       frame_active_q <= '0;
     end else if (frame_start) begin
       frame_active_q <= pop_valid;
+    end
+  end
+
+  // WORD COUNT
+  always_ff @(posedge framer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count_q <= '0;
+      sending_q    <= 1'b0;
+    end else if (frame_start) begin
+      word_count_q <= 2'd1;
+      sending_q    <= 1'b1;
+    end else if (sending_q) begin
+      word_count_q <= word_count_q + 2'd1;
+      sending_q    <= word_count_q != 2'd3;
     end
   end
 
