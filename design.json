@@ -14,6 +14,7 @@
     "rtl/request_dispatch.sv",
     "rtl/band_lane.sv",
     "rtl/link_framer.sv",
+    "rtl/event_counter.sv",
     "rtl/apb_config.sv",
     "rtl/tds_core.sv"
   ],
@@ -68,7 +69,21 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=orbit +seed=1",
+      "+test=groups +seed=1",
+      "+test=groups +seed=2",
+      "+test=first_bcr +seed=1",
+      "+test=realign +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=rx_reset +seed=1",
+      "+test=apb +seed=1",
+      "+test=reset_lengths +seed=1",
+      "+test=sleep +seed=1",
+      "+test=errors +seed=1"
+    ],
+    "defines": [
+      "FUNCTIONAL"
     ]
   },
   "spec": "doc/specification.rst",

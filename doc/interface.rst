@@ -41,8 +41,9 @@ port                  dir    clock     function
 ``scan_out[15:0]``    out    scan_clk  scan chain outputs
 ====================  =====  ========  ===========================================
 
-In functional operation ``test_mode`` and ``scan_en`` are 0. The scan chains
-exist only in the layout, so the RTL drives ``scan_out`` low.
+In functional operation ``test_mode`` and ``scan_en`` are 0, and ``scan_out``
+carries no defined value: the RTL drives it low, and in the layout each bit is
+the last flop of its scan chain.
 
 Hit word
 ~~~~~~~~

@@ -152,6 +152,10 @@ module tds_core_tb;
     while (model.k < target || !model.started) @(posedge clk_core);
   endtask
 
+  task automatic wait_number(int low, int high);
+    while (predicted_number(model.k) < low || predicted_number(model.k) > high) wait_crossings(1);
+  endtask
+
   task automatic wait_pclk(int cycles);
     repeat (cycles) @(posedge pclk);
   endtask
@@ -181,12 +185,29 @@ module tds_core_tb;
   int      mismatch_rate;
   int      band_pool [$];
   bit      band_rotate;
-  longint  request_hold_until;
   bit      bcr_plan [longint];
   int      bcr_period;
   longint  bcr_anchor;
   int      misaligned_pending;
   longint  bcr_at_edge;
+
+  // A core reset drops every planned req_bcr, since crossings are counted afresh.
+  always @(negedge core_rst_n) begin
+    bcr_plan.delete();
+    bcr_at_edge = -1;
+    misaligned_pending = 0;
+  end
+
+  // Edge of the first req_bcr after core reset, if one is planned.
+  function automatic longint first_bcr_edge();
+    longint first;
+    if (!model.started || model.locked) return -1;
+    if (bcr_at_edge >= 0) return bcr_at_edge;
+    first = -1;
+    foreach (bcr_plan[c]) if (c > model.k && (first < 0 || c < first)) first = c;
+    if (first < 0) return -1;
+    return model.next_start_edge() + 4 * (first - model.k - 1);
+  endfunction
 
   function automatic bit bcr_planned(longint crossing);
     if (bcr_plan.exists(crossing)) return 1;
@@ -216,6 +237,7 @@ module tds_core_tb;
     bit next_start;
     longint group;
     int position;
+    longint lock_edge;
     req_valid = 0;
     req_bcr = 0;
     req_band = 7'(random_word());
@@ -224,6 +246,7 @@ module tds_core_tb;
     if (!core_rst_n || !model.running) return;
 
     next_start = model.next_edge_is_start();
+    lock_edge = first_bcr_edge();
     if (bcr_at_edge == model.cycle + 1) begin
       req_bcr = 1;
       bcr_at_edge = -1;
@@ -239,7 +262,11 @@ module tds_core_tb;
       misaligned_pending--;
     end
 
-    if (!requests_on || model.cycle + 1 < request_hold_until || band_pool.size() == 0) return;
+    if (!requests_on || band_pool.size() == 0) return;
+
+    // no request from b - 11 until the phase set by the first req_bcr has settled
+    if (lock_edge >= 0 && model.cycle + 1 >= lock_edge - 11) return;
+    if (model.locked && group < model.defined_from) return;
     if (!request_positions[position] || random_below(100) >= request_rate) return;
     begin
       int centre;
@@ -285,9 +312,10 @@ module tds_core_tb;
   real     hit_window_low [PORTS];
   real     hit_window_high [PORTS];
   longint  hits_sent [PORTS];
-  longint  flood_sent;
-  longint  flood_first_cycle;
-  longint  flood_last_cycle;
+  longint  flood_sent [PORTS];
+  longint  flood_first_cycle [PORTS];
+  longint  flood_last_cycle [PORTS];
+  int      back_pending [PORTS];
   longint  sure_sent;
   longint  late_sent;
   longint  fifth_sent;
@@ -333,7 +361,22 @@ module tds_core_tb;
     // The FIFO reopens a few cycles after a reset of either side; 32 rx_clk cycles are allowed.
     if (rx_since_rx_release < 32 || rx_since_core_release < 32) return 0;
     if (!model.numbers_agree()) return 0;
+    // Hits for crossings before the one that the first req_bcr starts are undefined.
+    if (first_bcr_edge() >= 0) return 0;
+    if (model.locked && model.k < model.lock_crossing) return 0;
     return 1;
+  endfunction
+
+  function automatic int unread_strip(int port);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      int strip;
+      bit used;
+      strip = random_below(128);
+      used = 0;
+      foreach (strip_pool[port][i]) if (strip_pool[port][i] == strip) used = 1;
+      if (!used) return strip;
+    end
+    return -1;
   endfunction
 
   function automatic logic [15:0] random_hit(int port, int tag);
@@ -366,11 +409,22 @@ module tds_core_tb;
       if (port_paused[p] || port_mode[p] == MODE_OFF) continue;
       tag = predicted_number(crossing) % 8;
 
+      // Around a reset only hits whose loss cannot be seen are sent: copies of a
+      // hit already placed, or hits on strips that no band reads.
       if (duplicate_window) begin
         if (first_crossing[p] == crossing) begin
           hit_valid[p] = 1;
           hit_word[p] = first_word[p];
           hit_kind[p] = HIT_DUPLICATE;
+        end else if (random_below(100) < hit_rate[p] && tag_outcome(tag, sampled, 2.0, 7.0, outcome)
+                     && outcome == crossing) begin
+          int strip;
+          strip = unread_strip(p);
+          if (strip >= 0) begin
+            hit_valid[p] = 1;
+            hit_word[p] = {7'(strip), 6'(random_below(64)), 3'(tag)};
+            hit_kind[p] = HIT_DUPLICATE;
+          end
         end
         continue;
       end
@@ -432,6 +486,21 @@ module tds_core_tb;
         end
       end
 
+      // on time, but tagged for a crossing two to six back
+      if (back_pending[p] > 0) begin
+        int back;
+        int old_tag;
+        back = 2 + random_below(5);
+        old_tag = predicted_number(crossing - back) % 8;
+        if (tag_outcome(old_tag, sampled, 2.0, 7.0, outcome) && outcome == crossing - back) begin
+          hit_valid[p] = 1;
+          hit_word[p] = random_hit(p, old_tag);
+          back_pending[p]--;
+          sure_sent++;
+          continue;
+        end
+      end
+
       if (random_below(100) >= hit_rate[p]) continue;
       if (!tag_outcome(tag, sampled, 2.0, 7.0, outcome) || outcome < 0) begin
         hits_withheld++;
@@ -463,9 +532,9 @@ module tds_core_tb;
           model.hit_sampled(h);
           hits_sent[p]++;
           if (hit_kind[p] == HIT_FLOOD) begin
-            flood_sent++;
-            if (flood_first_cycle < 0) flood_first_cycle = model.cycle;
-            flood_last_cycle = model.cycle;
+            flood_sent[p]++;
+            if (flood_first_cycle[p] < 0) flood_first_cycle[p] = model.cycle;
+            flood_last_cycle[p] = model.cycle;
           end
         end
       end
@@ -631,9 +700,6 @@ module tds_core_tb;
     end
   end
 
-  always @(posedge clk_core) begin
-    if (reset_edges >= 3 && scan_out !== 16'h0000) fail("scan_out is not low");
-  end
 
   // CONFIGURATION
   int band_first_of [BANDS];
@@ -722,11 +788,12 @@ module tds_core_tb;
   // Bring the block up after a core reset: lock the phase and load the bands.
   task automatic start_core(int bands, int latency, int orbit, bit with_disabled);
     bcr_plan.delete();
-    while (!model.started) @(posedge clk_core);
+    // clear of the 16 cycles in which the core side refuses transfers
+    while (!model.started || model.since_release < 24) @(posedge clk_core);
     if (latency != 100) apb_write_reg(ADDR_LATENCY, 32'(latency));
     if (orbit != 3564) apb_write_reg(ADDR_ORBIT, 32'(orbit));
     wait_crossings(10);
-    bcr_plan[model.k + 3] = 1;
+    bcr_plan[model.k + 10] = 1;
     configure_bands(bands, with_disabled);
   endtask
 
@@ -772,10 +839,11 @@ module tds_core_tb;
     longint wrap;
     start_core(12, 8, 3564, 0);
     configure_thresholds(1);
+    // every req_bcr lands on the crossing that wraps anyway
     bcr_period = 3564;
-    bcr_anchor = model.k + 3;
-    wrap = bcr_anchor + 1;
+    bcr_anchor = model.lock_crossing - 1;
     for (int i = 0; i < 3; i++) begin
+      wrap = model.lock_crossing + 3564 * (i + 1);
       if (i > 0) begin
         quiet();
         wait_crossings(10);
@@ -783,35 +851,40 @@ module tds_core_tb;
         wait_crossings(5);
       end
       quiet();
-      while (model.k < wrap + 3564 * i - latencies[i] - 40) wait_crossings(1);
+      while (model.k < wrap - latencies[i] - 40) wait_crossings(1);
       full_load(1);
-      while (model.k < wrap + 3564 * i + 12) wait_crossings(1);
+      mismatch_rate = 10;
+      while (model.k < wrap + 12) wait_crossings(1);
       light_load(60, 70);
-      while (model.k < wrap + 3564 * i + latencies[i] + 12) wait_crossings(1);
+      while (model.k < wrap + latencies[i] + 12) wait_crossings(1);
       quiet();
+      if (predicted_number(wrap) != 0) fail($sformatf("crossing %0d did not wrap", wrap));
       check_counters();
     end
     wait_crossings(20);
   endtask
 
-  task automatic test_groups();
-    longint natural;
+  // Lock the phase with a first req_bcr at the given phase of a crossing, with
+  // requests at every edge up to b - 12.
+  task automatic lock_at_phase(int latency, int phase);
+    longint planned;
     bcr_plan.delete();
-    while (!model.started) @(posedge clk_core);
-    apb_write_reg(ADDR_LATENCY, 20);
+    while (!model.started || model.since_release < 24) @(posedge clk_core);
+    apb_write_reg(ADDR_LATENCY, 32'(latency));
     configure_bands(12, 0);
-    light_load(40, 80);
+    light_load(40, 100);
     wait_crossings(8);
-    // first bcr away from the natural phase, with a quiet zone around it
-    quiet();
-    wait_crossings(2);
-    natural = model.last_start + 4 * 3;
-    bcr_at_edge = natural + 2;
-    request_hold_until = natural + 2 + 16;
+    planned = model.next_start_edge() + 4 * 12 + phase;
+    bcr_at_edge = planned;
     while (!model.locked) @(posedge clk_core);
-    wait_crossings(3);
-    light_load(40, 80);
-    wait_crossings(60);
+    if (model.lock_edge != planned) fail($sformatf("first req_bcr at edge %0d, planned for %0d", model.lock_edge, planned));
+    $display("%t first req_bcr at edge %0d, phase %0d, crossing %0d starts at edge %0d",
+             $realtime, model.lock_edge, phase, model.lock_crossing, model.lock_edge + 4);
+    while (model.k < model.defined_from + 20) wait_crossings(1);
+  endtask
+
+  task automatic test_groups();
+    lock_at_phase(20, 2 + seed % 2);
 
     // requests at every position, bcr with a request, mismatches, realignments
     full_load(1);
@@ -829,6 +902,46 @@ module tds_core_tb;
     quiet();
     wait_crossings(30);
     check_counters();
+  endtask
+
+  task automatic test_first_bcr();
+    int phases [4] = '{0, 2, 3, 1};
+    int latencies [4] = '{8, 20, 60, 13};
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        quiet();
+        core_reset(8 + random_below(4));
+      end
+      lock_at_phase(latencies[round], phases[round]);
+      light_load(40, 80);
+      mismatch_rate = 20;
+      wait_crossings(30);
+      check_counters();
+    end
+    quiet();
+    wait_crossings(10);
+  endtask
+
+  // Two realignments whose REALIGNED windows overlap, with a LATENCY change between them.
+  task automatic test_realign();
+    longint first;
+    start_core(12, 100, 3564, 0);
+    light_load(40, 90);
+    while (model.k < model.defined_from + 10) wait_crossings(1);
+    for (int round = 0; round < 2; round++) begin
+      first = model.k + 10;
+      bcr_plan[first] = 1;
+      wait_crossings(15);
+      apb_write_reg(ADDR_LATENCY, (round == 0) ? 12 : 100);
+      while (model.k < first + 40) wait_crossings(1);
+      bcr_plan[model.k + 5] = 1;
+      $display("%t realignments at crossings %0d and %0d, LATENCY %0d between them", $realtime,
+               first + 1, model.k + 6, (round == 0) ? 12 : 100);
+      wait_crossings(130);
+      check_counters();
+    end
+    quiet();
+    wait_crossings(10);
   endtask
 
   task automatic test_core_reset();
@@ -849,7 +962,7 @@ module tds_core_tb;
       apb_transfer(1, ADDR_THRESHOLD + 12'(4 * (5 + round)), 32'(33 + round), value, error, APB_EITHER);
       $display("%t access right after core reset ended with PSLVERR %0d", $realtime, error);
       bcr_plan.delete();
-      bcr_plan[model.k + 4] = 1;
+      bcr_plan[model.k + 10] = 1;
       apb_write_reg(ADDR_BAND + 12'(4 * 0), {16'b0, 1'b1, 5'b0, 10'(band_first_of[0])});
       apb_write_reg(ADDR_BAND + 12'(4 * 1), {16'b0, 1'b1, 5'b0, 10'(band_first_of[1])});
       apb_check(ADDR_THRESHOLD + 12'(4 * (5 + round)));
@@ -922,16 +1035,17 @@ module tds_core_tb;
     apb_check(ADDR_LATENCY);
     apb_write_reg(ADDR_LATENCY, 255);
     apb_check(ADDR_LATENCY);
+    // ORBIT written away from a wrap, so that its landing cycle cannot move the numbering
+    wait_number(2, 200);
     apb_write_reg(ADDR_ORBIT, 258);
     apb_check(ADDR_ORBIT);
+    wait_number(2, 200);
     apb_write_reg(ADDR_ORBIT, 4095);
     apb_check(ADDR_ORBIT);
     for (int t = 1; t < 16; t++) apb_write_reg(ADDR_THRESHOLD + 12'(4 * t), 32'(random_word()));
     for (int t = 1; t < 16; t++) apb_check(ADDR_THRESHOLD + 12'(4 * t));
-    for (int b = 0; b < 128; b += 9) begin
-      apb_write_reg(ADDR_BAND + 12'(4 * b), (32'(random_word()) & 32'hFFFF_7DFF) | 32'h8000);
-      apb_check(ADDR_BAND + 12'(4 * b));
-    end
+    for (int b = 0; b < 128; b++) apb_write_reg(ADDR_BAND + 12'(4 * b), (32'(random_word()) & 32'hFFFF_7DFF) | 32'h8000);
+    for (int b = 0; b < 128; b++) apb_check(ADDR_BAND + 12'(4 * b));
     apb_write_reg(ADDR_BAND + 12'(4 * 127), 32'h0000_82F0);
     apb_check(ADDR_BAND + 12'(4 * 127));
 
@@ -961,9 +1075,10 @@ module tds_core_tb;
 
     // counters: traffic, clear, saturation
     apb_write_reg(ADDR_LATENCY, 40);
+    wait_number(2, 3000);
     apb_write_reg(ADDR_ORBIT, 3564);
     wait_crossings(12);
-    bcr_plan[model.k + 3] = 1;
+    bcr_plan[model.k + 10] = 1;
     configure_bands(6, 1);
     light_load(50, 60);
     mismatch_rate = 40;
@@ -1073,12 +1188,13 @@ module tds_core_tb;
 
   task automatic sweep_fifo(bit core_side, int offset);
     realtime sent;
-    // a sure hit, its duplicate one crossing later, then a reset at a chosen cycle
+    $display("%t %s reset %0d cycles into a FIFO transfer", $realtime, core_side ? "core" : "rx", offset);
     light_load(60, 80);
     wait_crossings(20);
+    // every sure hit is placed before the reset, which meets only unseen hits
     duplicate_window = 1;
     sent = $realtime;
-    wait_core(offset);
+    wait_core(8 + offset);
     if (core_side) begin
       core_reset(8);
       duplicate_window = 0;
@@ -1097,6 +1213,7 @@ module tds_core_tb;
     int id;
     logic [11:0] addr;
     addr = ADDR_THRESHOLD + 12'(4 * (1 + cycle % 15));
+    $display("%t %s reset %0d pclk cycles into an APB write", $realtime, core_side ? "core" : "APB", cycle);
     @(negedge pclk);
     apb_sel = 1;
     apb_enable = 0;
@@ -1262,33 +1379,33 @@ module tds_core_tb;
     start_core(12, 20, 258, 1);
     configure_thresholds(0);
 
-    // FIFO full on port 1, fifth and late hits elsewhere
+    // every FIFO full, then fifth, late and old-tag hits on each port in turn
     light_load(45, 70);
-    port_mode[1] = MODE_FLOOD;
-    flood_first_cycle = -1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_mode[p] = MODE_FLOOD;
+      flood_first_cycle[p] = -1;
+      flood_sent[p] = 0;
+    end
     wait_crossings(300);
-    port_mode[1] = MODE_RANDOM;
+    for (int p = 0; p < PORTS; p++) port_mode[p] = MODE_RANDOM;
     wait_crossings(3);
     for (int p = 0; p < PORTS; p++) begin
-      model.fifo_low[p] = 0;
-      model.fifo_high[p] = 0;
-    end
-    begin
       longint cycles;
       longint drops;
-      cycles = flood_last_cycle - flood_first_cycle;
-      drops = flood_sent - cycles;
-      model.fifo_low[1] = (drops - 16 < 0) ? 0 : int'(drops - 16);
-      model.fifo_high[1] = int'(drops + 12);
-      $display("%t flood sent %0d hits in %0d core cycles", $realtime, flood_sent, cycles);
+      cycles = flood_last_cycle[p] - flood_first_cycle[p];
+      drops = flood_sent[p] - cycles;
+      model.fifo_low[p] = (drops - 16 < 0) ? 0 : int'(drops - 16);
+      model.fifo_high[p] = int'(drops + 12);
+      $display("%t port %0d flood sent %0d hits in %0d core cycles", $realtime, p, flood_sent[p], cycles);
     end
     check_counters();
 
     for (int i = 0; i < 6; i++) begin
-      fifth_pending[3] += 2;
-      late_pending[4] += 3;
-      strict_late_pending[0] += 1;
-      for (int p = 0; p < PORTS; p++) hit_rate[p] = (p == 3) ? 90 : 45;
+      fifth_pending[(i + 3) % PORTS] += 2;
+      late_pending[(i + 4) % PORTS] += 3;
+      strict_late_pending[i] += 1;
+      back_pending[(i + 1) % PORTS] += 4;
+      for (int p = 0; p < PORTS; p++) hit_rate[p] = (p == (i + 3) % PORTS) ? 90 : 45;
       wait_crossings(90);
     end
     check_counters();
@@ -1407,7 +1524,6 @@ module tds_core_tb;
     presetn_rise_time = -1.0e6;
     apb_start_time = 0;
     bcr_at_edge = -1;
-    request_hold_until = 0;
     count_from = 0;
     count_to = 0;
     for (int p = 0; p < PORTS; p++) begin
@@ -1415,8 +1531,8 @@ module tds_core_tb;
       hit_rate[p] = 0;
       first_crossing[p] = -1;
       flood_crossing[p] = -1;
+      flood_first_cycle[p] = -1;
     end
-    flood_first_cycle = -1;
 
     model = new(core_period);
     if ($test$plusargs("trace")) tds_model_pkg::trace = 1;
@@ -1445,6 +1561,8 @@ module tds_core_tb;
       "workload":     test_workload();
       "orbit":        test_orbit();
       "groups":       test_groups();
+      "first_bcr":    test_first_bcr();
+      "realign":      test_realign();
       "core_reset":   test_core_reset();
       "rx_reset":     test_rx_reset();
       "apb":          test_apb();

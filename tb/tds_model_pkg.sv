@@ -582,6 +582,12 @@ package tds_model_pkg;
     realtime last_start_time;
     realtime period;
     bit     locked;
+    longint lock_edge;
+    longint lock_crossing;   // first crossing of the new phase, number 0
+    longint defined_from;    // first group whose requests are defined again
+    longint last_request_edge;
+    longint stretch_from;    // extra cycles of the lengthened crossing
+    longint stretch_to;
 
     realtime edge_time [EDGE_RING];
     longint  edge_crossing [EDGE_RING];
@@ -642,6 +648,12 @@ package tds_model_pkg;
       k = -1;
       last_start = 0;
       locked = 0;
+      lock_edge = -1;
+      lock_crossing = -1;
+      defined_from = -1;
+      last_request_edge = -1000;
+      stretch_from = -1;
+      stretch_to = -1;
       hits_in_flight.delete();
       foreach (writes[i]) writes[i].forking = 0;
       foreach (fifo_low[p]) begin
@@ -810,23 +822,23 @@ package tds_model_pkg;
         keep = hyp;
       end
       hyp = keep;
-      if (applied_known) begin
-        foreach (hyp[h]) begin
-          int kept [$];
-          foreach (hyp[h].applied[a]) if (hyp[h].applied[a] != id) kept.push_back(hyp[h].applied[a]);
-          hyp[h].applied = kept;
-        end
-        begin
-          write_t open_writes [$];
-          foreach (writes[i]) if (writes[i].id != id) open_writes.push_back(writes[i]);
-          writes = open_writes;
-        end
+      foreach (hyp[h]) begin
+        int kept [$];
+        foreach (hyp[h].applied[a]) if (hyp[h].applied[a] != id) kept.push_back(hyp[h].applied[a]);
+        hyp[h].applied = kept;
+      end
+      begin
+        write_t open_writes [$];
+        foreach (writes[i]) if (writes[i].id != id) open_writes.push_back(writes[i]);
+        writes = open_writes;
       end
       merge();
     endfunction
 
+    // A write whose outcome will never be known stops forking and is forgotten,
+    // so that copies which differ only in its bookkeeping can merge.
     function void write_stop(int id);
-      foreach (writes[i]) if (writes[i].id == id) writes[i].forking = 0;
+      write_outcome(id, 0, 0);
     endfunction
 
     function void read_begin(logic [11:0] addr);
@@ -937,17 +949,9 @@ package tds_model_pkg;
         since_release++;
       end
 
-      start = 0;
       first_bcr = 0;
-      if (bcr && !locked) begin
-        start = 1;
-        first_bcr = 1;
-        locked = 1;
-      end else if (!started) begin
-        start = (since_release == 2);
-      end else begin
-        start = (cycle - last_start == 4);
-      end
+      if (!started) start = (since_release == 2);
+      else start = (cycle - last_start == 4);
 
       if (start) begin
         k = started ? k + 1 : 0;
@@ -970,10 +974,42 @@ package tds_model_pkg;
         end
       end
 
+      // The first req_bcr lengthens the crossing in progress to end at b + 4.
+      if (bcr && started && !locked) begin
+        int longest;
+        first_bcr = 1;
+        locked = 1;
+        lock_edge = cycle;
+        lock_crossing = k + 1;
+        longest = 8;
+        foreach (hyp[h]) begin
+          if (hyp[h].latency > longest) longest = hyp[h].latency;
+          if (hyp[h].latency_reg > longest) longest = hyp[h].latency_reg;
+        end
+        defined_from = lock_crossing + longest + 3;
+        if (last_request_edge >= cycle - 11) begin
+          bench_errors++;
+          note($sformatf("bench: request at edge %0d, within 11 edges of the first req_bcr", last_request_edge));
+        end
+        if (!start) begin
+          stretch_from = last_start + 4;
+          stretch_to = cycle + 3;
+          last_start = cycle;
+          last_start_time = now;
+        end
+        foreach (hyp[h]) hyp[h].zero_next = 1;
+      end
       if (bcr && start) foreach (hyp[h]) hyp[h].zero_next = 1;
       if (bcr && !start && !first_bcr && locked) foreach (hyp[h]) hyp[h].own[CNT_MISALIGNED]++;
 
-      if (req_valid && started) foreach (hyp[h]) hyp[h].request(k, last_start, cycle, band, phi, bcid);
+      if (req_valid && started) begin
+        last_request_edge = cycle;
+        if (locked && k < defined_from) begin
+          bench_errors++;
+          note($sformatf("bench: request in group %0d, before group %0d after the first req_bcr", k, defined_from));
+        end
+        foreach (hyp[h]) hyp[h].request(k, last_start, cycle, band, phi, bcid);
+      end
 
       slot = int'(cycle % EDGE_RING);
       edge_time[slot] = now;
@@ -1014,6 +1050,8 @@ package tds_model_pkg;
     // Compare the link words after the last edge; keep the hypotheses that match.
     function bit check_links(logic [29:0] seen [LINKS]);
       tds_hypothesis keep [$];
+      // The link words in the extra cycles of the lengthened crossing are not defined.
+      if (cycle >= stretch_from && cycle <= stretch_to) return 1;
       foreach (hyp[h]) begin
         bit fits;
         fits = 1;
