@@ -1,0 +1,32 @@
+Idle power estimate
+===================
+
+The workload run of the testbench has a full-load window (four requests a
+crossing, a hit on every port at every receiver edge) and an idle window (no
+hits, no requests, idle frames, every store asleep). The own check
+``make power-idle`` simulates it on the synthesized netlist, takes the
+activity of each window and reports standard-cell power with the SRAMs apart.
+The figures are estimates: typical corner (1.20 V, 25 C) and no wire load.
+
+At commit b3547ab the idle power was 17.0% of full load, over the 15% limit,
+and 90.3% of the flops sat behind clock gates. About 5.4 of the 9.2 mW of idle
+power came from the six receivers, each with 174 flops on the free-running
+clocks: the input register, the pop register, the 16-bit drop count with its
+Gray copy and synchronizer, and the pointer synchronizers.
+
+Commit 82004cc puts the input register, the write pointer with the drop count
+and the pop register behind clock gates, and samples the drop-count
+synchronizer once in four cycles, since the count is only read over APB.
+
+==========================  =========  =========
+figure                      b3547ab    82004cc
+==========================  =========  =========
+full load, cells            53.9 mW    53.2 mW
+idle, cells                 9.16 mW    5.25 mW
+idle against full load      17.0%      9.9%
+flops behind clock gates    90.3%      95.9%
+==========================  =========  =========
+
+The run on the placed netlist at b3547ab, with wires estimated from placement,
+gave 16.4%. The figure on the routed netlist with extracted parasitics is not
+measured yet.
