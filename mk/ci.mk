@@ -4,7 +4,7 @@ CI_STAGE ?= cts
 CI_DATABASE ?= 4_cts
 CI_ROUTED ?= 0
 SIGNOFF_CONFIG := signoff/tds_core.toml
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci check-tools ci-function ci-flow ci-gate ci-early ci-layout ci-equiv
 
