@@ -125,3 +125,10 @@ scheme = "qualified"
 from = ["u_config.response_error", "u_config.response_rdata"]
 to = ["u_config.apb_slverr", "u_config.apb_rdata"]
 reason = "APB response held stable with the acknowledge, taken when the synchronized acknowledge matches"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries no defined value in functional operation; a chain that ends in rx_clk or pclk reaches it there, and in scan shift every chain runs on scan_clk"
