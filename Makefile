@@ -66,7 +66,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
 # PLACEMENT AND SCAN STITCH
 place: $(BUILD)/3_place.def $(BUILD)/reports/3_place.png
 
-PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/channel_pull.tcl flow/report_place.tcl flow/skew_schedule.tcl
+PLACE_SCRIPTS := $(SETUP_SCRIPTS) flow/channels.tcl flow/place.tcl flow/scan_stitch.tcl flow/channel_pull.tcl flow/reset_tree.tcl flow/report_place.tcl flow/skew_schedule.tcl
 
 $(BUILD)/place.sum: $(BUILD)/2_floorplan.odb $(SYNTH_SDC) $(PLACE_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb $(SYNTH_SDC) $(PLACE_SCRIPTS))
@@ -83,7 +83,7 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(BUILD)/4_cts.odb
 
-LAYOUT_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/report_stage.tcl tools/tools.mk
+LAYOUT_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/channels.tcl flow/report_stage.tcl tools/tools.mk
 CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/skew_build.tcl
 
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS) FORCE

@@ -41,8 +41,16 @@ foreach column [dict keys $column_units] {
 proc column_width {area} {
   expr {$::site_width * ceil($area / $::core_utilization / $::core_height / $::site_width)}
 }
-set west_strip [expr {max($west_strip, [column_width [dict get $column_area receivers]])}]
+# The SRAM column has room only in its channels and the gaps between pairs. What the aligners and
+# stores need beyond that room at the core utilization goes into the west strip, beside the pairs,
+# rather than east of the column, where their wires would cross the macros.
+set sram_master_cell [[ord::get_db] findMaster $sram_master]
+set sram_count [llength [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $sram_master_cell ? $inst : [continue]} }]]
+set sram_room [expr {double([$sram_master_cell getWidth]) / $dbu * $core_height
+  - $sram_count * double([$sram_master_cell getWidth]) * [$sram_master_cell getHeight] / $dbu / $dbu}]
+set sram_spill [expr {max(0.0, [dict get $column_area srams] - $core_utilization * $sram_room)}]
+set west_strip [expr {max($west_strip, [column_width [expr {[dict get $column_area receivers] + $sram_spill}]])}]
 set east_width [column_width [dict get $column_area east]]
 set store_width [column_width [dict get $column_area stores]]
-utl::info FLW 50 [format "unit areas (um2, logic scale %.2f): %s" $logic_scale \
-  [join [lmap {column area} $column_area { format "%s %.0f" $column $area }] ", "]]
+utl::info FLW 50 [format "unit areas (um2, logic scale %.2f): %s; %.0f um2 of the SRAM column's share in the west strip" \
+  $logic_scale [join [lmap {column area} $column_area { format "%s %.0f" $column $area }] ", "] $sram_spill]

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/channels.tcl
 set stage_start [clock seconds]
 
 read_db $build/3_place.odb
@@ -15,6 +16,7 @@ set_max_fanout $cts_fanout [current_design]
 clock_tree_synthesis -sink_clustering_size $cts_fanout \
   -buf_list $cts_buffers {*}$::env(CTS_TOOL_ARGS)
 set_max_fanout 8 [current_design]
+hold_in_channels
 estimate_parasitics -placement
 source flow/skew_build.tcl
 
@@ -39,6 +41,7 @@ set_dont_touch [get_nets $clock_nets]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_in_channels
 detailed_placement
 check_placement
 

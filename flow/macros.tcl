@@ -36,18 +36,57 @@ proc snap {value grid} {
   expr {$grid * round($value / $grid)}
 }
 
+# The lower half of the pairs is stacked up from the bottom of the core and the upper half down from
+# its top, pair_gap apart, and the height to spare is left as one open band across the middle of the
+# column. A narrow gap between two pairs would hold cells whose wires can leave only at its two ends,
+# so the narrow gaps and the ends of the column are blocked for placement.
+proc row_up {value} {
+  expr {$::core_y0 + $::row_height * ceil(($value - $::core_y0) / $::row_height - 1e-6)}
+}
+proc row_down {value} {
+  expr {$::core_y0 + $::row_height * floor(($value - $::core_y0) / $::row_height + 1e-6)}
+}
+set hi_step [snap [expr {$sram_height + $pair_channel}] $row_height]
+set pair_span [expr {$hi_step + $sram_height}]
+set low_half [expr {($per_column + 1) / 2}]
+set pair_bottom {}
+set bottom $core_y0
+for {set row 0} {$row < $low_half} {incr row} {
+  dict set pair_bottom $row $bottom
+  set bottom [row_up [expr {$bottom + $pair_span + $pair_gap}]]
+}
+set top [expr {$core_y0 + $core_height}]
+for {set row [expr {$per_column - 1}]} {$row >= $low_half} {incr row -1} {
+  set bottom [row_down [expr {$top - $pair_span}]]
+  dict set pair_bottom $row $bottom
+  set top [expr {$bottom - $pair_gap}]
+}
+
 set pair_centre {}
 foreach port $ports {
   set column [expr {$port / $per_column}]
   set row [expr {$port % $per_column}]
   set x [snap [expr {$core_x0 + $west_strip + $column * ($sram_width + $west_strip)}] $site_width]
-  set y_low [expr {$core_y0 + [snap [expr {$row * $slot + ($slot - $pair_height) / 2}] $row_height]}]
-  set y_high [expr {$core_y0 + [snap [expr {$y_low - $core_y0 + $sram_height + $pair_channel}] $row_height]}]
+  set y_low [dict get $pair_bottom $row]
+  set y_high [expr {$y_low + $hi_step}]
   place_macro -macro_name [[dict get $pairs $port lo] getName] -location [list $x $y_low] -orientation MX
   place_macro -macro_name [[dict get $pairs $port hi] getName] -location [list $x $y_high] -orientation R0
   dict set pair_centre $port [expr {($y_low + $sram_height + $y_high) / 2}]
   dict set pair_box $port [list $x $y_low [expr {$x + $sram_width}] [expr {$y_high + $sram_height}]]
   dict set channel_box $port [list $x [expr {$y_low + $sram_height}] [expr {$x + $sram_width}] $y_high]
+}
+
+# NARROW GAPS
+set stacked [lsort -real -index 1 [dict values $pair_box]]
+set edges [list [list - - - $core_y0]]
+lappend edges {*}$stacked [list - [expr {$core_y0 + $core_height}] - -]
+lassign [lindex $stacked 0] left - right
+for {set i 1} {$i < [llength $edges]} {incr i} {
+  set below [lindex $edges $i-1 3]
+  set above [lindex $edges $i 1]
+  if {$above - $below > 0.0 && $above - $below < 2 * $pair_gap + 1e-6} {
+    odb::dbBlockage_create $block {*}[lmap value [list $left $below $right $above] { expr {int(round($value * $dbu))} }]
+  }
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -70,3 +109,20 @@ dict for {port box} $channel_box {
   }
   utl::info FLW 23 "[llength [$group getInsts]] cells of store $port held over its channel"
 }
+
+# WINDOW IN THE STORE COLUMN
+# The window registers are held in the store column east of the SRAMs, where the capture data leaves
+# the channels and the quarter bus runs to the lanes. Left free, the placer split them between the
+# west strip and the open band, and the capture paths wound in and out of the channels.
+set window_left [expr {$core_x0 + $west_strip + $sram_width + $macro_halo}]
+set region [odb::dbRegion_create $block window_column]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $window_left $core_y0 [expr {$window_left + $store_width}] \
+  [expr {$core_y0 + $core_height}]] { expr {int(round($value * $dbu))} }]
+set group [odb::dbGroup_create $region window_column]
+foreach inst [$block getInsts] {
+  if {[string match {u_window.*} [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+utl::info FLW 24 "[llength [$group getInsts]] window registers held in the store column"

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/channels.tcl
 set stage_start [clock seconds]
 
 read_db $build/4_cts.odb
@@ -9,47 +10,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
 
-# SRAM PIN DIODES
-# The SRAM abstract carries no antenna values, so the checker cannot see a long wire into an SRAM
-# input or out of an SRAM output. A diode is placed at each SRAM input and at each gate that an SRAM
-# drives, before the wires are drawn.
-set diode_master [$db findMaster $diode_cell]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] ok x y
-      add_diode $net $x $y
-    } else {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
-    }
-  }
-}
-global_connect
-detailed_placement
-utl::info FLW 100 "$diodes diodes at SRAM pins"
-
 # GLOBAL ROUTE
+# The SRAM abstract gives every input its gate area and every output its diffusion area, so antenna
+# repair sees the SRAM pins like any cell's, and no diodes are placed ahead of it.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -61,16 +24,20 @@ set stage 5_groute
 source flow/report_stage.tcl
 
 # REPAIR ON GLOBAL ROUTES
+# Detailed routes into the channels run longer than their global routes, so repair keeps a margin on
+# slew, load and setup here.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_in_channels
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+hold_in_channels
 detailed_placement
 check_placement
 

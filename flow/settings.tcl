@@ -26,27 +26,32 @@ set sram_m5_pitch 20.0
 # PLACEMENT
 set place_density 0.70
 set channel_density 70              ;# percent, in the SRAM channels
+set channel_logic_levels 1          ;# store logic gathered into the channels, back from the registers
 set setup_margin 0.05
 set signal_layers Metal2-Metal5
 set capture_pattern {*u_store.capture_q*}
+set reset_tree_loads 64             ;# reset nets with more loads are built as trees
+set reset_tree_fanout 7
+set reset_tree_leaf sg13g2_buf_4
+set reset_tree_buffer sg13g2_buf_16
 
 # SCAN
 set plain_flop sg13g2_dfrbp_1
 set scan_flop sg13g2_sdfrbp_1
 set lockup_latch sg13g2_dllrq_1
 set scan_chains 16
-set scan_groups {WIN_CAPTURE *u_store.capture_q* FRAMER_FILL *u_framer.fill_*}
+set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
+set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
 set schedule_corner slow
 set skew_groups {
   SRAM_CLK    -0.40 {*u_store.u_sram_*.u_macro/A_CLK *u_store.u_sram_*.u_macro/B_CLK}
   WIN_CAPTURE  0.40 {*u_store.capture_q*/CLK}
-  FRAMER_FILL  0.30 {*u_framer.fill_*/CLK}
 }
 set schedule_tolerance 0.05         ;# aim, inside the 100 ps that the groups allow
 set schedule_driver sg13g2_buf_4
@@ -58,7 +63,9 @@ set hold_area_limit 0.02
 set rc_spread 0.11                  ;# max and min RC about the platform's values
 
 # ROUTING
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
+set route_slew_margin 20            ;# percent of the slew and load limits, kept in repair on global routes
+set route_setup_margin 0.3          ;# ns
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent under the ratio
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -63,22 +63,11 @@ foreach gate [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# SRAM GATES UP THE TREE
-# Each SRAM gate joins the latest net of its branch that is early enough and has a free load, so that
-# the padding below only has to make up the rest.
-set sram_offset [lindex $skew_groups [expr {[lsearch -exact $skew_groups SRAM_CLK] + 1}]]
-foreach gate [$block getInsts] {
-  if {![string match $sram_gate_pattern [$gate getName]]} {
-    continue
-  }
+# GATES UP THE TREE
+# A gate joins the latest net of its branch that is early enough by the given shift and has a free
+# load, and its own subtree moves with it.
+proc raise_gate {gate shift} {
   set clock_pin [$gate findITerm CLK]
-  set output_net [[$gate findITerm GCLK] getNet]
-  set sram_pins [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/GCLK]] -filter "direction == input"]
-  set sram_pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $sram_pins] -filter "direction == output"]] -filter "direction == input"]
-  set shift [expr {[mean_arrival $sram_pins] - ($mean + $sram_offset)}]
-  if {$shift <= 0} {
-    continue
-  }
   set net [$clock_pin getNet]
   set gate_arrival [arrival [get_pins [$clock_pin getName]]]
   set chosen NULL
@@ -102,13 +91,53 @@ foreach gate [$block getInsts] {
   }
   if {$chosen eq "NULL"} {
     utl::warn FLW 71 "no earlier net with a free load for [$gate getName]"
-    continue
+    return
   }
   $clock_pin disconnect
   $clock_pin connect $chosen
   utl::info FLW 72 [format "%s moved to %s, %.3f ns to gain" [$gate getName] [$chosen getName] $shift]
 }
-estimate_parasitics -placement
+
+# Clock pins that a gate reaches through the buffers and delay cells of its own subtree
+proc gate_sinks {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$cell getMaster] getName]] || [string match sg13g2_dlygate* [[$cell getMaster] getName]]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins [$iterm getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# The SRAM gates move up so that the padding below only has to make up the rest. The capture gates
+# move up by what their registers arrive after the WIN_CAPTURE offset, since the capture subtree alone
+# came out later than the offset.
+foreach {pattern group} [list $sram_gate_pattern SRAM_CLK $capture_gate_pattern WIN_CAPTURE] {
+  set offset [lindex $skew_groups [expr {[lsearch -exact $skew_groups $group] + 1}]]
+  foreach gate [$block getInsts] {
+    if {[string match $pattern [$gate getName]]} {
+      set shift [expr {[mean_arrival [gate_sinks $gate]] - ($mean + $offset)}]
+      if {$shift > 0} {
+        raise_gate $gate $shift
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
 
 # PADDING
 # A driver buffer takes the group's pins of one leaf net, and delay cells go in front of it until the
@@ -165,6 +194,7 @@ foreach {group offset patterns} $skew_groups {
   }
 }
 estimate_parasitics -placement
+hold_in_channels
 detailed_placement
 estimate_parasitics -placement
 foreach {group offset patterns} $skew_groups {

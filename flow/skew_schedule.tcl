@@ -9,7 +9,3 @@ set_clock_latency -0.40 [get_pins -quiet {*u_macro/A_CLK *u_macro/B_CLK}]
 
 # WIN_CAPTURE: the read capture flops are clocked 0.40 ns late, to leave room after the 5.3 ns access.
 set_clock_latency 0.40 [get_pins -quiet -hierarchical {*u_store.capture_q*/CLK}]
-
-# FRAMER_FILL: the fill level, pointers and lane select are clocked 0.30 ns late for the lane results
-# that update them in one cycle.
-set_clock_latency 0.30 [get_pins -quiet -hierarchical {*u_framer.fill_*/CLK}]
