@@ -5,6 +5,7 @@ module band_lane (
   input  logic         scan_en,
   input  logic [1:0]   phase,
 
+  input  logic         lookup_valid,
   input  logic         assign_valid,
   input  logic [6:0]   assign_band,
   input  logic [5:0]   assign_phi,
@@ -43,7 +44,7 @@ module band_lane (
 
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (assign_valid | pending_valid_q | active_valid_q | finishing_valid_q),
+    .enable      (lookup_valid | pending_valid_q | active_valid_q | finishing_valid_q),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -317,6 +318,17 @@ module band_lane (
   end
 
   // CODES
+  // Each lane keeps its own copy of the thresholds, refreshed while its clock runs, so the
+  // compare starts next to the lane rather than at the configuration registers.
+  logic [89:0] thresholds_q;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n)
+      thresholds_q <= '0;
+    else
+      thresholds_q <= thresholds;
+  end
+
   // A code counts the thresholds at or below the peak, so thresholds out of order still give
   // a defined value.
   logic [N_STRIPS-1:0][3:0] code;
@@ -326,7 +338,7 @@ module band_lane (
       logic [3:0] count;
       count = 4'd0;
       for (int level = 0; level < N_THRESHOLDS; level++) begin
-        count = count + 4'(thresholds[6 * level +: 6] <= peak_q[strip]);
+        count = count + 4'(thresholds_q[6 * level +: 6] <= peak_q[strip]);
       end
       code[strip] = mask_q[strip] ? count : 4'd0;
     end

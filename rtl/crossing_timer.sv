@@ -6,12 +6,15 @@ module crossing_timer (
   input  logic [7:0]  latency_cfg,
   input  logic [11:0] orbit_cfg,
   output logic [1:0]  phase,
+  output logic [1:0]  phase_next,
   output logic [7:0]  store_ptr,
+  output logic [7:0]  store_ptr_next,
   output logic [11:0] centre_bcn,
   output logic        realign_flag,
   output logic [20:0] tag_hist,
   output logic [6:0]  tag_valid,
   output logic [7:0]  latency,
+  output logic [7:0]  latency_next,
   output logic        window_clear,
   output logic        phase_locked,
   output logic        ev_realign,
@@ -49,7 +52,6 @@ module crossing_timer (
   // PHASE
   // The first BCR restarts the count at phase 1, so a crossing in phase 3
   // is lengthened rather than given a start without its phase 0.
-  logic [1:0] phase_next;
   logic       crossing_start;
   logic       latency_edge;
 
@@ -149,6 +151,8 @@ module crossing_timer (
 
   // OUTPUTS
   assign phase             = phase_q;
+  assign store_ptr_next    = crossing_start ? store_ptr_q + 8'd1 : store_ptr_q;
+  assign latency_next      = latency_edge ? latency_cfg : latency_q;
   assign store_ptr         = store_ptr_q;
   assign centre_bcn        = centre_q;
   assign realign_flag      = realign_count_q != 9'd0;

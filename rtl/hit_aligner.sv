@@ -6,8 +6,8 @@ module hit_aligner (
   input  logic        port_enable,
   input  logic        hit_valid,
   input  logic [15:0] hit_word,
-  input  logic [1:0]  phase,
-  input  logic [2:0]  store_ptr,
+  input  logic [1:0]  phase_next,
+  input  logic [2:0]  store_ptr_next,
   input  logic [20:0] tag_hist,
   input  logic [6:0]  tag_valid,
   output logic [63:0] line_data,
@@ -19,6 +19,22 @@ module hit_aligner (
 
   logic [7:0][3:0]       slot_valid;
   logic [7:0][3:0][12:0] slot_data; // strip, charge
+
+  // LOCAL TIMING COPIES
+  // The line select and clear follow a local copy of the phase and pointer, loaded from the
+  // timer's next values, so the broadcast from the timer is a register-to-register path.
+  logic [1:0] phase;
+  logic [2:0] store_ptr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase     <= 2'd3;
+      store_ptr <= 3'd7;
+    end else begin
+      phase     <= phase_next;
+      store_ptr <= store_ptr_next;
+    end
+  end
 
   // TAG RESOLUTION
   logic [6:0] tag_match;

@@ -3,9 +3,9 @@ module hit_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [1:0]  phase,
-  input  logic [7:0]  store_ptr,
-  input  logic [7:0]  latency,
+  input  logic [1:0]  phase_next,
+  input  logic [7:0]  store_ptr_next,
+  input  logic [7:0]  latency_next,
   input  logic        parity_inject,
   input  logic [63:0] line_data,
   input  logic        line_empty,
@@ -27,6 +27,25 @@ module hit_store (
   logic [63:0] capture_q;
   logic [31:0] read_data_lo;
   logic [31:0] read_data_hi;
+
+  // LOCAL TIMING COPIES
+  // Each store keeps its own copy of the phase, pointer and latency, loaded from the timer's next
+  // values, so the broadcast from the timer is a register-to-register path.
+  logic [1:0] phase;
+  logic [7:0] store_ptr;
+  logic [7:0] latency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase     <= 2'd3;
+      store_ptr <= 8'd255;
+      latency   <= 8'd100;
+    end else begin
+      phase     <= phase_next;
+      store_ptr <= store_ptr_next;
+      latency   <= latency_next;
+    end
+  end
 
   // CLOCK GATES
   logic root_clk;

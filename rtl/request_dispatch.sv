@@ -21,6 +21,7 @@ module request_dispatch #(
   output logic [10:0]        table_read_data,
 
   input  logic [N_LANES-1:0] lane_free,
+  output logic               lookup_valid,
   output logic [N_LANES-1:0] assign_valid,
   output logic [6:0]         assign_band,
   output logic [5:0]         assign_phi,
@@ -142,5 +143,8 @@ module request_dispatch #(
   // The lane start reaches this unit through lane_free, so the phase is left unused.
   logic unused_phase;
   assign unused_phase = ^phase;
+
+  // The lanes open their clocks on the registered request, ahead of the lookup.
+  assign lookup_valid = valid_q;
 
 endmodule

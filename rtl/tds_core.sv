@@ -109,12 +109,15 @@ module tds_core #(
 
   // CROSSING TIMING
   logic [1:0]  phase;
+  logic [1:0]  phase_next;
   logic [7:0]  store_ptr;
+  logic [7:0]  store_ptr_next;
   logic [11:0] centre_bcn;
   logic        realign_flag;
   logic [20:0] tag_hist;
   logic [6:0]  tag_valid;
   logic [7:0]  latency;
+  logic [7:0]  latency_next;
   logic        window_clear;
   logic        phase_locked;
   logic        bcr_q;
@@ -134,12 +137,15 @@ module tds_core #(
     .latency_cfg       (latency_cfg),
     .orbit_cfg         (orbit_cfg),
     .phase             (phase),
+    .phase_next        (phase_next),
     .store_ptr         (store_ptr),
+    .store_ptr_next    (store_ptr_next),
     .centre_bcn        (centre_bcn),
     .realign_flag      (realign_flag),
     .tag_hist          (tag_hist),
     .tag_valid         (tag_valid),
     .latency           (latency),
+    .latency_next      (latency_next),
     .window_clear      (window_clear),
     .phase_locked      (phase_locked),
     .ev_realign        (ev_realign),
@@ -185,8 +191,8 @@ module tds_core #(
       .port_enable   (port_enable[p]),
       .hit_valid     (pop_valid[p]),
       .hit_word      (pop_word[p]),
-      .phase         (phase),
-      .store_ptr     (store_ptr[2:0]),
+      .phase_next    (phase_next),
+      .store_ptr_next (store_ptr_next[2:0]),
       .tag_hist      (tag_hist),
       .tag_valid     (tag_valid),
       .line_data     (line_data[p]),
@@ -200,9 +206,9 @@ module tds_core #(
       .clk          (core_clk),
       .rst_n        (core_reset_n),
       .scan_en      (scan_en),
-      .phase        (phase),
-      .store_ptr    (store_ptr),
-      .latency      (latency),
+      .phase_next     (phase_next),
+      .store_ptr_next (store_ptr_next),
+      .latency_next   (latency_next),
       .parity_inject (parity_inject),
       .line_data    (line_data[p]),
       .line_empty   (line_empty[p]),
@@ -235,6 +241,7 @@ module tds_core #(
   logic [6:0]         table_read_addr;
   logic [10:0]        table_read_data;
   logic [N_LANES-1:0] lane_free;
+  logic               lookup_valid;
   logic [N_LANES-1:0] assign_valid;
   logic [6:0]         assign_band;
   logic [5:0]         assign_phi;
@@ -262,6 +269,7 @@ module tds_core #(
     .table_read_addr    (table_read_addr),
     .table_read_data    (table_read_data),
     .lane_free          (lane_free),
+    .lookup_valid       (lookup_valid),
     .assign_valid       (assign_valid),
     .assign_band        (assign_band),
     .assign_phi         (assign_phi),
@@ -281,6 +289,7 @@ module tds_core #(
       .rst_n              (core_reset_n),
       .scan_en            (scan_en),
       .phase              (phase),
+      .lookup_valid       (lookup_valid),
       .assign_valid       (assign_valid[l]),
       .assign_band        (assign_band),
       .assign_phi         (assign_phi),
