@@ -38,10 +38,11 @@ def stage_summary(path, stage):
 
 
 def main():
-    if len(sys.argv) != 5:
-        print("usage: flow_gate.py REPORT_DIR DATABASE STAGE PENDING")
+    if len(sys.argv) != 6:
+        print("usage: flow_gate.py REPORT_DIR DATABASE STAGE PENDING ROUTED")
         return 2
     reports, database, stage, pending = Path(sys.argv[1]), sys.argv[2], sys.argv[3], sys.argv[4]
+    routed = sys.argv[5] == "1"
     failures = []
     try:
         excused = pending_keys(pending)
@@ -53,7 +54,7 @@ def main():
 
     for key in ("placement_illegal", "macro_illegal", "supply_unconnected", "unrouted_nets"):
         if key not in gate:
-            if key == "unrouted_nets" and stage not in ("route", "final"):
+            if key == "unrouted_nets" and not routed:
                 continue
             failures.append((f"flow_{key}", f"{key} missing from the report"))
             continue
@@ -69,9 +70,12 @@ def main():
             elif float(value) < 0:
                 failures.append((f"flow_{side}_slack", f"{name} {value} ns"))
 
-    for key in ("overflow", "router_violations"):
-        if key in summary and summary[key] not in ("0", "0.0"):
-            failures.append((f"flow_{key}", f"{key} {summary[key]}"))
+    if routed:
+        value = summary.get("drc")
+        if value is None or not value.isdigit():
+            failures.append(("flow_router_violations", f"router violation count unreadable: {value}"))
+        elif int(value) != 0:
+            failures.append(("flow_router_violations", f"{value} router violations"))
 
     status = 0
     for key, text in failures:
