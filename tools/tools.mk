@@ -25,3 +25,7 @@ EQUIV_TEMPLATE = tools/equiv.yaml.in
 
 # TOOLS THAT CI NEEDS
 TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+
+# ROUTED NETLIST EQUIVALENCE
+# The scan outputs carry chain data in the layout and are taken off both designs.
+EQUIV_REF_ROUTED = $(EQUIV_REF) --remove-port scan_out
