@@ -89,7 +89,7 @@ for {set i 1} {$i < [llength $edges]} {incr i} {
   }
 }
 
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo
 
 # STORE REGISTERS IN THEIR CHANNEL
 # The write, address and capture registers of each store are held in a region over their channel, so
