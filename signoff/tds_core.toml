@@ -29,7 +29,7 @@ extra_rules = false
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
