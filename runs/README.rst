@@ -12,6 +12,6 @@ run    commit   stage        WNS ns   TNS ns    hold ns   overflow  DRC    area 
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
 P2     b9f3fbd  placement    −0.46    −12.64    n/a       n/a       n/a    1,526,351   p2_first_placement
 P3     9a42d9b  placement    −2.25    −2.25     n/a       n/a       n/a    1,523,379   p3_scan_crossing
-=====  =======  ===========  =======  ========  ========  ========  =====  =====P5     c1157fa  placement    +0.19    0.00      n/a       n/a       n/a    1,529,458   p5_placement_met
+P5     c1157fa  placement    +0.19    0.00      n/a       n/a       n/a    1,529,458   p5_placement_met
 R1     fcbbfbe  routed       −0.904   −75.36    −3.187    0         0      1,655,618   r1_first_signoff
-=====  ==================
+=====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
