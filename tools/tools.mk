@@ -13,7 +13,8 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 
 # The router's tree builder spends skew on timing and picks weak inverters unless told, so the tree is
 # built of buffers with sharp edges and no copied gates, and the schedule is then built by the flow.
-export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones
+# -max_skew stops it from delaying whole branches for data paths, which had made every sink later.
+export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones -max_skew 0.3
 
 # EQUIVALENCE
 # The reference keeps scan_out, which the RTL drives low, so the proof covers it too.
