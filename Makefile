@@ -28,7 +28,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard mk/*.mk)
 
-.PHONY: all synth floorplan place cts route final schedule equiv image clean FORCE
+.PHONY: all synth floorplan place cts route eco final schedule equiv image clean FORCE
 all: final schedule
 
 # CONTENT STAMPS
@@ -103,14 +103,27 @@ $(BUILD)/route.sum: $(BUILD)/4_cts.odb $(SYNTH_SDC) $(ROUTE_SCRIPTS) FORCE
 $(BUILD)/5_route.odb: $(BUILD)/route.sum
 	$(PNR_RUN) -log $(BUILD)/logs/5_route.log flow/route.tcl >/dev/null
 
+# ECO ON EXTRACTED WIRES
+# Hold and electrical limits are repaired on the extracted routes, and only the touched nets are
+# routed again.
+eco: $(BUILD)/5_eco.odb
+
+ECO_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco.tcl
+
+$(BUILD)/eco.sum: $(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS))
+
+$(BUILD)/5_eco.odb: $(BUILD)/eco.sum
+	$(PNR_RUN) -log $(BUILD)/logs/5_eco.log flow/eco.tcl >/dev/null
+
 # FINAL DATABASE, DEF, GDS AND PICTURE
 # The DEF is written before extraction, and the GDS is merged from it with the kit's cell and SRAM views.
 final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 
 FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) flow/final.tcl
 
-$(BUILD)/final.sum: $(BUILD)/5_route.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
-	$(call stamp,$(BUILD)/5_route.odb $(SYNTH_SDC) $(FINAL_SCRIPTS))
+$(BUILD)/final.sum: $(BUILD)/5_eco.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/5_eco.odb $(SYNTH_SDC) $(FINAL_SCRIPTS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/final.sum
 	$(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/final.tcl >/dev/null

@@ -22,20 +22,17 @@ set build $::env(BUILD)
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # WIRE RC
-# The platform's values are nominal, so the slow corner takes them raised by the RC spread and the
-# fast corner lowered by it.
+# The fitted values are nominal, so the slow corner takes them raised by the RC spread and the fast
+# corner lowered by it. Vias and Metal1 keep the platform's values.
 source $::env(PLATFORM_DIR)/setRC.tcl
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-set rc_lines [split [read $rc_file] \n]
-close $rc_file
 foreach {corner scale} [list slow [expr {1 + $rc_spread}] fast [expr {1 - $rc_spread}]] {
-  foreach line $rc_lines {
-    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
-      set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
-        -capacitance [expr {$capacitance * $scale}]
-    } elseif {[regexp {^set_wire_rc (-\S+) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
-      set_wire_rc -corner $corner $kind -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
-    }
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * $scale}] \
+      -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach {kind values} [list -signal $signal_wire_rc -clock $clock_wire_rc] {
+    lassign $values resistance capacitance
+    set_wire_rc -corner $corner $kind -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
   }
 }
 

@@ -1,7 +1,7 @@
 source flow/corners.tcl
 set stage_start [clock seconds]
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SYNTH_SDC)
 set block [ord::get_db_block]

@@ -55,13 +55,29 @@ set skew_groups {
   WIN_CAPTURE  0.40 {*u_store.capture_q*/CLK}
 }
 set schedule_tolerance 0.05         ;# aim, inside the 100 ps that the groups allow
+# Aims against the planned offsets on estimated wires. Extraction moved SRAM_CLK 50 to 75 ps later
+# against the mean (runs 23 and 25), and WIN_CAPTURE holds the latest sink under the 3.0 ns limit.
+set schedule_aim {SRAM_CLK -0.06 WIN_CAPTURE -0.03}
+set early_window 0.25               ;# ns before the mean on estimated wires, about 0.22 ns extracted
 set schedule_driver sg13g2_buf_4
 set sram_clock_driver sg13g2_buf_8
 set schedule_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set hold_margin 0.10                ;# SRAM data inputs need it at the fast corner
 set hold_cell_pattern {hold[0-9]*}  ;# name that hold repair gives its cells
 set hold_area_limit 0.02
-set rc_spread 0.11                  ;# max and min RC about the platform's values
+set rc_spread 0.11                  ;# max and min RC about the nominal values
+
+# WIRE RC
+# Fitted to the extracted parasitics of a routed run (kohm and pF per um). The platform's values have
+# about six times the resistance and up to half the capacitance, so long nets were judged wrongly.
+set layer_rc {
+  Metal2 4.4e-4 2.12e-4
+  Metal3 4.4e-4 2.01e-4
+  Metal4 4.4e-4 2.05e-4
+  Metal5 4.4e-4 1.55e-4
+}
+set signal_wire_rc {4.4e-4 2.05e-4}
+set clock_wire_rc {4.4e-4 1.65e-4}    ;# clock nets have wider spacing
 
 # ROUTING
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
@@ -70,3 +86,8 @@ set route_setup_margin 0.3          ;# ns
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent under the ratio
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+set eco_hold_margin 0.05            ;# ns, on extracted wires at both corners
+set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
+set eco_clock_delay sg13g2_buf_2

@@ -124,13 +124,13 @@ proc gate_sinks {gate} {
 }
 
 # The SRAM gates move up so that the padding below only has to make up the rest. The capture gates
-# move up by what their registers arrive after the WIN_CAPTURE offset, since the capture subtree alone
-# came out later than the offset.
+# move up by what their latest register arrives after the WIN_CAPTURE offset, so that the padding can
+# bring every leaf up to it and the latest capture flop stays under the insertion limit.
 foreach {pattern group} [list $sram_gate_pattern SRAM_CLK $capture_gate_pattern WIN_CAPTURE] {
-  set offset [lindex $skew_groups [expr {[lsearch -exact $skew_groups $group] + 1}]]
+  set offset [expr {[lindex $skew_groups [expr {[lsearch -exact $skew_groups $group] + 1}]] + [dict get $schedule_aim $group]}]
   foreach gate [$block getInsts] {
     if {[string match $pattern [$gate getName]]} {
-      set shift [expr {[mean_arrival [gate_sinks $gate]] - ($mean + $offset)}]
+      set shift [expr {[tcl::mathfunc::max {*}[lmap pin [gate_sinks $gate] { arrival $pin }]] - ($mean + $offset)}]
       if {$shift > 0} {
         raise_gate $gate $shift
       }
@@ -189,10 +189,27 @@ foreach {group offset patterns} $skew_groups {
   }
   set index 0
   dict for {net pins} $by_net {
-    incr schedule_cells [pad_pins $pins [expr {$mean + $offset}] [string tolower $group]_$index]
+    incr schedule_cells [pad_pins $pins [expr {$mean + $offset + [dict get $schedule_aim $group]}] [string tolower $group]_$index]
     incr index
   }
 }
+
+# EARLY BRANCHES
+# Leaf nets of unscheduled registers that arrive far before the mean are padded up, so that the skew
+# outside the groups stays under its limit. The late end cannot be pulled in after the tree.
+set by_net {}
+foreach pin $unscheduled {
+  dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set early_cells 0
+set index 0
+dict for {net pins} $by_net {
+  if {[mean_arrival $pins] < $mean - $early_window} {
+    incr early_cells [pad_pins $pins [expr {$mean - $early_window + $schedule_tolerance}] early_$index]
+    incr index
+  }
+}
+utl::info FLW 76 "$early_cells cells on $index early leaf nets"
 estimate_parasitics -placement
 hold_in_channels
 detailed_placement
