@@ -20,6 +20,8 @@ hold_in_channels
 estimate_parasitics -placement
 source flow/skew_build.tcl
 
+source flow/scan_balance.tcl
+
 # TIMING WITH THE TREE
 # The SDC is read again with the tree built, so that the port budgets count from its mean arrival.
 # The placement's latencies on the group pins are not read here: the tree now holds the offsets.

@@ -59,6 +59,11 @@ source flow/skew_schedule.tcl
 source flow/reset_tree.tcl
 cell_count "after the reset tree"
 
+# PORT BUFFERS
+# Each port that switches drives or sees one buffer at its pin, the pin of a hardened block's edge.
+buffer_ports -inputs -outputs
+cell_count "after port buffers"
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

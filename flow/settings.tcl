@@ -79,6 +79,12 @@ set layer_rc {
 set signal_wire_rc {4.4e-4 2.05e-4}
 set clock_wire_rc {4.4e-4 1.65e-4}    ;# clock nets have wider spacing
 
+# SCAN CLOCK BALANCE
+set scan_sdc constraints/scan_shift.sdc
+set scan_balance_cell sg13g2_dlygate4sd3_1
+set scan_balance_cells 8                ;# at most, on each branch
+set scan_balance_tolerance 0.10         ;# ns below the clk_core mean at the slow corner
+
 # ROUTING
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
 set route_slew_margin 20            ;# percent of the slew and load limits, kept in repair on global routes
