@@ -1,8 +1,8 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_TARGET ?= route
-CI_STAGE ?= 5_route
-CI_DATABASE ?= 5_route
+CI_TARGET ?= final
+CI_STAGE ?= 6_final
+CI_DATABASE ?= 6_final
 CI_ROUTED ?= 1
 SIGNOFF_CONFIG := signoff/tds_core.toml
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage

@@ -1,14 +1,14 @@
 # ROUTED NETLIST AGAINST THE RTL
-# The netlist of the routed database is proved equal to the RTL in the functional mode, with
+# The netlist of the final routed database is proved equal to the RTL in the functional mode, with
 # scan_en and test_mode held low and the scan outputs taken off both sides.
 ROUTED_EQUIV_DIR = $(abspath $(realpath $(BUILD)))/equiv_routed
 
 .PHONY: equiv-routed
 
 equiv-routed: EQUIV_DIR = $(ROUTED_EQUIV_DIR)
-equiv-routed: $(BUILD)/5_route.odb
+equiv-routed: $(BUILD)/6_final.odb
 	rm -rf $(ROUTED_EQUIV_DIR) && mkdir -p $(ROUTED_EQUIV_DIR)/in
-	NETLIST_DB=$(BUILD)/5_route.odb NETLIST_OUT=$(ROUTED_EQUIV_DIR)/routed.v $(NETLIST_WRITE) \
+	NETLIST_DB=$(BUILD)/6_final.odb NETLIST_OUT=$(ROUTED_EQUIV_DIR)/routed.v $(NETLIST_WRITE) \
 		>$(BUILD)/logs/equiv_routed_netlist.log 2>&1
 	python3 scripts/drop_port.py scan_out $(ROUTED_EQUIV_DIR)/routed.v $(ROUTED_EQUIV_DIR)/in/net.v
 	cp -r $(STAGES_DIR) $(ROUTED_EQUIV_DIR)/in/stages

@@ -37,6 +37,16 @@ def stage_summary(path, stage):
     return found
 
 
+def last_router_count(path):
+    count = None
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        pairs = dict(zip(fields[0::2], fields[1::2]))
+        if fields[:1] == ["stage"] and "drc" in pairs:
+            count = pairs["drc"]
+    return count
+
+
 def main():
     if len(sys.argv) != 6:
         print("usage: flow_gate.py REPORT_DIR DATABASE STAGE PENDING ROUTED")
@@ -71,7 +81,8 @@ def main():
                 failures.append((f"flow_{side}_slack", f"{name} {value} ns"))
 
     if routed:
-        value = summary.get("drc")
+        # The router's count comes from the last stage that routed (the final stage only extracts).
+        value = summary.get("drc", last_router_count(reports / "stages.txt"))
         if value is None or not value.isdigit():
             failures.append(("flow_router_violations", f"router violation count unreadable: {value}"))
         elif int(value) != 0:
