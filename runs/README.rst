@@ -5,7 +5,9 @@ Each row is one run of the flow at full size, at 8 threads, from the commit
 named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
-A record in this folder explains each run that decided something.
+A record in this folder explains each run that decided something. The R1 row
+gives the figures of its sign-off run, with hold over both modes. The R2 and R3
+rows give the flow's own report after extraction, functional mode only.
 
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
 run    commit   stage        WNS ns   TNS ns    hold ns   overflow  DRC    area um2    record
@@ -14,4 +16,6 @@ P2     b9f3fbd  placement    −0.46    −12.64    n/a       n/a       n/a    1
 P3     9a42d9b  placement    −2.25    −2.25     n/a       n/a       n/a    1,523,379   p3_scan_crossing
 P5     c1157fa  placement    +0.19    0.00      n/a       n/a       n/a    1,529,458   p5_placement_met
 R1     fcbbfbe  routed       −0.904   −75.36    −3.187    0         0      1,655,618   r1_first_signoff
+R2     40dd09e  routed       +0.03    0.00      +0.02     0         0      1,658,521   r3_closure
+R3     6154663  routed, ECO  +0.37    0.00      +0.05     0         0      1,677,059   r3_closure
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
