@@ -78,8 +78,11 @@ dict for {net entries} $by_net {
 }
 utl::info FLW 121 [format "%d early clock leaves delayed, mean %.3f ns" $early_nets $mean]
 
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+
+# Hold cells in front of the SRAM pins slow their edges, so slew is repaired once more.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_in_channels
 
 # Cells that kept their master and place are locked while the others are legalized, so that only

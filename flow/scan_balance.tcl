@@ -56,5 +56,12 @@ foreach {clock mux_pin} $scan_mux_pins {
     $clock $count $arrival $target]
 }
 
+# Repair would take the delay cells for surplus buffers on an untimed net, so they are kept.
+set balance_cells [get_cells -quiet scan_balance_*]
+if {[llength $balance_cells]} {
+  set_dont_touch $balance_cells
+  set_dont_touch [get_nets -quiet scan_balance_*]
+}
+
 delete_clock -all
 unset_case_analysis [get_ports {test_mode scan_en}]
