@@ -108,7 +108,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum
 # routed again.
 eco: $(BUILD)/5_eco.odb
 
-ECO_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco.tcl
+ECO_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/scan_shift.sdc
 
 $(BUILD)/eco.sum: $(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS))

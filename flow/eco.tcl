@@ -81,6 +81,16 @@ utl::info FLW 121 [format "%d early clock leaves delayed, mean %.3f ns" $early_n
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 
+# HOLD IN SCAN SHIFT
+# Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
+# constraints never time, so hold is repaired once more with the scan constraints loaded.
+delete_clock -all
+read_sdc $scan_sdc
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+delete_clock -all
+unset_case_analysis [get_ports {test_mode scan_en}]
+read_sdc $::env(SYNTH_SDC)
+
 # Hold cells in front of the SRAM pins slow their edges, so slew is repaired once more.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_in_channels

@@ -44,13 +44,28 @@ foreach {clock mux_pin} $scan_mux_pins {
   lassign [$mux_inst getLocation] x y
   set count 0
   set arrival [scan_mean_arrival [dict get $scan_samples $clock]]
-  while {$target - $arrival > $scan_balance_tolerance && $count < $scan_balance_cells} {
-    insert_buffer -load_pins [get_pins $mux_pin] -buffer_cell $scan_balance_cell \
-      -buffer_name "scan_balance_${clock}_$count" -net_name "scan_balance_${clock}_$count" \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr count
-    estimate_parasitics -placement
-    set arrival [scan_mean_arrival [dict get $scan_samples $clock]]
+
+  # Delay cells while the gap is over half of one, then buffers for the rest, so the branch
+  # neither stops short nor overshoots by a whole delay cell.
+  set step 0.0
+  foreach {cell limit} [list $scan_balance_cell $scan_balance_cells $scan_balance_fine_cell $scan_balance_fine_cells] {
+    set added 0
+    while {$added < $limit} {
+      set gap [expr {$target - $arrival}]
+      if {$gap <= $scan_balance_tolerance || ($step > 0.0 && $gap < $step / 2.0)} {
+        break
+      }
+      insert_buffer -load_pins [get_pins $mux_pin] -buffer_cell $cell \
+        -buffer_name "scan_balance_${clock}_$count" -net_name "scan_balance_${clock}_$count" \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+      incr added
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [scan_mean_arrival [dict get $scan_samples $clock]]
+      set step [expr {$arrival - $previous}]
+    }
+    set step 0.0
   }
   utl::info FLW 61 [format "scan_clk into %s: %d delay cells, mean %.3f ns against %.3f ns for clk_core" \
     $clock $count $arrival $target]

@@ -83,7 +83,9 @@ set clock_wire_rc {4.4e-4 1.65e-4}    ;# clock nets have wider spacing
 set scan_sdc constraints/scan_shift.sdc
 set scan_balance_cell sg13g2_dlygate4sd3_1
 set scan_balance_cells 8                ;# at most, on each branch
-set scan_balance_tolerance 0.10         ;# ns below the clk_core mean at the slow corner
+set scan_balance_tolerance 0.08         ;# ns below the clk_core mean at the slow corner
+set scan_balance_fine_cell sg13g2_buf_2
+set scan_balance_fine_cells 6
 
 # ROUTING
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
