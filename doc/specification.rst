@@ -306,50 +306,56 @@ fill level. The idle standard-cell power must be at most 15% of full load.
 Size
 ----
 
-The first synthesis at N_LANES = 4 (run P2 in runs/) gave 69,870 cells: 64,589
-logic cells without buffers, 12,616 registers and the 12 SRAMs, with
-1,225,945 µm² of standard cells. The plan had assumed about 110,000 cells and
-2.0 mm². The planned size of this specification is therefore 70,000 synthesized
-cells and 1.43 mm² of standard cells after the scan swap, about 83,000 cells
-after placement repair. The design was neither padded nor cut.
+The first synthesis at N_LANES = 4 (run P2 in runs/) gave 69,870 cells, and
+the frozen RTL (commit 40dd09e) gives 70,053 cells with 13,129 registers and
+the 12 SRAMs. The plan had assumed about 110,000 cells and 2.0 mm². The planned
+size of this specification is therefore 70,000 synthesized cells and 1.46 mm²
+of standard cells after the scan swap, about 84,000 cells after placement
+repair. The design was neither padded nor cut.
 
 Floorplan
 ---------
 
-The outline follows from the cell area after the scan swap, at 62% of the core
-area outside the macros, with the core 1.5 times as tall as it is wide:
+The outline is derived from the frozen design: the cell area after the scan
+swap, at 62% of the core area outside the macros, with the core 1.5 times as
+tall as it is wide.
 
 ===============================================  ==============
 quantity                                         value
 ===============================================  ==============
-standard-cell area after the scan swap           1,432,394 µm²
-core area outside the macros (÷ 0.62)            2,310,313 µm²
+standard-cell area after the scan swap           1,463,076 µm²
+core area outside the macros (÷ 0.62)            2,359,800 µm²
 macros, 12 × 702.83 × 136.97 µm                  1,155,200 µm²
-core area                                        3,465,513 µm²
-core width × height (1 : 1.5, whole sites)       1520.16 × 2279.34 µm
-die (30.24 µm margin on each side)               1580.64 × 2339.82 µm
+core area                                        3,515,000 µm²
+core width × height (1 : 1.5, whole sites)       1530.72 × 2294.46 µm
+die (30.24 µm margin on each side)               1591.20 × 2354.94 µm
+die area                                         3.747 mm²
 ===============================================  ==============
 
 The six SRAM pairs stack along the west edge in one column. Each pair is the
 lower macro mirrored (MX) under the upper one (R0), so that the pins of both,
 which lie on one long edge of the macro, face a 60 µm channel between them. A
-pair is 333.9 µm tall, and the six take 2053.6 µm of the 2279.3 µm core, so
-each pair gets a slot of 379.9 µm. The store registers of each port (write
-data, address and capture flops) are held in a region over their channel, so
-that the SRAM read data reaches the capture flops over a short wire.
+pair is 333.9 µm tall. The pairs stack 10 µm apart from the bottom and from
+the top of the core, with one open band in the middle, because narrow gaps
+between pairs trapped cells whose wires could only leave at both ends. The
+store registers of each port (write data, address and capture flops) are held
+in a region over their channel, so that the SRAM read data reaches the capture
+flops over a short wire, and cells that stand in a channel join its group.
 
 From west to east the core has five columns. Their widths come from the
-synthesized area of the units in them, each sized to start at 62%:
+synthesized area of the units in them, each sized to start at 62%. The west
+strip also takes the part of the aligners that the SRAM column cannot hold.
+The densities after placement of run R5 are given too:
 
-===========  ========  ==================================================
-column       width µm  contents
-===========  ========  ==================================================
-receivers    145.9     input registers and FIFOs, ``rx_clk`` tree
-SRAMs        702.8     six SRAM pairs, aligners in the gaps beside them
-stores       95.0      window registers and the 252-bit bus
-lanes        403.1     four lanes, dispatcher and band table at the south
-east         173.3     framer, link registers, configuration at the north
-===========  ========  ==================================================
+===========  ========  ==========  ================================================
+column       width µm  placed      contents
+===========  ========  ==========  ================================================
+receivers    244.3     73.7%       input registers and FIFOs, aligners, rx_clk tree
+SRAMs        702.8     48.7%       six SRAM pairs with their channels
+stores       92.6      43.3%       window registers and the 252-bit bus
+lanes        321.5     73.4%       four lanes, dispatcher and band table
+east         169.4     73.8%       framer, link registers, configuration
+===========  ========  ==========  ================================================
 
 Pins sit on the edges in port order: receiver *p*'s pins at the height of its
 SRAM pair (port 0 at the south), requests on the south edge under the lanes,
