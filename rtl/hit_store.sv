@@ -120,7 +120,9 @@ module hit_store (
   end
 
   // READ
-  // An address is read only once it has been written since reset.
+  // An address is read only once it has been written since reset. The address register loads every
+  // cycle, since the SRAM takes it only with the read enable of phase 0, and this keeps the phase
+  // decode off its path.
   logic       read_allowed;
   logic [7:0] read_addr_next;
 
@@ -139,8 +141,7 @@ module hit_store (
         written_count_q <= written_count_q + 9'd1;
       write_enable_q <= line_written;
       read_enable_q  <= (phase == 2'd3) & ~asleep_q & read_allowed;
-      if (phase == 2'd3)
-        read_addr_q <= read_addr_next;
+      read_addr_q    <= read_addr_next;
       read_done_q <= (phase == 2'd0) & read_enable_q;
     end
   end
