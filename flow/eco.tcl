@@ -86,7 +86,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 # constraints never time, so hold is repaired once more with the scan constraints loaded.
 delete_clock -all
 read_sdc $scan_sdc
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1
 delete_clock -all
 unset_case_analysis [get_ports {test_mode scan_en}]
 read_sdc $::env(SYNTH_SDC)
