@@ -307,7 +307,7 @@ Size
 ----
 
 The first synthesis at N_LANES = 4 (run P2 in runs/) gave 69,870 cells, and
-the frozen RTL (commit 40dd09e) gives 70,053 cells with 13,129 registers and
+the frozen RTL (commit a9ac045) gives 69,974 cells with 13,129 registers and
 the 12 SRAMs. The plan had assumed about 110,000 cells and 2.0 mm². The planned
 size of this specification is therefore 70,000 synthesized cells and 1.46 mm²
 of standard cells after the scan swap, about 84,000 cells after placement
@@ -323,10 +323,10 @@ tall as it is wide.
 ===============================================  ==============
 quantity                                         value
 ===============================================  ==============
-standard-cell area after the scan swap           1,463,076 µm²
-core area outside the macros (÷ 0.62)            2,359,800 µm²
+standard-cell area after the scan swap           1,462,185 µm²
+core area outside the macros (÷ 0.62)            2,358,363 µm²
 macros, 12 × 702.83 × 136.97 µm                  1,155,200 µm²
-core area                                        3,515,000 µm²
+core area                                        3,513,563 µm²
 core width × height (1 : 1.5, whole sites)       1530.72 × 2294.46 µm
 die (30.24 µm margin on each side)               1591.20 × 2354.94 µm
 die area                                         3.747 mm²
@@ -345,16 +345,16 @@ flops over a short wire, and cells that stand in a channel join its group.
 From west to east the core has five columns. Their widths come from the
 synthesized area of the units in them, each sized to start at 62%. The west
 strip also takes the part of the aligners that the SRAM column cannot hold.
-The densities after placement of run R5 are given too:
+The densities after placement of run R6 are given too:
 
 ===========  ========  ==========  ================================================
 column       width µm  placed      contents
 ===========  ========  ==========  ================================================
-receivers    244.3     73.7%       input registers and FIFOs, aligners, rx_clk tree
-SRAMs        702.8     48.7%       six SRAM pairs with their channels
-stores       92.6      43.3%       window registers and the 252-bit bus
-lanes        321.5     73.4%       four lanes, dispatcher and band table
-east         169.4     73.8%       framer, link registers, configuration
+receivers    243.8     73.6%       input registers and FIFOs, aligners, rx_clk tree
+SRAMs        702.8     47.8%       six SRAM pairs with their channels
+stores       92.2      43.3%       window registers and the 252-bit bus
+lanes        322.9     72.6%       four lanes, dispatcher and band table
+east         169.0     74.1%       framer, link registers, configuration
 ===========  ========  ==========  ================================================
 
 Pins sit on the edges in port order: receiver *p*'s pins at the height of its

@@ -5,9 +5,10 @@ Each row is one run of the flow at full size, at 8 threads, from the commit
 named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
-A record in this folder explains each run that decided something. The R1 row
-gives the figures of its sign-off run, with hold over both modes. The R2 and R3
-rows give the flow's own report after extraction, functional mode only.
+A record in this folder explains each run that decided something. The R1 and R6
+rows give the figures of their whole sign-off runs, with hold over both modes,
+and runs/signoff.csv holds R6's recorded figures. The other routed rows give
+the flow's own report after extraction, functional mode only.
 
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
 run    commit   stage        WNS ns   TNS ns    hold ns   overflow  DRC    area um2    record
@@ -18,4 +19,8 @@ P5     c1157fa  placement    +0.19    0.00      n/a       n/a       n/a    1,529
 R1     fcbbfbe  routed       −0.904   −75.36    −3.187    0         0      1,655,618   r1_first_signoff
 R2     40dd09e  routed       +0.03    0.00      +0.02     0         0      1,658,521   r3_closure
 R3     6154663  routed, ECO  +0.37    0.00      +0.05     0         0      1,677,059   r3_closure
+R4     edb20a1  routed, ECO  −0.02    −0.02     +0.08     0         0      1,682,128   r6_signoff
+R5     15f7490  routed, ECO  −0.20    −0.20     +0.08     0         0      1,682,499   r6_signoff
+R6     3c4f4e5  routed, ECO  +0.398   0.00      −0.196    0         0      1,707,222   r6_signoff
+R7     afabc97  routed, ECO  +0.61    0.00      +0.09     0         0      1,707,109   r6_signoff
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
