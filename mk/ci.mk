@@ -7,7 +7,7 @@ CI_ROUTED ?= 1
 SIGNOFF_CONFIG := signoff/tds_core.toml
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci check-tools ci-function ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-equiv ci-equiv-routed
+.PHONY: ci check-tools ci-function ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-scan ci-equiv ci-equiv-routed
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
@@ -33,7 +33,7 @@ ci-equiv:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-equiv ci-equiv-routed; do \
+	for step in ci-function ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-scan ci-equiv ci-equiv-routed; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
 	  else failed=$$((failed + 1)); echo "CI step $$step FAILED"; fi; \
@@ -52,3 +52,7 @@ ci-gate-faults:
 
 ci-equiv-routed:
 	$(MAKE) equiv-routed
+
+# Shift through every chain of the final routed netlist.
+ci-scan:
+	$(MAKE) scan-sim

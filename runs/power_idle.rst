@@ -28,5 +28,19 @@ flops behind clock gates    90.3%      95.9%
 ==========================  =========  =========
 
 The run on the placed netlist at b3547ab, with wires estimated from placement,
-gave 16.4%. The figure on the routed netlist with extracted parasitics is not
-measured yet.
+gave 16.4%. On the routed netlist of R6 (commit 3c4f4e5) with extracted
+parasitics, still at the typical corner, the clock tree's own power counts in
+full, and the figures are:
+
+==========================  =========
+figure                      R6
+==========================  =========
+full load, cells            108.6 mW
+idle, cells                 15.5 mW
+idle against full load      14.3%
+flops behind clock gates    95.0%
+==========================  =========
+
+Of the 15.5 mW of idle power, 7.7 mW is clock power, mostly the trunk and the
+branches up to the root gates, which keep running while the units sleep. The
+margin to the 15% limit is small.
