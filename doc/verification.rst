@@ -48,7 +48,8 @@ request to first link word latency of 13 cycles.
 Coverage and mutants
 --------------------
 
-Measured by the sign-off command at commit ce6473d:
+Measured by the sign-off command at commit ce6473d (the R6 sign-off run at commit
+3c4f4e5 passed both checks again):
 
 ==================================  ========  ========
 figure                              result    bar
@@ -92,5 +93,13 @@ make target             what it checks
                         on the routed database
 ======================  ==============================================================
 
-Each of these checks but ``schedule`` was seen to fail on a planted fault
-(``check-layout-faults`` and ``sim-check-faults``).
+Each of these checks was seen to fail on a planted fault. The layout and
+simulation checks carry their cases in ``check-layout-faults`` and
+``sim-check-faults``. The schedule check passed on the database of run R5 and
+failed on the same database with the plan of WIN_CAPTURE set to +0.90 ns
+(``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make schedule``), naming the group.
+
+On run R6 the own checks give: four-state check, scan shift (16 chains of 820
+or 821 flops), floorplan (12 of 12), TopMetal2 spacing (widest strap 4.5 µm)
+and idle power (14.3% of full load, 95.0% of flops gated) pass. The schedule
+check fails on the latest sink (3.066 ns) and the hold-cell area (2.05%).
