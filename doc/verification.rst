@@ -103,3 +103,7 @@ On run R6 the own checks give: four-state check, scan shift (16 chains of 820
 or 821 flops), floorplan (12 of 12), TopMetal2 spacing (widest strap 4.5 µm)
 and idle power (14.3% of full load, 95.0% of flops gated) pass. The schedule
 check fails on the latest sink (3.066 ns) and the hold-cell area (2.05%).
+
+The constraints set no slew limit on clock paths, so no own clock-slew check is
+needed; the sign-off command holds clock-pin slew to 150 ps at the typical
+corner, and R6 gave 111 ps.
