@@ -15,7 +15,7 @@ equiv-routed: $(BUILD)/6_final.odb
 	$(EQUIV_REF_ROUTED) >$(BUILD)/logs/equiv_routed_ref.log 2>&1
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@SLOW_LIB@|$(SLOW_LIB)|g' -e 's|@MACRO_LIB@|$(MACRO_SLOW_LIBS)|g' \
 		-e 's|@THREADS@|$(THREADS)|g' $(EQUIV_TEMPLATE) >$(ROUTED_EQUIV_DIR)/job.yaml
-	cd $(ROUTED_EQUIV_DIR) && $(EQCHECK) --config job.yaml >$(abspath $(BUILD))/logs/equiv_routed.log 2>&1; \
+	$(EQUIV_RUN) >$(abspath $(BUILD))/logs/equiv_routed.log 2>&1; \
 		echo "exit $$?" >$(ROUTED_EQUIV_DIR)/status.txt
 	tail -5 $(BUILD)/logs/equiv_routed.log
 	grep -qx 'exit 0' $(ROUTED_EQUIV_DIR)/status.txt
