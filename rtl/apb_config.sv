@@ -1,6 +1,6 @@
 // APB3 configuration slave with its clk_core handshake, registers and event counters.
 module apb_config #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 5
 ) (
   // APB
   input  logic                   pclk,

@@ -11,6 +11,7 @@ module band_lane (
   input  logic [5:0]   assign_phi,
   input  logic [11:0]  assign_bcid,
   input  logic [9:0]   assign_first_strip,
+  input  logic [1:0]   assign_rank,
   output logic         lane_free,
 
   input  logic [251:0] bus,
@@ -20,6 +21,7 @@ module band_lane (
 
   output logic         result_valid,
   output logic [107:0] result,
+  output logic [1:0]   result_rank,
   output logic         ev_mismatch
 );
 
@@ -75,6 +77,7 @@ module band_lane (
   logic [5:0]  pending_phi_q;
   logic [11:0] pending_bcid_q;
   logic [9:0]  pending_first_q;
+  logic [1:0]  pending_rank_q;   // rank of the request in its group, kept to the result
   logic        pending_clk;
 
   clock_gate u_pending_gate (
@@ -90,11 +93,13 @@ module band_lane (
       pending_phi_q   <= '0;
       pending_bcid_q  <= '0;
       pending_first_q <= '0;
+      pending_rank_q  <= '0;
     end else begin
       pending_band_q  <= assign_band;
       pending_phi_q   <= assign_phi;
       pending_bcid_q  <= assign_bcid;
       pending_first_q <= assign_first_strip;
+      pending_rank_q  <= assign_rank;
     end
   end
 
@@ -120,6 +125,7 @@ module band_lane (
   logic [11:0] active_bcid_q;
   logic [4:0]  active_port_select_q;  // one-hot lower port
   logic [8:0]  active_first_local_q;
+  logic [1:0]  active_rank_q;
   logic        active_clk;
 
   clock_gate u_active_gate (
@@ -136,12 +142,14 @@ module band_lane (
       active_bcid_q        <= '0;
       active_port_select_q <= '0;
       active_first_local_q <= '0;
+      active_rank_q        <= '0;
     end else begin
       active_band_q        <= pending_band_q;
       active_phi_q         <= pending_phi_q;
       active_bcid_q        <= pending_bcid_q;
       active_port_select_q <= pending_port_select;
       active_first_local_q <= pending_first_local;
+      active_rank_q        <= pending_rank_q;
     end
   end
 
@@ -172,6 +180,7 @@ module band_lane (
   logic [11:0] finishing_bcid_q;
   logic        finishing_mismatch_q;
   logic        finishing_realigned_q;
+  logic [1:0]  finishing_rank_q;
   logic        finishing_clk;
 
   clock_gate u_finishing_gate (
@@ -188,11 +197,13 @@ module band_lane (
       finishing_bcid_q      <= '0;
       finishing_mismatch_q  <= 1'b0;
       finishing_realigned_q <= 1'b0;
+      finishing_rank_q      <= '0;
     end else begin
       finishing_band_q      <= active_band_q;
       finishing_phi_q       <= active_phi_q;
       finishing_bcid_q      <= active_bcid_q;
       finishing_mismatch_q  <= active_mismatch_q;
+      finishing_rank_q      <= active_rank_q;
       finishing_realigned_q <= active_realigned_q;
     end
   end
@@ -347,6 +358,7 @@ module band_lane (
   // RESULT REGISTER
   // The reserved status bit is tied off outside the register.
   logic [106:0] result_q;
+  logic [1:0]   result_rank_q;
   logic         result_clk;
 
   clock_gate u_result_gate (
@@ -358,10 +370,12 @@ module band_lane (
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_q <= '0;
+      result_q      <= '0;
+      result_rank_q <= '0;
     end else begin
-      result_q <= {finishing_band_q, finishing_phi_q, finishing_bcid_q,
-                   finishing_mismatch_q, finishing_realigned_q, mask_q, code};
+      result_q      <= {finishing_band_q, finishing_phi_q, finishing_bcid_q,
+                        finishing_mismatch_q, finishing_realigned_q, mask_q, code};
+      result_rank_q <= finishing_rank_q;
     end
   end
 
@@ -373,6 +387,7 @@ module band_lane (
     end
   end
 
-  assign result = {result_q[106:80], 1'b0, result_q[79:0]};
+  assign result      = {result_q[106:80], 1'b0, result_q[79:0]};
+  assign result_rank = result_rank_q;
 
 endmodule

@@ -1,6 +1,6 @@
 // Result queue and frame output on the four links.
 module link_framer #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 5
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -8,6 +8,7 @@ module link_framer #(
   input  logic [1:0]                phase,
   input  logic [N_LANES-1:0]        result_valid,
   input  logic [N_LANES-1:0][107:0] result,
+  input  logic [N_LANES-1:0][1:0]   result_rank,
   output logic [3:0][29:0]          link_word,
   output logic                      ev_overflow
 );
@@ -91,8 +92,11 @@ module link_framer #(
   );
 
   // PUSH
-  // A result takes a slot only if the slot is free before the edge, so a pop in the same
-  // cycle never makes room for it.
+  // The results of a request group arrive in one cycle and are queued by rank: a result's
+  // place is the number of results before it in rank order, and lanes of equal rank (only
+  // possible while the first req_bcr sets the phase) follow lane order. A result takes a
+  // slot only if the slot is free before the edge, so a pop in the same cycle never makes
+  // room for it.
   logic [N_LANES-1:0][2:0] push_prefix;
   logic [N_LANES-1:0]      push_accept;
   logic [2:0]              push_accept_count;
@@ -103,8 +107,17 @@ module link_framer #(
     logic [2:0] count;
     count = 3'd0;
     for (int lane = 0; lane < N_LANES; lane++) begin
-      push_prefix[lane] = count;
-      push_accept[lane] = result_valid[lane] && !fill_level_q[DEPTH - 1 - int'(count)];
+      logic [2:0] ahead;
+      ahead = 3'd0;
+      for (int other = 0; other < N_LANES; other++) begin
+        if (other != lane && result_valid[other] &&
+            ((result_rank[other] < result_rank[lane]) ||
+             ((result_rank[other] == result_rank[lane]) && (other < lane)))) begin
+          ahead = ahead + 3'd1;
+        end
+      end
+      push_prefix[lane] = ahead;
+      push_accept[lane] = result_valid[lane] && !fill_level_q[DEPTH - 1 - int'(ahead)];
       count             = count + 3'(result_valid[lane]);
     end
     for (int pushes = 0; pushes <= N_LANES; pushes++) begin

@@ -1,6 +1,6 @@
 // Request input register, band table and lane choice.
 module request_dispatch #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 5
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -23,6 +23,7 @@ module request_dispatch #(
   input  logic [N_LANES-1:0] lane_free,
   output logic               lookup_valid,
   output logic [N_LANES-1:0] assign_valid,
+  output logic [1:0]         assign_rank,
   output logic [6:0]         assign_band,
   output logic [5:0]         assign_phi,
   output logic [11:0]        assign_bcid,
@@ -120,12 +121,46 @@ module request_dispatch #(
   assign assign_first_strip = lookup[9:0];
 
   // LANE CHOICE
+  // The free lanes are taken in turn, starting at the lane after the last one that took a
+  // request, so that every lane carries requests. A request group is the four lookups from
+  // phase 0 to phase 3, and each request carries its rank in the group (the number of
+  // requests of the group that took a lane before it), so that the framer can send the n-th
+  // request of a group on link n whichever lane served it.
+  localparam int TURN_BITS = $clog2(N_LANES);
+
+  logic [TURN_BITS-1:0] turn_q;        // lane that the next request tries first
+  logic [TURN_BITS-1:0] turn_next;
+  logic [1:0]           rank_q;        // requests of the current group that took a lane
+  logic                 request_taken;
+
   always_comb begin
-    logic lower_free;
-    lower_free = 1'b0;
-    for (int lane = 0; lane < N_LANES; lane++) begin
-      assign_valid[lane] = valid_q && band_enabled && lane_free[lane] && !lower_free;
-      lower_free         = lower_free | lane_free[lane];
+    logic found;
+    found         = 1'b0;
+    turn_next     = turn_q;
+    assign_valid  = '0;
+    for (int step = 0; step < N_LANES; step++) begin
+      int lane;
+      lane = (int'(turn_q) + step) % N_LANES;
+      if (!found && lane_free[lane]) begin
+        found              = 1'b1;
+        assign_valid[lane] = valid_q && band_enabled;
+        turn_next          = (lane == N_LANES - 1) ? '0 : TURN_BITS'(lane + 1);
+      end
+    end
+  end
+
+  assign request_taken = |assign_valid;
+  assign assign_rank   = (phase == 2'd0) ? 2'd0 : rank_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_q <= '0;
+      rank_q <= '0;
+    end else begin
+      if (request_taken) begin
+        turn_q <= turn_next;
+      end
+      rank_q <= assign_rank + 2'(request_taken);
     end
   end
 
@@ -139,10 +174,6 @@ module request_dispatch #(
       ev_req_drop      <= valid_q && band_enabled && !(|lane_free);
     end
   end
-
-  // The lane start reaches this unit through lane_free, so the phase is left unused.
-  logic unused_phase;
-  assign unused_phase = ^phase;
 
   // The lanes open their clocks on the registered request, ahead of the lookup.
   assign lookup_valid = valid_q;

@@ -1,6 +1,6 @@
 // Digital core of the Siberut strip-chamber trigger data serializer.
 module tds_core #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 5
 ) (
   // WEST: receivers
   input  logic        rx_clk,
@@ -243,6 +243,7 @@ module tds_core #(
   logic [N_LANES-1:0] lane_free;
   logic               lookup_valid;
   logic [N_LANES-1:0] assign_valid;
+  logic [1:0]         assign_rank;
   logic [6:0]         assign_band;
   logic [5:0]         assign_phi;
   logic [11:0]        assign_bcid;
@@ -271,6 +272,7 @@ module tds_core #(
     .lane_free          (lane_free),
     .lookup_valid       (lookup_valid),
     .assign_valid       (assign_valid),
+    .assign_rank        (assign_rank),
     .assign_band        (assign_band),
     .assign_phi         (assign_phi),
     .assign_bcid        (assign_bcid),
@@ -281,6 +283,7 @@ module tds_core #(
 
   logic [N_LANES-1:0]        result_valid;
   logic [N_LANES-1:0][107:0] result;
+  logic [N_LANES-1:0][1:0]   result_rank;
   logic [N_LANES-1:0]        ev_mismatch;
 
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
@@ -295,6 +298,7 @@ module tds_core #(
       .assign_phi         (assign_phi),
       .assign_bcid        (assign_bcid),
       .assign_first_strip (assign_first_strip),
+      .assign_rank        (assign_rank),
       .lane_free          (lane_free[l]),
       .bus                (window_bus),
       .thresholds         (thresholds),
@@ -302,6 +306,7 @@ module tds_core #(
       .realign_flag       (realign_flag),
       .result_valid       (result_valid[l]),
       .result             (result[l]),
+      .result_rank        (result_rank[l]),
       .ev_mismatch        (ev_mismatch[l])
     );
   end
@@ -319,6 +324,7 @@ module tds_core #(
     .phase        (phase),
     .result_valid (result_valid),
     .result       (result),
+    .result_rank  (result_rank),
     .link_word    (link_word),
     .ev_overflow  (ev_overflow)
   );

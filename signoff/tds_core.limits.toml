@@ -86,3 +86,7 @@ min = 4000
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 4100000
