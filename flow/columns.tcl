@@ -1,7 +1,9 @@
 # COLUMN WIDTHS FROM UNIT AREAS
-# Logic cells lose their unit's name in the flat netlist, so a unit's area is its registers' area
-# scaled by the ratio of all cell area to named register area. Each column east of the SRAMs, and
-# the receiver strip, is then sized to start at the core utilization.
+# Logic cells lose their unit's name in the flat netlist. Each one is given to the unit whose registers
+# it feeds, by a search backwards from the register inputs that runs level by level for every unit at
+# once, so a shared cell goes to the nearest register. Cells that feed no named register (clock gates,
+# ties, logic to the ports) are spread over the units in proportion. Each column east of the SRAMs,
+# and the receiver strip, is then sized to start at the core utilization.
 set column_units {
   receivers {*u_rx.*}
   srams     {*u_align.* *u_store.*}
@@ -9,33 +11,78 @@ set column_units {
   lanes     {g_lane* u_dispatch.*}
   east      {u_framer.* u_config.* u_timer.* u_*reset_sync.*}
 }
-set named {}
-set named_total 0.0
+
+proc inst_area {inst} {
+  set master [$inst getMaster]
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
+set net_driver {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set net_driver [$iterm getNet] $inst
+    }
+  }
+}
+
+set owner {}
+set frontier {}
 set all_total 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  set all_total [expr {$all_total + $area}]
-  if {![$master isSequential]} {
+  set all_total [expr {$all_total + [inst_area $inst]}]
+  if {![[$inst getMaster] isSequential]} {
     continue
   }
   foreach {column patterns} $column_units {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        dict set named $column [expr {[dict exists $named $column] ? [dict get $named $column] + $area : $area}]
-        set named_total [expr {$named_total + $area}]
+        dict set owner $inst $column
+        lappend frontier $inst
         break
       }
     }
+    if {[dict exists $owner $inst]} {
+      break
+    }
   }
 }
-set logic_scale [expr {$all_total / $named_total}]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    set column [dict get $owner $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $net_driver $net]} {
+        continue
+      }
+      set driver [dict get $net_driver $net]
+      if {[dict exists $owner $driver] || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+        continue
+      }
+      dict set owner $driver $column
+      lappend next $driver
+    }
+  }
+  set frontier $next
+}
+
 set column_area {}
+set owned_total 0.0
 foreach column [dict keys $column_units] {
-  dict set column_area $column [expr {([dict exists $named $column] ? [dict get $named $column] : 0.0) * $logic_scale}]
+  dict set column_area $column 0.0
+}
+dict for {inst column} $owner {
+  set area [inst_area $inst]
+  dict set column_area $column [expr {[dict get $column_area $column] + $area}]
+  set owned_total [expr {$owned_total + $area}]
+}
+set logic_scale [expr {$all_total / $owned_total}]
+dict for {column area} $column_area {
+  dict set column_area $column [expr {$area * $logic_scale}]
 }
 
 proc column_width {area} {
@@ -52,5 +99,5 @@ set sram_spill [expr {max(0.0, [dict get $column_area srams] - $core_utilization
 set west_strip [expr {max($west_strip, [column_width [expr {[dict get $column_area receivers] + $sram_spill}]])}]
 set east_width [column_width [dict get $column_area east]]
 set store_width [column_width [dict get $column_area stores]]
-utl::info FLW 50 [format "unit areas (um2, logic scale %.2f): %s; %.0f um2 of the SRAM column's share in the west strip" \
+utl::info FLW 50 [format "unit areas (um2, unowned share %.2f): %s; %.0f um2 of the SRAM column's share in the west strip" \
   $logic_scale [join [lmap {column area} $column_area { format "%s %.0f" $column $area }] ", "] $sram_spill]
