@@ -142,8 +142,10 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.def flow/image.tcl
 # SKEW SCHEDULE TABLE
 # Measured on the final database with its extracted parasitics at the slow corner. The table is
 # rewritten on every run, and the target fails when a figure is outside its limit.
+SCHEDULE_SOURCE ?= the build of commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!doc' || echo ' with uncommitted changes')
+
 schedule: $(BUILD)/6_final.odb
-	$(PNR_RUN) -log $(BUILD)/logs/schedule.log scripts/clock_schedule.tcl >/dev/null
+	SCHEDULE_SOURCE="$(SCHEDULE_SOURCE)" $(PNR_RUN) -log $(BUILD)/logs/schedule.log scripts/clock_schedule.tcl >/dev/null
 
 # EQUIVALENCE
 equiv: $(BUILD)/equiv/result.txt

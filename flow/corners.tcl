@@ -40,3 +40,30 @@ set_dont_use {
   sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1
   sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
+
+# EXTRACTION FOR EACH CORNER
+# The platform's RC script lowers the cut resistances for its estimates, so the LEF's are set back
+# before extraction. Each corner reads the nominal SPEF with its capacitance unit scaled.
+proc extract_corners {name} {
+  global build extraction_rules via_resistance corner_capacitance
+  set tech [ord::get_db_tech]
+  set estimated {}
+  foreach {layer ohms} $via_resistance {
+    set cut [$tech findLayer $layer]
+    dict set estimated $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/$name.spef
+  foreach {layer ohms} $estimated {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  foreach corner {slow fast} {
+    set scale [dict get $corner_capacitance $corner]
+    exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $build/$name.spef >$build/${name}_$corner.spef
+    if {[exec head -20 $build/${name}_$corner.spef | grep -c "^\\*C_UNIT $scale PF\$"] != 1} {
+      error "no capacitance unit scaled in $build/${name}_$corner.spef"
+    }
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}

@@ -9,15 +9,6 @@ set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
-set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-
-proc extract_routed {name} {
-  global rules build
-  extract_parasitics -ext_model_file $rules
-  write_spef $build/$name.spef
-  read_spef $build/$name.spef
-}
-
 # Cell masters and places, to find what the repair changed
 proc cell_states {} {
   set states {}
@@ -29,7 +20,7 @@ proc cell_states {} {
 }
 
 # EXTRACTED TIMING
-extract_routed 5_eco_before
+extract_corners 5_eco_before
 set stage 5_eco_before
 source flow/report_stage.tcl
 
@@ -78,6 +69,38 @@ dict for {net entries} $by_net {
 }
 utl::info FLW 121 [format "%d early clock leaves delayed, mean %.3f ns" $early_nets $mean]
 
+# SCHEDULE TRIM
+# The branch delays were sized on estimated wires. Each branch is refitted on the extracted ones, so
+# that every group lies at its offset from the mean of this database.
+source flow/branch_delay.tcl
+proc branch_nets {name loads} {
+  set nets [get_nets -of_objects $loads]
+  foreach cell [chain_cells $name] {
+    lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell]]
+  }
+  return $nets
+}
+
+foreach {group offset patterns} $skew_groups {
+  set target [expr {$mean + $offset}]
+  foreach gate [get_cells -quiet [expr {$group eq "SRAM_CLK" ? $sram_gate_pattern : $capture_gate_pattern}]] {
+    regexp {g_port\\?\[(\d)\\?\]} [get_full_name $gate] -> port
+    if {$group eq "SRAM_CLK"} {
+      set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.u_sram_*.u_macro/?_CLK"]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+      set loads [cell_input $driver]
+      set name sram_clk_p$port
+    } else {
+      set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.capture_q*/CLK"]
+      set loads [get_pins -of_objects $gate -filter "name == CLK"]
+      set name win_capture_p$port
+    }
+    unset_dont_touch [branch_nets $name $loads]
+    tune_branch $pins $loads $target $name $eco_schedule_tolerance 0
+    set_dont_touch [branch_nets $name $loads]
+  }
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 
@@ -86,7 +109,11 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 # constraints never time, so hold is repaired once more with the scan constraints loaded.
 delete_clock -all
 read_sdc $scan_sdc
+set functional_holds [lsort [lmap inst [$block getInsts] { expr {[string match $hold_cell_pattern [$inst getName]] ? [$inst getName] : [continue]} }]]
 repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1
+set scan_holds [lmap inst [$block getInsts] {
+  expr {[string match $hold_cell_pattern [$inst getName]] && [lsearch -exact -sorted $functional_holds [$inst getName]] < 0 ? [$inst getName] : [continue]}
+}]
 delete_clock -all
 unset_case_analysis [get_ports {test_mode scan_en}]
 read_sdc $::env(SYNTH_SDC)
@@ -143,6 +170,16 @@ global_connect
 detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_eco_antenna.rpt
 
+# The cells of the scan-shift repair are renamed, so that the hold-cell area can be given by cause.
+set index 0
+foreach name $scan_holds {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst rename scan_hold[incr index]
+  }
+}
+utl::info FLW 122 "$index hold cells of the scan-shift repair"
+
 write_db $build/5_eco.odb
 
 set violations 0
@@ -151,7 +188,7 @@ if {[file exists $reports/5_eco_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
 }
-extract_routed 5_eco
+extract_corners 5_eco
 set stage 5_eco
 set stage_extra [list drc $violations changed_cells [llength $changed] rerouted_nets [dict size $touched]]
 source flow/report_stage.tcl

@@ -15,10 +15,7 @@ write_db $build/6_final.odb
 write_def $build/6_final.def
 
 # PARASITICS
-# The extraction rules have one model, so both corners read the same SPEF here.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+extract_corners 6_final
 
 set stage 6_final
 source flow/report_stage.tcl

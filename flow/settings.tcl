@@ -51,21 +51,31 @@ set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
 set schedule_corner slow
 set skew_groups {
-  SRAM_CLK    -0.40 {*u_store.u_sram_*.u_macro/A_CLK *u_store.u_sram_*.u_macro/B_CLK}
-  WIN_CAPTURE  0.40 {*u_store.capture_q*/CLK}
+  SRAM_CLK    -0.55 {*u_store.u_sram_*.u_macro/A_CLK *u_store.u_sram_*.u_macro/B_CLK}
+  WIN_CAPTURE  0.25 {*u_store.capture_q*/CLK}
 }
 set schedule_tolerance 0.05         ;# aim, inside the 100 ps that the groups allow
-# Aims against the planned offsets on estimated wires. Extraction moved SRAM_CLK 50 to 75 ps later
-# against the mean (runs 23 and 25), and WIN_CAPTURE holds the latest sink under the 3.0 ns limit.
-set schedule_aim {SRAM_CLK -0.06 WIN_CAPTURE -0.03}
+set schedule_raise_margin 0.10      ;# a raised gate lands this far under its offset, for its branch delay
+# Aims against the planned offsets on estimated wires. The ECO trims each branch again on extracted
+# wires, so no aim is needed here unless the estimates drift.
+set schedule_aim {SRAM_CLK 0.0 WIN_CAPTURE 0.0}
 set early_window 0.25               ;# ns before the mean on estimated wires, about 0.22 ns extracted
 set schedule_driver sg13g2_buf_4
 set sram_clock_driver sg13g2_buf_8
-set schedule_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set schedule_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set hold_margin 0.10                ;# SRAM data inputs need it at the fast corner
 set hold_cell_pattern {hold[0-9]*}  ;# name that hold repair gives its cells
+set scan_hold_cell_pattern {scan_hold[0-9]*}  ;# the ECO's name for the cells of the scan-shift repair
 set hold_area_limit 0.02
 set rc_spread 0.11                  ;# max and min RC about the nominal values
+
+# EXTRACTION
+# Sign-off extracts with the kit's rules and the technology LEF's cut resistances, and scales the
+# capacitance of that one extraction for each corner. The flow's extractions do the same, so that
+# repair and the final report see the sign-off parasitics.
+set extraction_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
 
 # WIRE RC
 # Fitted to the extracted parasitics of a routed run (kohm and pF per um). The platform's values have
@@ -101,3 +111,4 @@ set eco_scan_hold_margin 0.08       ;# ns, in scan shift; 0.15 asked for more ho
 set eco_slew_margin 10              ;# percent of the slew and load limits
 set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
 set eco_clock_delay sg13g2_buf_4
+set eco_schedule_tolerance 0.03    ;# ns, each branch mean against its offset on extracted wires

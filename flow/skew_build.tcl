@@ -1,18 +1,9 @@
 # SKEW SCHEDULE ON THE TREE
-# The tree builder balances every sink, so the offsets are built on the finished tree. An SRAM gate
-# moves up the tree to an earlier net, and each group is then padded up to its offset by a driver
-# buffer and delay cells in front of its pins. Arrivals are the late rising ones at the slow corner.
-proc arrival {pin} {
-  get_property $pin arrival_max_rise
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [arrival $pin]}]
-  }
-  expr {$total / [llength $pins]}
-}
+# The tree builder balances every sink, so the offsets are built into the finished tree. Each SRAM gate
+# and each port's capture gate moves up the trunk to an earlier net, and one chain of delay cells in
+# front of the branch then sets its offset, so that a group's sinks keep the small spread of their own
+# subtree. Arrivals are the late rising ones at the slow corner.
+source flow/branch_delay.tcl
 
 proc group_pins {patterns} {
   set pins {}
@@ -123,14 +114,13 @@ proc gate_sinks {gate} {
   return $pins
 }
 
-# The SRAM gates move up so that the padding below only has to make up the rest. The capture gates
-# move up by what their latest register arrives after the WIN_CAPTURE offset, so that the padding can
-# bring every leaf up to it and the latest capture flop stays under the insertion limit.
+# Each SRAM and capture gate moves up until its latest sink lands under its offset, so that its branch
+# delay only has to make up the rest and the capture group is not built on top of the deepest branch.
 foreach {pattern group} [list $sram_gate_pattern SRAM_CLK $capture_gate_pattern WIN_CAPTURE] {
   set offset [expr {[lindex $skew_groups [expr {[lsearch -exact $skew_groups $group] + 1}]] + [dict get $schedule_aim $group]}]
   foreach gate [$block getInsts] {
     if {[string match $pattern [$gate getName]]} {
-      set shift [expr {[tcl::mathfunc::max {*}[lmap pin [gate_sinks $gate] { arrival $pin }]] - ($mean + $offset)}]
+      set shift [expr {[tcl::mathfunc::max {*}[lmap pin [gate_sinks $gate] { arrival $pin }]] - ($mean + $offset) + $schedule_raise_margin}]
       if {$shift > 0} {
         raise_gate $gate $shift
       }
@@ -139,58 +129,28 @@ foreach {pattern group} [list $sram_gate_pattern SRAM_CLK $capture_gate_pattern 
   estimate_parasitics -placement
 }
 
-# PADDING
-# A driver buffer takes the group's pins of one leaf net, and delay cells go in front of it until the
-# pins reach their offset.
-proc pad_pins {pins target name} {
-  global schedule_driver schedule_delays schedule_tolerance
-  if {$target - [mean_arrival $pins] < $schedule_tolerance} {
-    return 0
-  }
-  # A buffer that drives only these pins serves as the driver.
-  set net [get_nets -of_objects [lindex $pins 0]]
-  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if {[llength $loads] == [llength $pins] && [string match sg13g2_buf_* [get_property $driver ref_name]]} {
-    set head $driver
-    set added 0
-  } else {
-    set head [insert_buffer -buffer_cell $schedule_driver -load_pins $pins -buffer_name ${name}_drive -net_name ${name}_clock]
-    set added 1
-  }
-  for {set round 0} {$round < 6} {incr round} {
-    estimate_parasitics -placement
-    set gap [expr {$target - [mean_arrival $pins]}]
-    if {$gap < $schedule_tolerance} {
-      break
-    }
-    set cell [lindex $schedule_delays end]
-    foreach candidate $schedule_delays {
-      if {[dict get $::delay_estimate $candidate] <= $gap + $schedule_tolerance} {
-        set cell $candidate
-        break
-      }
-    }
-    set input [get_pins -of_objects $head -filter "direction == input"]
-    set head [insert_buffer -buffer_cell $cell -load_pins $input -buffer_name ${name}_delay -net_name ${name}_delayed]
-    incr added
-  }
-  return $added
+# BRANCH DELAYS
+proc group_target {group} {
+  global skew_groups schedule_aim mean
+  expr {$mean + [lindex $skew_groups [expr {[lsearch -exact $skew_groups $group] + 1}]] + [dict get $schedule_aim $group]}
 }
 
-# Slow-corner delays of the padding cells at a light load, with derate
-set delay_estimate {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.29 sg13g2_dlygate4sd1_1 0.20 sg13g2_buf_2 0.10}
+proc gate_port {gate} {
+  regexp {g_port\\?\[(\d)\\?\]} [$gate getName] -> port
+  return $port
+}
 
+# The SRAM pins of a pair keep the driver that feeds only them, and the chain goes in front of it.
 set schedule_cells 0
-foreach {group offset patterns} $skew_groups {
-  set by_net {}
-  foreach pin [group_pins $patterns] {
-    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set index 0
-  dict for {net pins} $by_net {
-    incr schedule_cells [pad_pins $pins [expr {$mean + $offset + [dict get $schedule_aim $group]}] [string tolower $group]_$index]
-    incr index
+foreach gate [$block getInsts] {
+  if {[string match $sram_gate_pattern [$gate getName]]} {
+    set pins [gate_sinks $gate]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+    incr schedule_cells [tune_branch $pins [cell_input $driver] [group_target SRAM_CLK] \
+      sram_clk_p[gate_port $gate] $schedule_tolerance 1]
+  } elseif {[string match $capture_gate_pattern [$gate getName]]} {
+    incr schedule_cells [tune_branch [gate_sinks $gate] [get_pins [[$gate findITerm CLK] getName]] \
+      [group_target WIN_CAPTURE] win_capture_p[gate_port $gate] $schedule_tolerance 1]
   }
 }
 
@@ -205,7 +165,7 @@ set early_cells 0
 set index 0
 dict for {net pins} $by_net {
   if {[mean_arrival $pins] < $mean - $early_window} {
-    incr early_cells [pad_pins $pins [expr {$mean - $early_window + $schedule_tolerance}] early_$index]
+    incr early_cells [tune_branch $pins $pins [expr {$mean - $early_window + $schedule_tolerance}] early_$index $schedule_tolerance 1]
     incr index
   }
 }
@@ -216,7 +176,9 @@ detailed_placement
 estimate_parasitics -placement
 foreach {group offset patterns} $skew_groups {
   set pins [group_pins $patterns]
-  set achieved [expr {[mean_arrival $pins] - $mean}]
-  utl::info FLW 73 [format "%-12s planned %+.2f ns, built %+.3f ns, %d pins" $group $offset $achieved [llength $pins]]
+  set arrivals [lmap pin $pins { arrival $pin }]
+  utl::info FLW 73 [format "%-12s planned %+.2f ns, built %+.3f ns (%+.3f to %+.3f), %d pins" $group $offset \
+    [expr {[mean_arrival $pins] - $mean}] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] [llength $pins]]
 }
 utl::info FLW 74 "$schedule_cells schedule cells"
