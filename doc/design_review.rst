@@ -187,3 +187,41 @@ had no part in it. The findings and their fixes follow.
      - low
      - The specification was corrected.
      - hold-buffer area on the routed database
+
+Review of the revision after the first full pass
+------------------------------------------------
+
+The revision after the first full pass (five lanes taken in turn, the schedule
+built into the tree, scan chains ordered by clock arrival, the flow timed with
+the sign-off parasitics) was given, with the requirements, the plan and the
+state of the four-lane design, to a reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - With lanes taken in turn, group 1 at full load goes to lanes 4, 0, 1 and 2. Queued in lane order, link 0 would send request 1 and link 3 request 0, against the rule that the *n*-th request of a group goes out on link *n*.
+     - high
+     - Each request carries its rank in its group through the lane, and the framer queues a group's results by rank. No register stage is added.
+     - bench ``workload`` and ``groups`` at five lanes, every link word checked against the model, groups starting at each of the five lanes
+   * - V2
+     - A latch at a chain head that is transparent while the head flop's clock is low only moves the hold check from ``scan_in`` to its own input, and ordering chains from late to early clocks makes that worse.
+     - medium
+     - The head latch is transparent while the head flop's clock is high, so it holds the bit from ``scan_in`` until that flop's next edge.
+     - sign-off hold in ``scan_shift`` at every corner, scan shift simulation of the routed netlist
+   * - V3
+     - A 2.2 ns mean latency had been assumed without derivation. At the measured 2.51 ns of the four-lane tree, a +0.40 ns capture group with 100 ps of tolerance reaches 3.01 ns.
+     - medium
+     - The split moves to SRAM_CLK −0.55 ns and WIN_CAPTURE +0.25 ns, which keeps 0.80 ns for the SRAM read and puts the latest capture flop at 2.86 ns at that mean.
+     - schedule table on the routed database, every sink of each group against its offset, the latest sink against 3.0 ns
+   * - V4
+     - The plan's latency table said 9 to 12 cycles, where the path from the pins through pending, active, four quarters, result and framer push gives 13 edges to the first link word.
+     - low
+     - The table says 10 to 13, and no register stage may be added to the request path.
+     - bench ``workload``, FIGURE request_latency_cycles at most 13

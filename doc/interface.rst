@@ -186,9 +186,11 @@ the group that starts at that edge.
 
 Each request looks up its band in the band table. A request whose band entry
 has ENABLE = 0 is dropped and counted in BAND_DISABLED. The others are given to
-lanes in order of arrival, the first to lane 0. With four lanes every request
-of a group gets a lane. With fewer lanes (a build option) a request that finds
-no free lane is dropped and counted in REQ_DROP.
+the five lanes in turn, in order of arrival, each to the next free lane after
+the one that took the last request. One lane is free in every crossing, and
+which lane serves a request has no effect at the ports. With fewer lanes (a
+build option) a request that finds no free lane is dropped and counted in
+REQ_DROP.
 
 Matching
 ~~~~~~~~
@@ -267,8 +269,8 @@ frame is all zero, CRC included.
 
 The framer holds up to eight results. When more results wait than there are
 links, the oldest go first, and a result that finds the queue full is dropped
-and counted in FRAMER_OVERFLOW. With four lanes and four links this does not
-happen.
+and counted in FRAMER_OVERFLOW. With at most four requests in a group and
+four links this does not happen.
 
 Registers
 ---------

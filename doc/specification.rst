@@ -32,8 +32,11 @@ wrappers                                         ``sram_2p_256x32``, ``clock_gat
                                                  ``sync_2ff``, ``reset_sync``
 ====================  =========  ==============  =====================================================
 
-N_LANES is 4. Four bands per crossing need four lanes, and a fifth would never
-be busy, because at most four requests arrive in one crossing.
+N_LANES is 5, the value of the range 2 to 5 that brings the cell count
+nearest the planned size. Four requests per crossing need four lanes, so in
+every crossing one lane is free. The dispatcher takes the lanes in turn, so
+the free lane moves on by one lane in each full crossing and every lane
+carries requests.
 
 Timing inside a crossing
 ------------------------
@@ -109,13 +112,20 @@ at E0.
 
 * Input registers take the request pins at every edge. In the cycle after, the
   band table is read and the request is written to the pending register of the
-  lowest free lane at the next edge.
+  next free lane in turn at the next edge. The turn starts at the lane after the
+  last one that took a request, wrapping from lane 4 to lane 0, and resets to
+  lane 0.
+* The lookups in phases 0 to 3 form a request group. Each request that takes
+  a lane carries its rank in the group, the number of requests of the same
+  group that took a lane before it (0 to 3). At full load group 0 goes to
+  lanes 0 to 3, group 1 to lanes 4, 0, 1 and 2, and so on.
 
 ``band_lane``
 
 * A lane is free when its pending register is empty or the phase is 0. At E1
   the pending request moves to the active register, and the active one to the
-  finishing register.
+  finishing register. The rank moves with the request into the result
+  register.
 * The lane input register takes the bus every cycle, so it holds slot *q* in
   phase *q* + 1. The lane compares slots 0 to 3 in phases 1, 2, 3 and 0 and
   updates the 16 peaks and the mask at the end of each. Phase 1 starts the
@@ -127,10 +137,14 @@ at E0.
 
 ``link_framer``
 
-* Results are pushed in lane order at E3, with their CRC. At E0 up to four
-  frames are popped, oldest first, link *n* taking the *n*-th. The link
-  register takes word 0 at E0 and words 1 to 3 at E1 to E3. A link with no
-  frame takes zeros.
+* Results are pushed at E3 with their CRC, in rank order. A result's slot
+  counts the results of the same cycle with a lower rank, and results of equal
+  rank, which occur only while the first ``req_bcr`` sets the phase, follow
+  lane order. Up to five results fit in one push, and at most four arrive in a
+  crossing. At E0 up to four frames are popped, oldest first, link *n* taking
+  the *n*-th, so the *n*-th request of a group goes out on link *n* whichever
+  lane served it. The link register takes word 0 at E0 and words 1 to 3 at E1
+  to E3. A link with no frame takes zeros.
 
 Request to first link word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +167,9 @@ request to first link word                                       10 to 13
 
 The plan's latency table counted 9 to 12 cycles. The move from the pending to
 the active register is a cycle of its own, because the four requests of a group
-must start together, so the figure is 10 to 13, within the limit of 13.
+must start together, so the figure is 10 to 13, within the limit of 13. The
+lane turn, the rank and the rank-ordered push add no register stage, and none
+may be added to this path.
 
 Clocks and modes
 ----------------
