@@ -797,6 +797,28 @@ module tds_core_tb;
     configure_bands(bands, with_disabled);
   endtask
 
+  // LANE USE
+  // The lanes are not seen at the ports, so the model predicts which lane serves each request
+  // (taken in turn from the lane pointer) and counts the groups whose frames matched the links.
+  // Every lane must carry requests, and some group's lanes must wrap from lane 4 to lane 0, so
+  // that its lane order differs from its rank order and the framer's rank queueing picks the
+  // links. With every_start, groups of four results must start at each of the five lanes.
+  task automatic check_lane_use(bit every_start);
+    string counts;
+    counts = "";
+    for (int l = 0; l < LANES; l++)
+      counts = {counts, $sformatf(" lane %0d: %0d requests, %0d groups started (%0d of four)", l,
+                                  model.lane_requests[l], model.group_starts[l], model.full_group_starts[l])};
+    $display("lane use:%s; %0d groups reordered", counts, model.reordered_groups);
+    $display("FIGURE lanes_used %0d", model.lanes_used());
+    $display("FIGURE group_start_lanes %0d", model.full_start_lanes());
+    $display("FIGURE reordered_groups %0d", model.reordered_groups);
+    if (model.lanes_used() < LANES) fail($sformatf("only %0d of %0d lanes carried a checked request", model.lanes_used(), LANES));
+    if (model.reordered_groups == 0) fail("no checked group had its lanes out of rank order");
+    if (every_start && model.full_start_lanes() < LANES)
+      fail($sformatf("groups of four started at only %0d of %0d lanes", model.full_start_lanes(), LANES));
+  endtask
+
   // RUNS
   task automatic test_workload();
     longint full_start;
@@ -832,6 +854,7 @@ module tds_core_tb;
     $display("FIGURE idle_start_ns %0d", longint'(idle_start_time));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (result_frames * 1000 / (count_to - count_from) < 4000) fail("fewer than four bands per crossing at full load");
+    check_lane_use(1);
   endtask
 
   task automatic test_orbit();
@@ -902,6 +925,7 @@ module tds_core_tb;
     quiet();
     wait_crossings(30);
     check_counters();
+    check_lane_use(1);
   endtask
 
   task automatic test_first_bcr();

@@ -4,6 +4,7 @@ package tds_model_pkg;
 
   bit trace = 0;
   localparam int LINKS = 4;
+  localparam int LANES = 5;   // band lanes of the design, taken in turn
   localparam int BANDS = 128;
   localparam int RING = 512;
   localparam int EDGE_RING = 64;
@@ -57,7 +58,8 @@ package tds_model_pkg;
     longint group;
     longint group_edge;
     longint sample_edge;
-    int     lane;
+    int     link;    // rank in the group: the n-th request that got a lane goes out on link n
+    int     lane;    // band lane that serves it, predicted from the lane pointer
     logic [6:0]  band;
     logic [5:0]  phi;
     logic [11:0] bcid;
@@ -205,6 +207,8 @@ package tds_model_pkg;
     int       realign_latency [$];
 
     request_t requests [$];
+    int       turn;               // lane that the next request tries first
+    int       sent_lanes [$];     // lanes of the results whose frames start after this edge, by link
     logic [119:0] sending [LINKS];
     int       send_index;
     logic [29:0] words [LINKS];
@@ -246,6 +250,7 @@ package tds_model_pkg;
       realign_crossing.delete();
       realign_latency.delete();
       requests.delete();
+      turn = 0;
       foreach (sending[l]) begin
         sending[l] = '0;
         words[l] = '0;
@@ -356,24 +361,38 @@ package tds_model_pkg;
       end
     endfunction
 
+    // A request whose band is enabled takes the first free lane from the lane pointer on, and
+    // the pointer moves to the lane after it. Lanes that took a request of the same group are
+    // busy; the n-th request of a group to take a lane goes out on link n.
     function void request(longint group, longint group_edge, longint cycle,
                           logic [6:0] band, logic [5:0] phi, logic [11:0] bcid);
       request_t r;
+      int rank;
       int lane;
+      bit busy [LANES];
       if (trace) $display("%t MODEL request group %0d cycle %0d band %0d enable %0d bcid %0d", $realtime, group, cycle, band, band_enable[band], bcid);
       if (!band_enable[band]) begin
         own[CNT_BAND_OFF]++;
         return;
       end
-      lane = 0;
-      foreach (requests[i]) if (requests[i].group == group) lane++;
-      if (lane >= LINKS) begin
+      rank = 0;
+      foreach (busy[l]) busy[l] = 0;
+      foreach (requests[i]) if (requests[i].group == group) begin
+        rank++;
+        busy[requests[i].lane] = 1;
+      end
+      lane = -1;
+      for (int step = 0; step < LANES && lane < 0; step++)
+        if (!busy[(turn + step) % LANES]) lane = (turn + step) % LANES;
+      if (lane < 0 || rank >= LINKS) begin
         own[CNT_REQ_DROP]++;
         return;
       end
+      turn = (lane + 1) % LANES;
       r.group = group;
       r.group_edge = group_edge;
       r.sample_edge = cycle;
+      r.link = rank;
       r.lane = lane;
       r.band = band;
       r.phi = phi;
@@ -441,13 +460,16 @@ package tds_model_pkg;
     function void drive(longint cycle, tds_store store);
       int due;
       due = 0;
+      sent_lanes.delete();
       foreach (requests[i]) if (requests[i].group_edge + 12 == cycle) due++;
       if (due > 0) begin
         foreach (sending[l]) sending[l] = '0;
         foreach (requests[i]) begin
           if (requests[i].group_edge + 12 == cycle) begin
-            sending[requests[i].lane] = result_frame(requests[i], store);
-            if (trace) $display("%t MODEL frame group %0d lane %0d %h", $realtime, requests[i].group, requests[i].lane, sending[requests[i].lane]);
+            sending[requests[i].link] = result_frame(requests[i], store);
+            sent_lanes.push_back(requests[i].lane);
+            if (trace) $display("%t MODEL frame group %0d link %0d lane %0d %h", $realtime, requests[i].group, requests[i].link,
+                                requests[i].lane, sending[requests[i].link]);
             frames_sent++;
             if (int'(cycle - requests[i].sample_edge + 1) > latency_seen)
               latency_seen = int'(cycle - requests[i].sample_edge + 1);
@@ -551,6 +573,7 @@ package tds_model_pkg;
         if (orbit_at[s] != o.orbit_at[s] || changed_at[s] != o.changed_at[s]) return 0;
       end
       if (realign_crossing != o.realign_crossing || realign_latency != o.realign_latency) return 0;
+      if (turn != o.turn) return 0;
       if (requests.size() != o.requests.size()) return 0;
       foreach (requests[i]) if (requests[i] != o.requests[i]) return 0;
       if (sending != o.sending || send_index != o.send_index) return 0;
@@ -604,6 +627,15 @@ package tds_model_pkg;
     int      fifo_low [PORTS];
     int      fifo_high [PORTS];
 
+    // LANE USE
+    // Counted over the groups whose first frame words matched the links. A group is reordered
+    // when the lane order of its results differs from their rank order, i.e. its lanes wrap from
+    // lane 4 to lane 0, so the framer's queueing by rank decides which link each result takes.
+    longint  lane_requests [LANES];
+    longint  group_starts [LANES];      // groups whose first request was served by that lane
+    longint  full_group_starts [LANES]; // the same, for groups of four results, one on each link
+    longint  reordered_groups;
+
     int      errors;
     int      bench_errors;
     int      printed;
@@ -621,6 +653,12 @@ package tds_model_pkg;
       bench_errors = 0;
       printed = 0;
       hyp_peak = 1;
+      foreach (lane_requests[l]) begin
+        lane_requests[l] = 0;
+        group_starts[l] = 0;
+        full_group_starts[l] = 0;
+      end
+      reordered_groups = 0;
       next_id = 1;
       read_open = 0;
       foreach (edge_index[i]) edge_index[i] = -1;
@@ -1060,7 +1098,35 @@ package tds_model_pkg;
       end
       if (keep.size() == 0) return 0;
       hyp = keep;
+      count_lanes(hyp[0].sent_lanes);
       return 1;
+    endfunction
+
+    function void count_lanes(int lanes [$]);
+      bit reordered;
+      if (lanes.size() == 0) return;
+      reordered = 0;
+      foreach (lanes[n]) begin
+        lane_requests[lanes[n]]++;
+        if (n > 0 && lanes[n] < lanes[n - 1]) reordered = 1;
+      end
+      group_starts[lanes[0]]++;
+      if (lanes.size() == LINKS) full_group_starts[lanes[0]]++;
+      if (reordered) reordered_groups++;
+    endfunction
+
+    function int lanes_used();
+      int used;
+      used = 0;
+      foreach (lane_requests[l]) if (lane_requests[l] > 0) used++;
+      return used;
+    endfunction
+
+    function int full_start_lanes();
+      int used;
+      used = 0;
+      foreach (full_group_starts[l]) if (full_group_starts[l] > 0) used++;
+      return used;
     endfunction
   endclass
 
