@@ -386,6 +386,64 @@ module tds_core_tb;
     return {7'(strip), 6'(random_below(64)), 3'(tag)};
   endfunction
 
+  // FIFO REOPENING PROBE
+  // After an rx reset alone, with clk_core running, the FIFO takes hits again at a fixed rx_clk
+  // edge, counted from the first edge after rx_rst_n rises (edge 1): the two-stage release
+  // synchronizer ends the reset at edge 2, the release count runs four cycles (edges 3 to 6),
+  // the stop flag falls at edge 7 (both sides have cleared long before), passes the flag's own
+  // two-flop synchronizer (edges 8 and 9) and the hold register (edge 10). The hit sampled at
+  // edge 10 is the first taken; the one sampled at edge 9 is lost. The interface bounds the
+  // reopening by 32 cycles; the exact edge follows from the specification's structure, and a
+  // release through one stage or three moves it. The probe sends both, on strips that a band
+  // reads and that no other hit of the port touches nearby, so a lost hit that is taken shows
+  // in a MASK bit and a taken hit that is lost is missed.
+  localparam int REOPEN_EDGE = 10;
+  bit      reopen_probe;
+  int      probes_sent;
+  int      probe_strip [PORTS];
+
+  function automatic bit strip_quiet(int port, int strip, longint crossing);
+    for (longint c = crossing - 4; c <= crossing + 2; c++) begin
+      if (c < 0 || c > model.k) continue;
+      for (int i = 0; i < model.store.count[port][c % RING]; i++)
+        if (int'(model.store.hits[port][c % RING][i][12:6]) == strip) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drive_probe(realtime sampled, int edge_number);
+    longint crossing;
+    crossing = model.crossing_at(sampled);
+    if (crossing < 1) return;
+    for (int p = 0; p < PORTS; p++) begin
+      int tag;
+      int strip;
+      longint outcome;
+      tag = predicted_number(crossing) % 8;
+      if (!tag_outcome(tag, sampled, 2.0, 9.0, outcome) || outcome != crossing) begin
+        fail($sformatf("reopening probe of port %0d: the arrival crossing is not determined", p));
+        continue;
+      end
+      strip = -1;
+      for (int attempt = 0; attempt < 40 && strip < 0; attempt++) begin
+        int pick;
+        pick = strip_pool[p][random_below(strip_pool[p].size())];
+        if (strip_quiet(p, pick, crossing) && (edge_number < REOPEN_EDGE || pick != probe_strip[p])) strip = pick;
+      end
+      if (strip < 0) begin
+        fail($sformatf("reopening probe of port %0d: no quiet strip", p));
+        continue;
+      end
+      hit_valid[p] = 1;
+      hit_word[p] = {7'(strip), 6'(1 + random_below(63)), 3'(tag)};
+      hit_kind[p] = (edge_number < REOPEN_EDGE) ? HIT_LOST : HIT_SURE;
+      hit_window_low[p] = 2.0;
+      hit_window_high[p] = 9.0;
+      probe_strip[p] = strip;
+      probes_sent++;
+    end
+  endtask
+
   task automatic drive_hits();
     realtime sampled;
     longint crossing;
@@ -398,6 +456,11 @@ module tds_core_tb;
       hit_kind[p] = HIT_SURE;
       hit_window_low[p] = 2.0;
       hit_window_high[p] = 7.0;
+    end
+    if (reopen_probe && rx_rst_n && core_rst_n && rx_run && core_run && model.started && model.numbers_agree()
+        && rx_since_rx_release + 1 >= REOPEN_EDGE - 1 && rx_since_rx_release + 1 <= REOPEN_EDGE) begin
+      drive_probe(sampled, rx_since_rx_release + 1);
+      return;
     end
     if (!allowed) return;
     crossing = model.crossing_at(sampled);
@@ -1006,11 +1069,14 @@ module tds_core_tb;
     for (int round = 0; round < 3; round++) begin
       duplicate_window = 1;
       wait_core(10 + random_below(4));
+      reopen_probe = 1;
       rx_reset(8 + random_below(3));
       wait_core(2);
       duplicate_window = 0;
       wait_crossings(60);
+      reopen_probe = 0;
     end
+    if (probes_sent != 3 * 2 * PORTS) fail($sformatf("%0d reopening probes sent, %0d planned", probes_sent, 3 * 2 * PORTS));
     check_counters();
 
     // core reset with rx_clk stopped

@@ -47,6 +47,7 @@ package tds_model_pkg;
   localparam int HIT_SURE      = 0;
   localparam int HIT_DUPLICATE = 1;  // copy of a sure hit of the same crossing, outcome invisible
   localparam int HIT_FLOOD     = 2;  // all hits of the crossing carry one word, FIFO may drop some
+  localparam int HIT_LOST      = 3;  // sampled while the FIFO is still closed: never placed, and placing it would show
 
   typedef struct {
     logic [31:0] low;
@@ -780,6 +781,7 @@ package tds_model_pkg;
         int slot;
         h = hits_in_flight.pop_front();
         port = h.port;
+        if (h.kind == HIT_LOST) continue;
         for (int i = 0; i < EDGE_RING; i++) begin
           if (edge_index[i] < 0) continue;
           if (edge_time[i] >= h.sampled + h.window_low * period - 1.0e-3 &&
