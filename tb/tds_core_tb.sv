@@ -1177,6 +1177,15 @@ module tds_core_tb;
     quiet();
     wait_crossings(10);
     apb_write_reg(ADDR_CLEAR, 32'h0);
+    // events after a clear count again, with no transfer between the clear and the traffic, so
+    // that a clear performed more than once shows
+    light_load(50, 60);
+    mismatch_rate = 40;
+    wait_crossings(40);
+    quiet();
+    wait_crossings(10);
+    check_counters();
+    apb_write_reg(ADDR_CLEAR, 32'h0);
     check_counters();
 
     // accesses during core reset
