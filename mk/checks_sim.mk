@@ -6,7 +6,7 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist
+.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults
 
 # STITCHED NETLIST
 # Taken from the newest layout database, so that the checks follow the flow from placement to the
@@ -129,3 +129,35 @@ sim-check-faults: $(STITCHED_NETLIST) $(SIM_CHECKS_DIR)/chain_lengths.f $(POWER_
 		--basis "full-load window given as idle" --out $(SIM_FAULT_DIR)/power_summary.txt
 	grep -q 'idle share over its limit, gated share under its limit' $(SIM_FAULT_DIR)/power_summary.txt
 	@echo "SIM CHECK FAULTS CAUGHT"
+
+# BENCH FAULT CASES
+# What the bench checks inside the block without seeing it: each planted fault in a copy of the
+# RTL must make the named run fail on a link word or an APB read, and the faults that no port can
+# show (a fixed lane pointer, a store read in every phase) must leave it passing. Runs on the RTL
+# alone, in about a minute.
+BENCH_FAULT_DIR = $(SIM_CHECKS_DIR)/bench_faults
+BENCH_FAULTS_CAUGHT = lane0:groups lane1:groups lane2:groups lane3:groups lane4:groups \
+	start0:groups start1:groups start2:groups start3:groups start4:groups lane_order:groups \
+	rx_sync_one:rx_reset rx_sync_three:rx_reset write_held:apb
+BENCH_FAULTS_UNSEEN = turn_fixed:groups read_every_phase:workload
+bench_fault_run = $(SIM_RUN) $(addprefix $(BENCH_FAULT_DIR)/$(1)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) \
+	$(call sim_top,tds_core_tb) +test=$(2) +seed=1 +period_ns=6.237 >$(BENCH_FAULT_DIR)/$(1).log 2>&1
+
+bench-faults:
+	@mkdir -p $(BENCH_FAULT_DIR)
+	@for entry in $(BENCH_FAULTS_CAUGHT) $(BENCH_FAULTS_UNSEEN); do \
+	  $(PYTHON) tests/cases/bench_faults.py --rtl rtl --out $(BENCH_FAULT_DIR)/$${entry%%:*} --case $${entry%%:*} >/dev/null || exit 1; \
+	done
+	@for entry in $(BENCH_FAULTS_CAUGHT); do \
+	  case=$${entry%%:*}; run=$${entry#*:}; \
+	  if $(call bench_fault_run,$$case,$$run); then echo "$$case: run $$run passed"; exit 1; fi; \
+	  grep -q -e 'link words differ' -e 'APB read of' $(BENCH_FAULT_DIR)/$$case.log \
+	    || { echo "$$case: run $$run failed for another reason"; tail -5 $(BENCH_FAULT_DIR)/$$case.log; exit 1; }; \
+	  echo "$$case: caught by $$run"; \
+	done
+	@for entry in $(BENCH_FAULTS_UNSEEN); do \
+	  case=$${entry%%:*}; run=$${entry#*:}; \
+	  $(call bench_fault_run,$$case,$$run) || { echo "$$case: run $$run failed"; exit 1; }; \
+	  echo "$$case: not seen at the ports, run $$run passes"; \
+	done
+	@echo "BENCH FAULTS AS EXPECTED"
