@@ -6,7 +6,7 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults
+.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-open
 
 # STITCHED NETLIST
 # Taken from the newest layout database, so that the checks follow the flow from placement to the
@@ -161,3 +161,20 @@ bench-faults:
 	  echo "$$case: not seen at the ports, run $$run passes"; \
 	done
 	@echo "BENCH FAULTS AS EXPECTED"
+
+# OPEN RUNS
+# Runs that fail until the RTL is corrected (tests/bench_runs.txt): requests go on through the
+# edges around the first req_bcr whose results the note leaves undefined, and the frames of the
+# groups after them must still be right. The target fails while any of them fails.
+BENCH_OPEN_DIR = $(SIM_CHECKS_DIR)/bench_open
+BENCH_OPEN_RUNS = groups:1 groups:2 first_bcr:1
+
+bench-open:
+	@mkdir -p $(BENCH_OPEN_DIR)
+	@failed=0; for entry in $(BENCH_OPEN_RUNS); do \
+	  run=$${entry%%:*}; seed=$${entry#*:}; log=$(BENCH_OPEN_DIR)/$$run.$$seed.log; \
+	  if $(SIM_RUN) $(RTL_FILES) $(BENCH_FILES) $(call sim_top,tds_core_tb) +test=$$run +seed=$$seed \
+	       +undefined_requests +period_ns=6.237 >$$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "$$run seed $$seed with undefined requests: passes"; \
+	  else echo "$$run seed $$seed with undefined requests: FAILS, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0

@@ -265,8 +265,8 @@ module tds_core_tb;
     if (!requests_on || band_pool.size() == 0) return;
 
     // no request from b - 11 until the phase set by the first req_bcr has settled
-    if (lock_edge >= 0 && model.cycle + 1 >= lock_edge - 11) return;
-    if (model.locked && group < model.defined_from) return;
+    if (lock_edge >= 0 && model.cycle + 1 >= lock_edge - 11 && !model.undefined_requests) return;
+    if (model.locked && group < model.defined_from && !model.undefined_requests) return;
     if (!request_positions[position] || random_below(100) >= request_rate) return;
     begin
       int centre;
@@ -746,6 +746,8 @@ module tds_core_tb;
   endtask
 
   task automatic check_counters();
+    // undefined requests leave the request counters undefined
+    if (model.undefined_requests) return;
     for (int p = 0; p < PORTS; p++) begin
       apb_check(ADDR_FIFO_DROP + 12'(4 * p));
       apb_check(ADDR_FIFTH_DROP + 12'(4 * p));
@@ -1635,6 +1637,7 @@ module tds_core_tb;
 
     model = new(core_period);
     if ($test$plusargs("trace")) tds_model_pkg::trace = 1;
+    if ($test$plusargs("undefined_requests")) model.undefined_requests = 1;
 
     limit = 2.0e6;
     if (test_name == "orbit") limit = 3.0e6;

@@ -637,6 +637,12 @@ package tds_model_pkg;
     longint  full_group_starts [LANES]; // the same, for groups of four results, one on each link
     longint  reordered_groups;
 
+    // With undefined_requests the bench goes on sending requests through the edges whose results
+    // the note leaves undefined (from b - 11 after core reset up to the crossing start L + 3
+    // crossings after b + 4), and the link words are checked only from the frames of the first
+    // group after them.
+    bit      undefined_requests;
+
     int      errors;
     int      bench_errors;
     int      printed;
@@ -1027,7 +1033,7 @@ package tds_model_pkg;
           if (hyp[h].latency_reg > longest) longest = hyp[h].latency_reg;
         end
         defined_from = lock_crossing + longest + 3;
-        if (last_request_edge >= cycle - 11) begin
+        if (last_request_edge >= cycle - 11 && !undefined_requests) begin
           bench_errors++;
           note($sformatf("bench: request at edge %0d, within 11 edges of the first req_bcr", last_request_edge));
         end
@@ -1044,7 +1050,7 @@ package tds_model_pkg;
 
       if (req_valid && started) begin
         last_request_edge = cycle;
-        if (locked && k < defined_from) begin
+        if (locked && k < defined_from && !undefined_requests) begin
           bench_errors++;
           note($sformatf("bench: request in group %0d, before group %0d after the first req_bcr", k, defined_from));
         end
@@ -1092,6 +1098,7 @@ package tds_model_pkg;
       tds_hypothesis keep [$];
       // The link words in the extra cycles of the lengthened crossing are not defined.
       if (cycle >= stretch_from && cycle <= stretch_to) return 1;
+      if (undefined_requests && (!locked || cycle < lock_edge + 4 + 4 * (defined_from - lock_crossing) + 12)) return 1;
       foreach (hyp[h]) begin
         bit fits;
         fits = 1;
