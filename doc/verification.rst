@@ -14,27 +14,31 @@ Runs
 ----
 
 The sign-off command runs the bench in Verilator, once for each run below. All
-twelve take about 13 s together.
+twelve take about 14 s together (``rtl_simulation_s`` 14.2 at commit 4a1d675),
+and twelve is the most that sign-off takes.
 
 ==================  ==============================================================
 run                 what it covers
 ==================  ==============================================================
 workload            full load, then idle until every store sleeps; throughput,
-                    latency and the two power windows
+                    latency and the two power windows; lane use (below)
 orbit               ORBIT 3564 with ``req_bcr`` on each wrap at L = 8, 100 and 255,
                     hits and requests around each wrap
 groups (2 seeds)    all four request positions, ``req_bcr`` with a request, wrong
-                    ``req_bcid``, misaligned ``req_bcr``; the second seed with
+                    ``req_bcid``, misaligned ``req_bcr``; groups of four starting
+                    at each of the five lanes (below); the second seed with
                     ``rx_clk`` 0.3% fast
 first_bcr           the first ``req_bcr`` in each of the four phases
 realign             realignments with REALIGNED checked on every frame, a second
                     one inside the window of the first
 core_reset          core reset in full traffic, requests and an APB access right
                     after it
-rx_reset            rx reset alone in full traffic, core reset with ``rx_clk``
-                    stopped
+rx_reset            rx reset alone in full traffic, with the FIFO reopening edge
+                    probed on every port after each of three rx resets (below),
+                    core reset with ``rx_clk`` stopped
 apb                 every register kind and PSLVERR case, accesses during core
-                    reset, ``presetn`` during a transfer, ``clk_core`` stopped
+                    reset, ``presetn`` during a transfer, ``clk_core`` stopped;
+                    events counted after COUNTER_CLEAR with no transfer between
 reset_lengths       each reset at its minimum length alone and together, after
                     random traffic, swept over FIFO and APB transfers
 sleep               ports idle for 256 to 262 and over 300 crossings, then hit
@@ -42,37 +46,154 @@ errors              full FIFO on every port, fifth and late hits, PARITY_INJECT,
                     disabled band and port, L and ORBIT changed in traffic
 ==================  ==============================================================
 
-The workload run gives 4000 frames with data per 1000 crossings and a largest
-request to first link word latency of 13 cycles.
+The workload run gives 4000 frames with data per 1000 crossings
+(``FIGURE bands_per_kcrossing``) and a largest request to first link word
+latency of 13 cycles (``FIGURE request_latency_cycles``), at commit 4a1d675.
+
+Lanes
+~~~~~
+
+Since commit a736b7d the block has five lanes, taken in turn from the lane after
+the last one that took a request, and the framer queues a group's results by
+their rank in the group, so the *n*-th request of a group still goes out on link
+*n*. The model predicts the lane of each request from the lane pointer (a
+request whose band is enabled takes the first free lane from the pointer on, and
+the pointer moves past it); the link words it expects depend on the rank alone,
+and every link word of every cycle is still compared. The lanes are not seen at
+the ports, and the sign-off rules keep the bench out of the design (no
+hierarchical probe: the bench also runs on flat netlists), so the model counts,
+over the groups whose first frame words matched the links, the requests of each
+lane, the lanes at which groups of four started, and the groups whose lanes
+wrapped from lane 4 to lane 0, where lane order differs from rank order and the
+rank queueing decides the links. The workload run and both groups runs fail
+unless all five lanes carried checked requests, some group was reordered and
+groups of four started at each of the five lanes, and print:
+
+==================  ===========  ===========  ===========
+figure              workload     groups 1     groups 2
+==================  ===========  ===========  ===========
+lanes_used          5            5            5
+group_start_lanes   5            5            5
+reordered_groups    558          187          189
+==================  ===========  ===========  ===========
+
+That these counts are true of the design, and not only of the model, is shown
+by ``make bench-faults`` (Own checks): a wrong result from any one lane, a wrong
+first result of a group served by any one lane, and a framer that queues in
+lane order all fail the groups run on a link word. A lane pointer that never
+moves is not seen: lanes 0 to 3 then serve every group, and the links carry the
+same frames.
+
+FIFO reopening after an rx reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The note bounds the reopening of the FIFOs by 32 cycles. The rx_reset run checks
+the exact edge that the specification's structure gives, counting from the first
+``rx_clk`` edge after ``rx_rst_n`` rises as edge 1, with ``clk_core`` running:
+release by the two-stage synchronizer at edge 2, the four-cycle release count at
+edges 3 to 6, the stop flag down at edge 7, its two-flop synchronizer at edges 8
+and 9 and the hold register at edge 10. The hit sampled at edge 10 is the first
+taken and the one sampled at edge 9 is lost. After each of the three rx resets
+every port gets both, on strips that a band reads and no other hit of the port
+touches nearby, so a lost hit that is taken, or a taken hit that is lost, shows
+in a MASK bit. A release through one stage or through three fails the run.
+This is stricter than the note: a change of the handshake's timing that the
+note allows fails it too, and then moves ``REOPEN_EDGE`` in the bench.
+
+Known RTL fault: requests around the first req_bcr
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The note leaves undefined the results of requests sampled from edge *b* − 11 up
+to the crossing start *L* + 3 crossings after *b* + 4, and the twelve runs send
+none there. With ``+undefined_requests`` the bench goes on sending them, checks
+no link word before the frames of the first group after that window, and reads
+no counters; every later frame must still be right. It is not, while every
+crossing brings four results: the framer queue keeps extra results from the
+lengthened crossing, and all later frames stay late.
+
+* First ``req_bcr`` at phase 1 or 2: phase 1 comes twice in the lengthened
+  crossing, each finishing lane loads its result twice and the queue stays one
+  crossing behind. This was so at N_LANES = 4 already.
+* At phase 3, new with commit a736b7d: the lengthened crossing has up to seven
+  lookups, five of them now find a lane, and the fifth result shifts every later
+  frame by one link.
+* At phase 0 the crossing is not lengthened, and the frames are right.
+
+``make bench-open`` runs groups (seeds 1 and 2) and first_bcr in this mode and
+fails until the RTL is corrected, or the note widens the undefined results; the
+runs are listed in ``tests/bench_runs.txt``.
 
 Coverage and mutants
 --------------------
 
-Measured by the sign-off command at commit ce6473d (the R6 sign-off run at commit
-3c4f4e5 passed both checks again):
+Measured by the sign-off command at commit 4a1d675, with the RTL of commit
+a736b7d (five lanes):
 
 ==================================  ========  ========
 figure                              result    bar
 ==================================  ========  ========
 RTL lines covered                   99.7%     90%
 RTL branches covered                99.6%     90%
-mutants caught, all modules         26 of 30  26
-mutants caught, control logic       16 of 20  14
+mutants caught, all modules         25 of 30  26
+mutants caught, control logic       17 of 20  14
 ==================================  ========  ========
 
-The surviving mutants, and why no test catches them:
+The lines and branches left are the saturation of an event counter at 0xFFFF
+(``rtl/event_counter.sv``:39), which needs 65,536 events. The all-modules bar is
+not met, and no test at the ports can meet it with this draw: a736b7d moved the
+draw, which adds survivor 32 below, and each of the five survivors of that draw
+is shown below to change no port, or none while the resets keep to their
+minimum lengths. At a736b7d itself, before the tests of this note, the draw gave
+25 of 30 and 16 of 20; the stronger apb run caught mutant 99. The draw and the
+design were not changed.
 
-* The charge parity check (``u_window.parity_error``): PARITY_INJECT inverts
-  only the first parity bit, so no port-level stimulus makes a charge parity
-  error.
-* ``pop_valid_q`` of a receiver without its reset: not caught by any run. The
-  FIFO handshake may hide it, but this was not analysed.
-* The window's ``bus_occupied`` and ``port_occupied`` enables and one framer
-  entry gate held at 1: these only open clock gates, so the outputs do not
-  change.
-* A store's read enable in every phase, ``access_pending`` held at 1 in the
-  APB unit, and the first stage of the rx reset synchronizer held at 1. These
-  are weaknesses of the bench that are not yet answered.
+The surviving mutants, by number in ``mutants/mutants.csv``, and why no test
+catches them:
+
+* 3, the charge parity check (``u_window.parity_error``) stuck at 0: a charge
+  parity error cannot be made at the ports. PARITY_INJECT inverts only the first
+  parity bit (valid and strip), the aligner computes both parity bits from the
+  hit word, and a store reads only lines written since reset, so no stored hit
+  ever has a wrong charge parity.
+* 21, ``pop_valid_q`` of receiver 4 without its reset: the register is clocked in
+  every cycle with ``read_take``, which is 0 after the third edge of any core
+  reset (the stop flag is set at once, passes two flops and sets the read hold),
+  so the register is 0 after the fourth. A core reset runs at least eight
+  ``clk_core`` cycles, so it is 0 well before the reset ends, as it would be with
+  its reset, and the aligner, which alone reads it, is held in reset meanwhile.
+  Only a core reset shorter than the minimum could show it.
+* 26, the window's ``bus_occupied`` term dropped from the bus clock gate: the bus
+  register only ever holds hits that the window registers also hold (slot *q*
+  taken from them in phase *q*, slot 0 at the crossing start from the values that
+  they load at the same edge), so while the bus holds a hit ``port_occupied`` is
+  set and the gate is open anyway.
+* 29, ``port_occupied`` of port 0 held at 1: this only opens the port's and the
+  bus's clock gates. With a sleeping, empty port the registers then load the
+  zeros they hold.
+* 32, ``result_rank_q`` of lane 3 without its reset (new with a736b7d): the rank
+  register loads with the same enable that raises ``result_valid``, and the
+  framer reads a lane's rank only while its ``result_valid`` is 1.
+* 97, a store's read enable in every phase: the SRAM is then read at E2, E3 and
+  E0 too, but the capture registers load only at E2, from the E1 read (the
+  macro's read data changes after the edge), and nothing else reads it. Only the
+  SRAM activity differs, which the bench cannot see; ``bench-faults`` plants
+  this fault and the workload run passes.
+* 107, the gate of framer entry 5 held open: the entry then loads zeros in every
+  cycle in which it is not written. An entry is popped at the crossing start
+  after the one at which it was pushed, since at most four results come in a
+  crossing and four links take them, so it is never zeroed before its pop. Only
+  the lengthened crossing of the first ``req_bcr`` brings five results, whose
+  frames are undefined.
+* 109, the lane pointer never moving (``lane_free`` stuck at 0 in the logic of
+  ``turn_next``; new with a736b7d): lanes 0 to 3 then serve every group in rank
+  order, and the framer sends the same frames. Outside the lengthened crossing
+  of the first ``req_bcr`` no port depends on which lane serves a request.
+  ``bench-faults`` plants it and the groups run passes.
+
+Of the survivors that the earlier note left open, the first stage of the rx
+reset synchronizer held at 1 is no longer drawn; the rx_reset run now catches it
+(``bench-faults``, case rx_sync_one). ``access_pending`` held at 1 is caught by
+the apb run (mutant 99).
 
 Own checks
 ----------
@@ -91,11 +212,20 @@ make target             what it checks
 ``check-tm2``           TopMetal2 spacing against TM2.bR on the GDS
 ``schedule``            insertion delay, skew, skew-group offsets and hold-buffer area
                         on the routed database
+``bench-faults``        the bench on copies of the RTL with planted faults: a wrong
+                        result from each lane, a wrong first result of a group from
+                        each lane, lane-order queueing, an rx reset release through
+                        one or three stages and a write performed in every cycle
+                        must fail their runs; a fixed lane pointer and a store read
+                        in every phase must pass (not seen at the ports)
+``bench-open``          the runs that fail until the RTL is corrected (requests
+                        around the first ``req_bcr``, above)
 ======================  ==============================================================
 
 Each of these checks was seen to fail on a planted fault. The layout and
 simulation checks carry their cases in ``check-layout-faults`` and
-``sim-check-faults``. The schedule check passed on the database of run R5 and
+``sim-check-faults``; ``bench-faults`` is itself the list of the bench's planted
+faults, and ``bench-open`` fails on the RTL of a736b7d. The schedule check passed on the database of run R5 and
 failed on the same database with the plan of WIN_CAPTURE set to +0.90 ns
 (``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make schedule``), naming the group.
 
