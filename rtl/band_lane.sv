@@ -4,6 +4,7 @@ module band_lane (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [1:0]   phase,
+  input  logic         flush,
 
   input  logic         lookup_valid,
   input  logic         assign_valid,
@@ -46,14 +47,20 @@ module band_lane (
 
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lookup_valid | pending_valid_q | active_valid_q | finishing_valid_q),
+    .enable      (lookup_valid | pending_valid_q | active_valid_q | finishing_valid_q | flush),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
 
   // REQUEST VALID FLAGS
+  // The first req_bcr after reset moves the phase, so the requests in flight are dropped then, as their
+  // results are undefined. Kept, they could be finished twice in the lengthened crossing.
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pending_valid_q   <= 1'b0;
+      active_valid_q    <= 1'b0;
+      finishing_valid_q <= 1'b0;
+    end else if (flush) begin
       pending_valid_q   <= 1'b0;
       active_valid_q    <= 1'b0;
       finishing_valid_q <= 1'b0;
@@ -383,7 +390,7 @@ module band_lane (
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= first_slot && finishing_valid_q;
+      result_valid <= first_slot && finishing_valid_q && !flush;
     end
   end
 

@@ -17,6 +17,7 @@ module crossing_timer (
   output logic [7:0]  latency_next,
   output logic        window_clear,
   output logic        phase_locked,
+  output logic        phase_set,
   output logic        ev_realign,
   output logic        ev_misaligned_bcr
 );
@@ -161,6 +162,7 @@ module crossing_timer (
   assign latency           = latency_q;
   assign window_clear      = window_clear_q;
   assign phase_locked      = locked_q;
+  assign phase_set         = bcr_first;
   assign ev_realign        = ev_realign_q;
   assign ev_misaligned_bcr = ev_misaligned_q;
 

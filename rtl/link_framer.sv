@@ -6,6 +6,7 @@ module link_framer #(
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic [1:0]                phase,
+  input  logic                      flush,
   input  logic [N_LANES-1:0]        result_valid,
   input  logic [N_LANES-1:0][107:0] result,
   input  logic [N_LANES-1:0][1:0]   result_rank,
@@ -86,7 +87,7 @@ module link_framer #(
 
   clock_gate u_framer_gate (
     .clk         (clk),
-    .enable      ((|result_valid) | fill_level_q[0] | (|frame_active_q)),
+    .enable      ((|result_valid) | fill_level_q[0] | (|frame_active_q) | flush),
     .test_enable (scan_en),
     .gated_clk   (framer_clk)
   );
@@ -168,6 +169,11 @@ module link_framer #(
 
   always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill_level_q <= '0;
+      fill_head_q  <= '0;
+      fill_tail_q  <= '0;
+      ev_overflow  <= 1'b0;
+    end else if (flush) begin
       fill_level_q <= '0;
       fill_head_q  <= '0;
       fill_tail_q  <= '0;

@@ -6,6 +6,7 @@ module request_dispatch #(
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic [1:0]         phase,
+  input  logic               flush,
 
   input  logic               req_valid,
   input  logic [6:0]         req_band,
@@ -160,7 +161,7 @@ module request_dispatch #(
       if (request_taken) begin
         turn_q <= turn_next;
       end
-      rank_q <= assign_rank + 2'(request_taken);
+      rank_q <= flush ? 2'd0 : assign_rank + 2'(request_taken);
     end
   end
 

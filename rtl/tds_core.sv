@@ -120,6 +120,7 @@ module tds_core #(
   logic [7:0]  latency_next;
   logic        window_clear;
   logic        phase_locked;
+  logic        phase_set;
   logic        bcr_q;
   logic        ev_realign;
   logic        ev_misaligned_bcr;
@@ -148,6 +149,7 @@ module tds_core #(
     .latency_next      (latency_next),
     .window_clear      (window_clear),
     .phase_locked      (phase_locked),
+    .phase_set         (phase_set),
     .ev_realign        (ev_realign),
     .ev_misaligned_bcr (ev_misaligned_bcr)
   );
@@ -258,6 +260,7 @@ module tds_core #(
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .phase              (phase),
+    .flush              (phase_set),
     .req_valid          (req_valid),
     .req_band           (req_band),
     .req_phi            (req_phi),
@@ -292,6 +295,7 @@ module tds_core #(
       .rst_n              (core_reset_n),
       .scan_en            (scan_en),
       .phase              (phase),
+      .flush              (phase_set),
       .lookup_valid       (lookup_valid),
       .assign_valid       (assign_valid[l]),
       .assign_band        (assign_band),
@@ -322,6 +326,7 @@ module tds_core #(
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .phase        (phase),
+    .flush        (phase_set),
     .result_valid (result_valid),
     .result       (result),
     .result_rank  (result_rank),
