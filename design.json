@@ -72,8 +72,8 @@
       "+test=workload +seed=1",
       "+test=orbit +seed=1",
       "+test=groups +seed=1",
-      "+test=groups +seed=2",
-      "+test=first_bcr +seed=1",
+      "+test=groups +seed=2 +undefined_requests",
+      "+test=first_bcr +seed=1 +undefined_requests",
       "+test=realign +seed=1",
       "+test=core_reset +seed=1",
       "+test=rx_reset +seed=1",

@@ -119,9 +119,12 @@ lengthened crossing, and all later frames stay late.
   frame by one link.
 * At phase 0 the crossing is not lengthened, and the frames are right.
 
-``make bench-open`` runs groups (seeds 1 and 2) and first_bcr in this mode and
-fails until the RTL is corrected, or the note widens the undefined results; the
-runs are listed in ``tests/bench_runs.txt``.
+Since commit 5acafbb the edge at which the first ``req_bcr`` sets the phase
+drops the lanes' requests, the rank count and the framer queue, and all three
+runs pass. Two of them (groups seed 2, first_bcr) are now sign-off bench runs,
+and ``make bench-undefined`` runs all three; the runs are listed in
+``tests/bench_runs.txt``. Before the fix the three runs failed, as described
+above.
 
 Coverage and mutants
 --------------------
@@ -218,14 +221,14 @@ make target             what it checks
                         one or three stages and a write performed in every cycle
                         must fail their runs; a fixed lane pointer and a store read
                         in every phase must pass (not seen at the ports)
-``bench-open``          the runs that fail until the RTL is corrected (requests
-                        around the first ``req_bcr``, above)
+``bench-undefined``     requests around the first ``req_bcr``, above; failed on
+                        the RTL of a736b7d, passes since 5acafbb
 ======================  ==============================================================
 
 Each of these checks was seen to fail on a planted fault. The layout and
 simulation checks carry their cases in ``check-layout-faults`` and
 ``sim-check-faults``; ``bench-faults`` is itself the list of the bench's planted
-faults, and ``bench-open`` fails on the RTL of a736b7d. The schedule check passed on the database of run R5 and
+faults, and ``bench-undefined`` failed on the RTL of a736b7d. The schedule check passed on the database of run R5 and
 failed on the same database with the plan of WIN_CAPTURE set to +0.90 ns
 (``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make schedule``), naming the group.
 

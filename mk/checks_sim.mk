@@ -6,7 +6,7 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-open
+.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-undefined
 
 # STITCHED NETLIST
 # Taken from the newest layout database, so that the checks follow the flow from placement to the
@@ -162,14 +162,14 @@ bench-faults:
 	done
 	@echo "BENCH FAULTS AS EXPECTED"
 
-# OPEN RUNS
-# Runs that fail until the RTL is corrected (tests/bench_runs.txt): requests go on through the
-# edges around the first req_bcr whose results the note leaves undefined, and the frames of the
-# groups after them must still be right. The target fails while any of them fails.
-BENCH_OPEN_DIR = $(SIM_CHECKS_DIR)/bench_open
+# UNDEFINED REQUESTS
+# Requests go on through the edges around the first req_bcr whose results the interface leaves
+# undefined, and the frames of the groups after them must still be right. These runs failed until
+# the lanes and the framer queue were flushed at that req_bcr.
+BENCH_OPEN_DIR = $(SIM_CHECKS_DIR)/bench_undefined
 BENCH_OPEN_RUNS = groups:1 groups:2 first_bcr:1
 
-bench-open:
+bench-undefined:
 	@mkdir -p $(BENCH_OPEN_DIR)
 	@failed=0; for entry in $(BENCH_OPEN_RUNS); do \
 	  run=$${entry%%:*}; seed=$${entry#*:}; log=$(BENCH_OPEN_DIR)/$$run.$$seed.log; \

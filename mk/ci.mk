@@ -7,13 +7,17 @@ CI_ROUTED ?= 1
 SIGNOFF_CONFIG := signoff/tds_core.toml
 SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci check-tools ci-function ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-scan ci-equiv ci-equiv-routed
+.PHONY: ci check-tools ci-function ci-bench ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-scan ci-equiv ci-equiv-routed
 
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_function
+
+# The bench's planted faults, and the requests around the first req_bcr outside the twelve sign-off runs.
+ci-bench:
+	$(MAKE) bench-faults bench-undefined
 
 ci-flow:
 	$(MAKE) $(CI_TARGET)
@@ -33,7 +37,7 @@ ci-equiv:
 
 ci:
 	@passed=0; failed=0; \
-	for step in ci-function ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-scan ci-equiv ci-equiv-routed; do \
+	for step in ci-function ci-bench ci-flow ci-gate ci-gate-faults ci-early ci-layout ci-scan ci-equiv ci-equiv-routed; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI step $$step passed"; \
 	  else failed=$$((failed + 1)); echo "CI step $$step FAILED"; fi; \
