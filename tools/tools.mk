@@ -24,6 +24,11 @@ EQUIV_REF = $(GATESYN) ref --top $(TOP) --threads $(THREADS) \
 EQUIV_RUN = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 EQUIV_TEMPLATE = tools/equiv.yaml.in
 
+# A difference ends in exit 1 with these lines in the log. Exit 2 is no answer, never a difference.
+EQUIV_DIFFERENT_STATUS = exit 1
+EQUIV_DIFFERENT_VERDICT = Verdict: NOT-EQUIVALENT
+EQUIV_DIFFERENCE_LINES = Found difference for|diagnosis: suspect:
+
 # TOOLS THAT CI NEEDS
 TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
 
