@@ -50,8 +50,9 @@ ci-gate-faults:
 	@out=$$(python3 scripts/flow_gate.py tests/cases/gate 5_route 5_route tests/cases/gate/pending_setup 1); \
 	echo "$$out"; echo "$$out" | grep -q "PENDING flow_setup_slack"
 
+# The fault cases need the passing proof's inputs, so both run in one step.
 ci-equiv-routed:
-	$(MAKE) equiv-routed
+	$(MAKE) equiv-routed equiv-routed-faults
 
 # Shift through every chain of the final routed netlist.
 ci-scan:

@@ -19,3 +19,42 @@ equiv-routed: $(BUILD)/6_final.odb
 		echo "exit $$?" >$(ROUTED_EQUIV_DIR)/status.txt
 	tail -5 $(BUILD)/logs/equiv_routed.log
 	grep -qx 'exit 0' $(ROUTED_EQUIV_DIR)/status.txt
+
+# FAULT CASES
+# Each case changes one cell of the routed netlist, found from a register's RTL name, and passes only
+# where the proof ends with a difference. No answer or a time-out fails the case as a pass would.
+ROUTED_FAULTS := \
+	gate:u_config.response_error \
+	input:u_timer.locked_q \
+	hold:u_config.apb_slverr \
+	clock:u_config.response_error
+ROUTED_FAULT_DIR = $(ROUTED_EQUIV_DIR)_faults
+
+.PHONY: equiv-routed-faults
+
+equiv-routed-faults: private EQUIV_DIR = $$case_dir
+equiv-routed-faults: equiv-routed
+	@rm -rf $(ROUTED_FAULT_DIR) && mkdir -p $(ROUTED_FAULT_DIR)
+	@passed=0; failed=0; \
+	for fault in $(ROUTED_FAULTS); do \
+	  change=$${fault%%:*}; register=$${fault#*:}; case_dir=$(ROUTED_FAULT_DIR)/$$change; \
+	  log=$(abspath $(BUILD))/logs/equiv_fault_$$change.log; \
+	  mkdir -p $$case_dir/in; \
+	  cp -r $(ROUTED_EQUIV_DIR)/in/ref.v $(ROUTED_EQUIV_DIR)/in/ref.v.boxes $(ROUTED_EQUIV_DIR)/in/stages $$case_dir/in/; \
+	  cp $(ROUTED_EQUIV_DIR)/job.yaml $$case_dir/; \
+	  if ! what=$$(python3 tests/cases/equiv_cell_changed.py --netlist $(ROUTED_EQUIV_DIR)/in/net.v \
+	      --out $$case_dir/in/net.v --change $$change --register $$register --liberty $(SLOW_LIB) 2>&1); then \
+	    echo "FAIL  $$change: $$what"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  ( $(EQUIV_RUN) ) >$$log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ "exit $$status" = "$(EQUIV_DIFFERENT_STATUS)" ] && grep -q '$(EQUIV_DIFFERENT_VERDICT)' $$log; then \
+	    echo "PASS  $$change: $$what, exit $$status after $$seconds s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$change: $$what, exit $$status after $$seconds s (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	  grep -oE '($(EQUIV_DIFFERENT_VERDICT)|$(EQUIV_DIFFERENCE_LINES)).*' $$log | awk '!seen[$$0]++' | cut -c1-150 | sed 's/^/      /'; \
+	done; \
+	echo "routed proof faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
