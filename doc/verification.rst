@@ -107,3 +107,84 @@ check fails on the latest sink (3.066 ns) and the hold-cell area (2.05%).
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps.
+
+Equivalence proofs
+------------------
+
+Two proofs compare a netlist with the RTL: ``make equiv`` takes the
+synthesized netlist, and ``make equiv-routed`` the netlist written from the
+final routed database. Both hold ``scan_en`` and ``test_mode`` low, take the
+four clocks as clocks and compare the twelve SRAMs at their pins. The routed
+proof takes ``scan_out`` off both sides, because in the layout it carries chain
+data. Registers are not paired by name. The proof shows that every power-up
+state of the netlist acts as some state of the RTL. Only a proven equivalence
+passes. No answer, a time-out or a crash fails the target.
+
+On the database of run R6 (commit 3c4f4e5) the routed proof passed in 34 s
+with four threads, of which the checker took 32 s and 1.9 GB. The checker
+reports 70,525 instances dropped from the routed netlist and none from the
+reference. That count is exactly the fill cells, which have no pins in the
+netlist. Every other cell is read through its Liberty function, and a second
+run that forbids the checker to drop or guess anything else passed too. The
+routed netlist of R6 holds:
+
+===================================  =======  ================
+instances                            count    read as
+===================================  =======  ================
+fill cells (``sg13g2_fill_*``)       70,525   dropped
+logic gates                          43,352   logic
+buffers and inverters of synthesis   9,878    logic
+buffers and inverters of repair      16,871   logic
+hold cells                           3,853    logic
+clock tree and schedule delays       3,435    logic
+tie cells                            4,184    constants
+flops, clock gates, lockup latches   13,486   registers
+SRAMs                                12       compared at pins
+===================================  =======  ================
+
+The classes are counted from the instance names. Repair names its cells
+``rebuffer``, ``fanout``, ``load_slew``, ``reset_tree``, ``max_cap``,
+``input``, ``output`` and ``remap``, hold repair ``hold<N>``, and the clock
+tree holds the ``clkbuf_*``, ``early_*``, ``win_capture_*``, ``sram_clk*`` and
+``scan_balance_*`` cells.
+
+Nothing that carries a signal is taken as a wire, so an inversion in a buffer,
+a hold cell or the clock tree changes the function that is compared. The fault
+cases show it. ``make equiv-routed-faults`` runs the proof once for each case
+below, on the routed netlist with one cell changed, and a case passes only when
+the proof reports a difference. The cell is found from a register's RTL name,
+so the case repeats on every run. On R6:
+
+======  =============================  ==============================================  ===================  ======
+case    register                       change                                          difference seen at   time
+======  =============================  ==============================================  ===================  ======
+gate    ``u_config.response_error``    ``_110199_`` NAND2 made a NOR2                  ``apb_slverr``       80 s
+input   ``u_timer.locked_q``           ``_080033_`` NAND2, input B moved to A's net    an SRAM address pin  76 s
+hold    ``u_config.apb_slverr``        ``hold133740`` delay cell made an inverter      ``apb_slverr``       73 s
+clock   ``u_config.response_error``    ``clkbuf_leaf_0__000770_`` made an inverter     ``apb_ready``        81 s
+======  =============================  ==============================================  ===================  ======
+
+Each case ended with a difference, not with no answer, and the checker named
+the changed cell as the suspect. The whole target takes about 6 minutes with
+the passing proof. We also tried, by hand and outside the target:
+
+* The root buffer of the ``clk_core`` tree (``clkbuf_0__000931_``) made an
+  inverter: found, at the SRAM clock pins.
+* Both first buffers of the ``pclk`` tree made inverters, which moves every
+  APB register to the falling edge: found, at ``apb_ready``.
+* The clock gate ``u_config.u_request_gate`` replaced by an AND gate: found,
+  at ``apb_slverr``. The same change at ``u_config.u_response_gate`` ended
+  with no answer, because the gate's enable then loops through its own clock.
+  The target fails on that, as on any other answer but equivalence.
+* The scan data input of one flop tied low, as in the scan shift fault case:
+  passed (equivalent, 27 s).
+
+The last case is the weakness of the proof. It holds ``scan_en`` and
+``test_mode`` low, so nothing that acts only in scan or test mode is proved.
+That covers the scan data inputs, the three lockup latches, ``scan_out``, the
+test side of the clock multiplexers and the test enables of the clock gates.
+The scan shift simulation (``scan-sim``) runs through these paths on the same
+netlist. Pulses on clocks and resets and the clock-domain crossings are not
+looked for either, and are left to sign-off. The proof reads the netlist that
+the layout database writes, so a short or an open in the wires is a matter for
+LVS, not for this proof.
