@@ -139,6 +139,14 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.def flow/image.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
 		flow/image.tcl >$(BUILD)/logs/6_image.log 2>&1
 
+# README PICTURE
+# The final layout at 4 um a pixel, about 440 px wide and under 400 kB.
+README_IMAGE ?= doc/layout.png
+
+image: $(BUILD)/6_final.def flow/image.tcl
+	DEF=$< IMAGE=$(README_IMAGE) IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) \
+		-no_init -no_splash -exit flow/image.tcl >$(BUILD)/logs/readme_image.log 2>&1
+
 # SKEW SCHEDULE TABLE
 # Measured on the final database with its extracted parasitics at the slow corner. The table is
 # rewritten on every run, and the target fails when a figure is outside its limit.
