@@ -11,9 +11,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LEFS := $(SRAM_DIR)/lef/$(SRAM).lef
 MACRO_SLOW_LIBS := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 MACRO_FAST_LIBS := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+MACRO_TYP_LIBS := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SDC_HELPER_DIR := /opt/signoff
 
 SYNTH_SDC := constraints/func.sdc

@@ -101,3 +101,7 @@ set eco_scan_hold_margin 0.08       ;# ns, in scan shift; 0.15 asked for more ho
 set eco_slew_margin 10              ;# percent of the slew and load limits
 set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
 set eco_clock_delay sg13g2_buf_4
+
+# EXTRACTED CORNERS
+# R, ground C and coupling C against the kit's nominal rules, as sign-off scales them
+set extraction_scale {slow 1.12 typ 1.00 fast 0.88}

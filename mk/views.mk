@@ -1,0 +1,58 @@
+# HAND-OFF VIEWS
+# Written from the final database into $(VIEWS_DIR), never committed.
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func scan_shift
+VIEW_SDC := constraints/views.sdc
+
+# The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
+VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+VIEW_LIBS_typ_1p20V_25C = $(TYP_LIB) $(MACRO_TYP_LIBS)
+VIEW_LIBS_fast_1p32V_m40C = $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+# The mode constraints are written at the first corner.
+SDC_CORNER = $(firstword $(VIEW_CORNERS))
+
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_MODE_SDCS = $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v \
+	$(VIEW_SPEFS) $(VIEW_LIBERTY) $(VIEW_MODE_SDCS)
+
+# Extraction runs in OpenROAD on the final DEF, because the router has no adjust_rc.
+RCX_RUN = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+# LAYOUT
+$(VIEWS_DIR)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT AND NETLISTS
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v &: $(BUILD)/6_final.odb flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR_RUN) -log $(BUILD)/logs/views_abstract.log flow/views_abstract.tcl >/dev/null
+
+# PARASITICS
+$(VIEW_SPEFS) &: $(BUILD)/6_final.def flow/views_spef.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS_DIR) $(BUILD)/logs
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" $(RCX_RUN) flow/views_spef.tcl \
+		>$(BUILD)/logs/views_spef.log 2>&1 || { tail -20 $(BUILD)/logs/views_spef.log; exit 1; }
+
+# TIMING MODELS
+# One session for each corner, with that corner's Liberty and SPEF alone, because a session with several
+# corners can give the fast model the slow clock-to-output, which hides hold misses at the top.
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(BUILD)/6_final.odb $(VIEW_SDC) $(SYNTH_SDC) flow/views_model.tcl
+	@test -n "$(VIEW_LIBS_$*)" || { echo "no Liberty files for corner $*"; exit 1; }
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$< VIEW_SDC=$(VIEW_SDC) \
+		$(PNR_RUN) -log $(BUILD)/logs/views_$*.log flow/views_model.tcl >/dev/null
+
+# MODE CONSTRAINTS
+$(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP)_$(SDC_CORNER).spef $(BUILD)/6_final.odb flow/views_sdc.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* VIEW_LIBS="$(VIEW_LIBS_$(SDC_CORNER))" \
+		VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(SDC_CORNER).spef \
+		$(PNR_RUN) -log $(BUILD)/logs/views_$*_sdc.log flow/views_sdc.tcl >/dev/null
+
