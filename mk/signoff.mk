@@ -3,7 +3,7 @@
 # step runs even after a failure, and the last line counts them.
 .PHONY: signoff own-checks
 
-OWN_CHECKS ?= schedule check-floorplan check-tm2 scan-sim xprop power-idle
+OWN_CHECKS ?= schedule check-floorplan check-tm2 scan-sim xprop power-idle views check-views
 
 own-checks:
 	@passed=0; failed=0; \

@@ -4,6 +4,7 @@ VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func scan_shift
 VIEW_SDC := constraints/views.sdc
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The SRAM's fast view is characterized at -55 C, the cells' at -40 C.
 VIEW_LIBS_slow_1p08V_125C = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
@@ -22,7 +23,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)
 # Extraction runs in OpenROAD on the final DEF, because the router has no adjust_rc.
 RCX_RUN = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: views
+.PHONY: views check-views check-views-faults
 
 views: $(VIEW_FILES)
 
@@ -56,3 +57,45 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP)_$(SDC_CORNER).s
 		VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(SDC_CORNER).spef \
 		$(PNR_RUN) -log $(BUILD)/logs/views_$*_sdc.log flow/views_sdc.tcl >/dev/null
 
+# VIEW CHECK
+VIEW_CHECKS_DIR ?= build/checks_views
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --top $(TOP) --def $(BUILD)/6_final.def --settings flow/settings.tcl \
+	--corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+check-views: views
+	@$(VIEW_CHECK) --views $(VIEWS_DIR) --rtl rtl/$(TOP).sv
+
+# FAULTS
+# Each case plants one fault in a copy of the views, and passes only where the check fails on it with
+# the item that the fault breaks.
+VIEW_FAULTS := \
+	views_lef_size:lef_size \
+	views_lef_pin_side:lef_sides \
+	views_lef_supply_layer:lef_supply \
+	views_lib_pin_missing:liberty_pins \
+	views_lib_arc_missing:liberty_arcs \
+	views_lib_corner_swapped:liberty_corner \
+	views_spef_net_missing:spef_nets \
+	views_spef_unscaled:spef_scale \
+	views_spef_empty:spef_nets \
+	views_rtl_port_added:lef_pins \
+	views_file_missing:lef_size
+
+check-views-faults: views
+	@mkdir -p $(VIEW_CHECKS_DIR)/faults
+	@$(PYTHON) tests/cases/views_faults.py --top $(TOP) --views $(VIEWS_DIR) --rtl rtl/$(TOP).sv \
+		--corners $(VIEW_CORNERS) --out $(VIEW_CHECKS_DIR)/faults >$(VIEW_CHECKS_DIR)/faults/plant.log
+	@passed=0; failed=0; \
+	for fault in $(VIEW_FAULTS); do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; folder=$(VIEW_CHECKS_DIR)/faults/$$name; log=$$folder.log; \
+	  rtl=$$folder/$(TOP).sv; [ -f $$rtl ] || rtl=rtl/$(TOP).sv; \
+	  $(VIEW_CHECK) --views $$folder --rtl $$rtl >$$log 2>&1; status=$$?; \
+	  line=$$(grep -E "^FAIL  $$expected\b" $$log | head -1 | cut -c1-140); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	    echo "PASS  $$name: $$line"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$name: exit $$status, no FAIL line for $$expected (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "view faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
