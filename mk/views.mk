@@ -23,7 +23,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)
 # Extraction runs in OpenROAD on the final DEF, because the router has no adjust_rc.
 RCX_RUN = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: views check-views check-views-faults
+.PHONY: views check-views check-views-faults pin-table
 
 views: $(VIEW_FILES)
 
@@ -56,6 +56,11 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(TOP)_$(SDC_CORNER).s
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$* VIEW_LIBS="$(VIEW_LIBS_$(SDC_CORNER))" \
 		VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$(SDC_CORNER).spef \
 		$(PNR_RUN) -log $(BUILD)/logs/views_$*_sdc.log flow/views_sdc.tcl >/dev/null
+
+# PIN TABLE
+# Rewrites the committed table of pin positions from the final DEF.
+pin-table: $(BUILD)/6_final.def scripts/pin_table.py scripts/check_views.py
+	$(PYTHON) scripts/pin_table.py --def $< --out doc/pin_table.rst
 
 # VIEW CHECK
 VIEW_CHECKS_DIR ?= build/checks_views

@@ -187,6 +187,7 @@ def read_def(path):
     def finish_pin(text):
         name = text.split()[1]
         use = re.search(r"\+\s*USE\s+(\w+)", text)
+        direction = re.search(r"\+\s*DIRECTION\s+(\w+)", text)
         shapes = []
         ports = re.split(r"\+\s*PORT\b", text)
         for port in ports[1:] if len(ports) > 1 else ports:
@@ -200,7 +201,8 @@ def read_def(path):
                 b = ORIENT[orient](int(corners[2]), int(corners[3]))
                 shapes.append((layer, (min(a[0], b[0]) + x0) / units, (min(a[1], b[1]) + y0) / units,
                                (max(a[0], b[0]) + x0) / units, (max(a[1], b[1]) + y0) / units))
-        pins[unescape(name)] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+        pins[unescape(name)] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes,
+                                "direction": direction.group(1).lower() if direction else None}
 
     with open(path) as handle:
         for line in handle:
