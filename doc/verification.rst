@@ -91,18 +91,27 @@ make target             what it checks
 ``check-tm2``           TopMetal2 spacing against TM2.bR on the GDS
 ``schedule``            insertion delay, skew, skew-group offsets and hold-buffer area
                         on the routed database
+``check-views``         the hand-off views against each other and the design: LEF
+                        outline, pins and supply pins, netlist ports, Liberty pins,
+                        corners and arcs, SPEF nets and corner scale
 ======================  ==============================================================
 
-Each of these checks was seen to fail on a planted fault. The layout and
-simulation checks carry their cases in ``check-layout-faults`` and
-``sim-check-faults``. The schedule check passed on the database of run R5 and
-failed on the same database with the plan of WIN_CAPTURE set to +0.90 ns
-(``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make schedule``), naming the group.
+Each of these checks was seen to fail on a planted fault. The layout,
+simulation and view checks carry their cases in ``check-layout-faults``,
+``sim-check-faults`` and ``check-views-faults``. The schedule check passed on
+the database of run R5 and failed on the same database with the plan of
+WIN_CAPTURE set to +0.90 ns (``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make
+schedule``), naming the group.
 
 On run R6 the own checks give: four-state check, scan shift (16 chains of 820
 or 821 flops), floorplan (12 of 12), TopMetal2 spacing (widest strap 4.5 µm)
 and idle power (14.3% of full load, 95.0% of flops gated) pass. The schedule
 check fails on the latest sink (3.066 ns) and the hold-cell area (2.05%).
+The view check, run on the final database of R6 with the later views flow,
+passes all 23 items, and its eleven fault cases each fail the item they
+break. Its first run failed the corner scale of the typical SPEF (0.893 of
+nominal), because the extraction script had taken ``adjust_rc`` as scaling the
+values of the call before it.
 
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
