@@ -262,7 +262,7 @@ view check passed, and each of the eleven planted faults (a wrong LEF size, a
 pin on the wrong edge, supply pins on the wrong layer, a Liberty pin or arc
 missing, a slow model given as the fast one, a SPEF without a net, unscaled
 or empty, a port added to the RTL, a missing LEF) failed the item that it
-breaks. ``make views`` took about two minutes at four threads. No view has yet
+breaks. ``make views`` took about 2.5 minutes at four threads. No view has yet
 been written from a five-lane layout, and no view was read into a top-level
 design.
 
