@@ -84,11 +84,11 @@ The top must treat each clock pin as one sink whose insertion delay is the
 block's own. Every timing model gives the earliest and latest clock tree
 path of each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``)
 at its corner, and ``make check-views`` prints the latest one of each clock at
-each corner. The top's tree must allow for that latency: to line the block's
-registers up with its own, the top reaches the block's clock pin earlier by
-the block's insertion delay. The plan is 2.2 ns at the mean of the ``clk_core`` registers and
-2.6 ns at the latest scheduled sink, against a limit of 3.0 ns
-(Siberut-TDS specification, section Clock tree and skew schedule).
+each corner. To line the block's registers up with its own, the top's tree
+reaches the block's clock pin earlier by that latency. The plan is 2.2 ns at
+the mean of the ``clk_core`` registers and 2.6 ns at the latest scheduled
+sink, against a limit of 3.0 ns (Siberut-TDS specification, section Clock
+tree and skew schedule).
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -167,9 +167,8 @@ reset           minimum length          note
 The lengths count cycles of a running clock, and a clock may be stopped
 during any reset. After a core reset, hits are taken again at most 32 cycles
 of the slower clock after ``core_rst_n`` and ``rx_rst_n`` have both ended and
-both clocks run. An APB transfer whose request reaches
-``clk_core`` within 16 cycles after the core reset ends with ``apb_slverr``
-and no effect. While ``test_mode`` is 1 the reset synchronizers hold every
+both clocks run. An APB transfer whose request reaches ``clk_core`` within 16
+cycles after the core reset ends with ``apb_slverr`` and no effect. While ``test_mode`` is 1 the reset synchronizers hold every
 reset off.
 
 Scan and test
@@ -198,10 +197,10 @@ Chains are stitched by location after global placement and end on no
 synchronizer's first stage. A lockup latch (``sg13g2_dllrq_1``, named
 ``scan_lockup_*``) stands wherever a chain passes from one clock domain to
 another, since the domains keep their own trees in shift too. In R6 one more
-stood where a chain enters the WIN_CAPTURE group. The flow is
-being changed to order the chains by clock arrival, with a head latch at the
-start of each chain, so the number of latches and the chain lengths follow
-from that order. They are read from the scan chain report of the run that is
+stood where a chain enters the WIN_CAPTURE group. The flow is being changed to
+order the chains by clock arrival, with a head latch at the start of each
+chain, so the number of latches and the chain lengths follow from that
+order. They are read from the scan chain report of the run that is
 handed off, the same report from which ``make scan-sim`` checks the length of
 every chain. In run R6 the chains held 820 or 821 flops (Verification, section
 Own checks).
@@ -245,7 +244,8 @@ flat, from the netlist, a corner's SPEF and the scan-shift SDC. In the models:
 
 * ``scan_en`` and ``test_mode`` are under case analysis and have no arc;
 * ``scan_clk`` is not a clock in this mode and has no arc;
-* the inputs that no cell reads (``apb_wdata[12..14,17..31]``) have no arc;
+* the inputs that no cell reads (in R6 ``apb_wdata[12..14,17..31]``) have no
+  arc;
 * the resets and ``scan_in`` have setup arcs only, to the clock of the
   registers they reach;
 * ``scan_out`` has a clock-to-output arc from the clock of its chain's last
