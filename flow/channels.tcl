@@ -3,8 +3,9 @@
 # legalizes its own buffers, so a buffer, tie cell or diode meant for the channel ends up past the
 # macros, and its wires have to go round them. Before each legalization every cell outside a group
 # joins a channel's group when it stands in that channel. A clock buffer or tie cell that drives pins
-# in one channel alone is also moved to their centre and joins. Repair buffers stay where repair put
-# them, since they often drive a long wire into the channel from its far end.
+# in one channel alone is also moved to their centre and joins, and from global routing on so is a buffer
+# driven from inside that channel. Other repair buffers stay where repair put them, since they often
+# drive a long wire into the channel from its far end.
 proc channel_boxes {} {
   set margin [expr {int(6.0 * $::dbu)}]  ;# SRAM pins lie on the macro edge, just outside the region
   set channels {}
@@ -60,9 +61,24 @@ proc driven_channel {channels inst} {
   list $group $x $y
 }
 
-proc movable {inst} {
+proc movable {inst buffers} {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     return 1
+  }
+  # From global routing on, a buffer or delay cell between two cells of a channel, such as a hold cell in
+  # front of an SRAM pin, stays in that channel. Left out, the legalizer put it past the macros, up to a
+  # millimetre away. Before routing this is left to the placer, which judges the whole net.
+  if {$buffers && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} {
+            set group [[$source getInst] getGroup]
+            return [expr {$group ne "NULL" && [string match store_channel_* [$group getName]]}]
+          }
+        }
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -72,7 +88,7 @@ proc movable {inst} {
   return 0
 }
 
-proc hold_in_channels {} {
+proc hold_in_channels {{buffers 0}} {
   set block [ord::get_db_block]
   set channels [channel_boxes]
   set joined 0
@@ -89,7 +105,7 @@ proc hold_in_channels {} {
         set box [$inst getBBox]
         set group [channel_at $channels [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {$group eq "NULL"} {
-          if {![movable $inst]} {
+          if {![movable $inst $buffers]} {
             continue
           }
           set target [driven_channel $channels $inst]
@@ -101,7 +117,7 @@ proc hold_in_channels {} {
           incr moved
         }
       } else {
-        if {![movable $inst]} {
+        if {![movable $inst $buffers]} {
           continue
         }
         set target [driven_channel $channels $inst]

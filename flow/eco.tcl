@@ -102,7 +102,7 @@ foreach {group offset patterns} $skew_groups {
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -warn_on_max_buffer_count
 
 # HOLD IN SCAN SHIFT
 # Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
@@ -110,7 +110,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
 delete_clock -all
 read_sdc $scan_sdc
 set functional_holds [lsort [lmap inst [$block getInsts] { expr {[string match $hold_cell_pattern [$inst getName]] ? [$inst getName] : [continue]} }]]
-repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1
+repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1 -warn_on_max_buffer_count
 set scan_holds [lmap inst [$block getInsts] {
   expr {[string match $hold_cell_pattern [$inst getName]] && [lsearch -exact -sorted $functional_holds [$inst getName]] < 0 ? [$inst getName] : [continue]}
 }]
@@ -120,7 +120,7 @@ read_sdc $::env(SYNTH_SDC)
 
 # Hold cells in front of the SRAM pins slow their edges, so slew is repaired once more.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-hold_in_channels
+hold_in_channels 1
 
 # Cells that kept their master and place are locked while the others are legalized, so that only
 # new, resized and moved cells have their nets routed again.

@@ -86,6 +86,9 @@ for {set i 1} {$i < [llength $edges]} {incr i} {
   set above [lindex $edges $i 1]
   if {$above - $below > 0.0 && $above - $below < 2 * $pair_gap + 1e-6} {
     odb::dbBlockage_create $block {*}[lmap value [list $left $below $right $above] { expr {int(round($value * $dbu))} }]
+  } elseif {$above - $below > 0.0} {
+    set band [odb::dbBlockage_create $block {*}[lmap value [list $left $below $right $above] { expr {int(round($value * $dbu))} }]]
+    $band setMaxDensity $open_band_density
   }
 }
 

@@ -30,14 +30,14 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-hold_in_channels
+hold_in_channels 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas $diode_cell -ratio_margin $antenna_margin
-hold_in_channels
+hold_in_channels 1
 detailed_placement
 check_placement
 
