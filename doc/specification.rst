@@ -120,6 +120,12 @@ at E0.
   group that took a lane before it (0 to 3). At full load group 0 goes to
   lanes 0 to 3, group 1 to lanes 4, 0, 1 and 2, and so on.
 
+The edge at which the first ``req_bcr`` after a core reset sets the phase
+drops the requests in the lanes (pending, active and finishing), the
+dispatcher's rank count and the framer queue. Their results are undefined, and
+kept they could be finished twice in the lengthened crossing, which left the
+queue a crossing or a link behind for good.
+
 ``band_lane``
 
 * A lane is free when its pending register is empty or the phase is 0. At E1
@@ -253,8 +259,8 @@ registers at the slow corner.
 =============  ===========================================  ===============  ============================================
 group          sinks                                        planned offset   reason
 =============  ===========================================  ===============  ============================================
-SRAM_CLK       A_CLK and B_CLK of the 12 SRAMs              −0.40 ns         earlier read data
-WIN_CAPTURE    the 384 read-capture flops (``capture_q``)   +0.40 ns         room after the SRAM access
+SRAM_CLK       A_CLK and B_CLK of the 12 SRAMs              −0.55 ns         earlier read data
+WIN_CAPTURE    the 384 read-capture flops (``capture_q``)   +0.25 ns         room after the SRAM access
 FRAMER_FILL    framer fill level and pointers               0 (dropped)      no gain at placement, see below
 =============  ===========================================  ===============  ============================================
 
@@ -271,7 +277,7 @@ clock-path derate, launch and capture                      0.15
 total without schedule                                     6.42
 period                                                     6.237
 slack without schedule                                     −0.18
-slack with SRAM_CLK −0.40 and WIN_CAPTURE +0.40            +0.62
+slack with SRAM_CLK −0.55 and WIN_CAPTURE +0.25            +0.62
 =========================================================  ==========
 
 The plan also had a FRAMER_FILL group at +0.30 ns for the lane results into
@@ -281,20 +287,36 @@ and P5) showed that path with +0.69 ns of slack without the offset, while the
 offset would take 0.30 ns from every path that leaves the group. The group is
 therefore dropped.
 
+The split between the two groups follows from the insertion limit. The read
+needs 0.80 ns of schedule in all. With 100 ps of tolerance on every sink, the
+latest capture flop lies at the mean latency plus the WIN_CAPTURE offset plus
+0.1 ns, and the first full pass measured a mean of 2.51 ns. A split of +0.40 ns
+would put that flop at 3.01 ns, over the limit of 3.0 ns, while +0.25 ns puts
+it at 2.86 ns. The SRAM clock then comes 0.55 ns early. Its inputs have
+several ns of setup to spare, and the early clock only eases their hold. The
+split may move again only with a placed-timing reason.
+
 The SRAM inputs have a hold requirement of their own, up to 1.04 ns at the
 slow corner and 0.39 ns at the fast one. The early SRAM clock gives those
-inputs 0.40 ns of it back, since their data is launched by registers at the
+inputs 0.55 ns of it back, since their data is launched by registers at the
 mean arrival. What is left needs about one delay cell (sg13g2_dlygate4sd1_1,
 14.5 µm²) on each of the 12 × 85 inputs, 0.74% of 2.0 mm² of cells, within the
 2% hold-buffer budget. The schedule adds 0.80 ns of hold on the path from
 B_DOUT to the capture flops, which the minimum SRAM access of 1.87 ns at the
-fast corner covers. The late capture clock also takes 0.40 ns from the paths
+fast corner covers. The late capture clock also takes 0.25 ns from the paths
 that leave the capture flops, which pass only a parity check before the window
 shift.
 
-The planned insertion delay is 2.2 ns at the mean and 2.6 ns at WIN_CAPTURE,
-against the limit of 3.0 ns. Skew outside the groups is at most 0.6 ns, and
-each group lies within 100 ps of its offset. The port registers stay at the
+The tree is built for the schedule rather than padded at its leaves. The tree
+builder balances the registers, and then each SRAM gate and each port's capture
+gate is moved up the trunk to an earlier net, where the latest sink of its
+branch lands under the group's offset. One chain of delay cells in front of
+the branch sets its offset, so every sink of a group keeps the small spread of
+its own subtree. The layout stage that repairs the extracted design fits each
+chain again on the extracted wires. The targets are a mean latency of about
+2.3 ns or less, skew outside the groups well under 0.6 ns, every sink under
+2.8 ns at the slow corner against the limit of 3.0 ns, and every sink of a
+group within 100 ps of its offset. The port registers stay at the
 mean arrival, since sign-off allows 500 ps there. ``rx_clk`` serves the west
 strip only, and ``pclk`` and ``scan_clk`` enter on the north edge.
 
@@ -323,29 +345,34 @@ Size
 ----
 
 The first synthesis at N_LANES = 4 (run P2 in runs/) gave 69,870 cells, and
-the frozen RTL (commit a9ac045) gives 69,974 cells with 13,129 registers and
-the 12 SRAMs. The plan had assumed about 110,000 cells and 2.0 mm². The planned
-size of this specification is therefore 70,000 synthesized cells and 1.46 mm²
-of standard cells after the scan swap, about 84,000 cells after placement
-repair. The design was neither padded nor cut.
+the four-lane RTL of commit a9ac045 gave 69,974 cells with 13,129 registers.
+The plan had assumed about 110,000 cells and 2.0 mm². The lane count, the
+sizing parameter of the architecture, was therefore raised to the top of its
+range. At N_LANES = 5 the first synthesis (commit a736b7d) gave 78,345 cells
+(74,272 logic cells without buffers) with 13,843 registers and the 12 SRAMs,
+and the RTL with the flush at the first ``req_bcr`` (commit 5acafbb) gives
+78,253 cells (74,278 logic cells). The planned size of this specification is
+therefore 78,000 synthesized cells and 1.58 mm² of standard cells after the
+scan swap, about 90,000 cells after placement repair. The design was neither
+padded nor cut.
 
 Floorplan
 ---------
 
-The outline is derived from the frozen design: the cell area after the scan
+The outline is derived from the five-lane design: the cell area after the scan
 swap, at 62% of the core area outside the macros, with the core 1.5 times as
 tall as it is wide.
 
 ===============================================  ==============
 quantity                                         value
 ===============================================  ==============
-standard-cell area after the scan swap           1,462,185 µm²
-core area outside the macros (÷ 0.62)            2,358,363 µm²
+standard-cell area after the scan swap           1,584,049 µm²
+core area outside the macros (÷ 0.62)            2,554,918 µm²
 macros, 12 × 702.83 × 136.97 µm                  1,155,200 µm²
-core area                                        3,513,563 µm²
-core width × height (1 : 1.5, whole sites)       1530.72 × 2294.46 µm
-die (30.24 µm margin on each side)               1591.20 × 2354.94 µm
-die area                                         3.747 mm²
+core area                                        3,710,118 µm²
+core width × height (1 : 1.5, whole sites)       1572.48 × 2358.72 µm
+die (30.24 µm margin on each side)               1632.96 × 2419.20 µm
+die area                                         3.950 mm², under the 4.1 mm² ceiling
 ===============================================  ==============
 
 The six SRAM pairs stack along the west edge in one column. Each pair is the
