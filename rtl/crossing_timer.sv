@@ -11,8 +11,8 @@ module crossing_timer (
   output logic [7:0]  store_ptr_next,
   output logic [11:0] centre_bcn,
   output logic        realign_flag,
-  output logic [20:0] tag_hist,
-  output logic [6:0]  tag_valid,
+  output logic [20:0] tag_hist_next,
+  output logic [6:0]  tag_valid_next,
   output logic [7:0]  latency,
   output logic [7:0]  latency_next,
   output logic        window_clear,
@@ -157,8 +157,8 @@ module crossing_timer (
   assign store_ptr         = store_ptr_q;
   assign centre_bcn        = centre_q;
   assign realign_flag      = realign_count_q != 9'd0;
-  assign tag_hist          = tag_hist_q;
-  assign tag_valid         = tag_valid_q;
+  assign tag_hist_next     = crossing_start ? {tag_hist_q[17:0], number_next[2:0]} : tag_hist_q;
+  assign tag_valid_next    = crossing_start ? {tag_valid_q[5:0], 1'b1} : tag_valid_q;
   assign latency           = latency_q;
   assign window_clear      = window_clear_q;
   assign phase_locked      = locked_q;

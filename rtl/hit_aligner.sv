@@ -8,8 +8,8 @@ module hit_aligner (
   input  logic [15:0] hit_word,
   input  logic [1:0]  phase_next,
   input  logic [2:0]  store_ptr_next,
-  input  logic [20:0] tag_hist,
-  input  logic [6:0]  tag_valid,
+  input  logic [20:0] tag_hist_next,
+  input  logic [6:0]  tag_valid_next,
   output logic [63:0] line_data,
   output logic        line_empty,
   output logic        hit_placed,
@@ -21,18 +21,25 @@ module hit_aligner (
   logic [7:0][3:0][12:0] slot_data; // strip, charge
 
   // LOCAL TIMING COPIES
-  // The line select and clear follow a local copy of the phase and pointer, loaded from the
-  // timer's next values, so the broadcast from the timer is a register-to-register path.
-  logic [1:0] phase;
-  logic [2:0] store_ptr;
+  // The line select, clear and tag match follow local copies of the phase, pointer and tag history,
+  // loaded from the timer's next values, so the broadcast from the timer is a register-to-register
+  // path. The reset values are the timer's.
+  logic [1:0]  phase;
+  logic [2:0]  store_ptr;
+  logic [20:0] tag_hist;
+  logic [6:0]  tag_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase     <= 2'd3;
       store_ptr <= 3'd7;
+      tag_hist  <= {3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+      tag_valid <= '0;
     end else begin
       phase     <= phase_next;
       store_ptr <= store_ptr_next;
+      tag_hist  <= tag_hist_next;
+      tag_valid <= tag_valid_next;
     end
   end
 

@@ -114,8 +114,8 @@ module tds_core #(
   logic [7:0]  store_ptr_next;
   logic [11:0] centre_bcn;
   logic        realign_flag;
-  logic [20:0] tag_hist;
-  logic [6:0]  tag_valid;
+  logic [20:0] tag_hist_next;
+  logic [6:0]  tag_valid_next;
   logic [7:0]  latency;
   logic [7:0]  latency_next;
   logic        window_clear;
@@ -143,8 +143,8 @@ module tds_core #(
     .store_ptr_next    (store_ptr_next),
     .centre_bcn        (centre_bcn),
     .realign_flag      (realign_flag),
-    .tag_hist          (tag_hist),
-    .tag_valid         (tag_valid),
+    .tag_hist_next     (tag_hist_next),
+    .tag_valid_next    (tag_valid_next),
     .latency           (latency),
     .latency_next      (latency_next),
     .window_clear      (window_clear),
@@ -195,8 +195,8 @@ module tds_core #(
       .hit_word      (pop_word[p]),
       .phase_next    (phase_next),
       .store_ptr_next (store_ptr_next[2:0]),
-      .tag_hist      (tag_hist),
-      .tag_valid     (tag_valid),
+      .tag_hist_next (tag_hist_next),
+      .tag_valid_next (tag_valid_next),
       .line_data     (line_data[p]),
       .line_empty    (line_empty[p]),
       .hit_placed    (hit_placed[p]),
