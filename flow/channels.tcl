@@ -4,7 +4,7 @@
 # macros, and its wires have to go round them. Before each legalization every cell outside a group
 # joins a channel's group when it stands in that channel. A clock buffer or tie cell that drives pins
 # in one channel alone is also moved to their centre and joins, and from global routing on so is a buffer
-# driven from inside that channel. Other repair buffers stay where repair put them, since they often
+# between two cells of that channel. Other repair buffers stay where repair put them, since they often
 # drive a long wire into the channel from its far end.
 proc channel_boxes {} {
   set margin [expr {int(6.0 * $::dbu)}]  ;# SRAM pins lie on the macro edge, just outside the region
@@ -61,7 +61,7 @@ proc driven_channel {channels inst} {
   list $group $x $y
 }
 
-proc movable {inst buffers} {
+proc movable {inst buffers channels} {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     return 1
   }
@@ -74,7 +74,13 @@ proc movable {inst buffers} {
         foreach source [[$iterm getNet] getITerms] {
           if {[$source isOutputSignal]} {
             set group [[$source getInst] getGroup]
-            return [expr {$group ne "NULL" && [string match store_channel_* [$group getName]]}]
+            if {$group eq "NULL" || ![string match store_channel_* [$group getName]]} {
+              return 0
+            }
+            # Only with every load in the same channel: a repeater on a net that leaves the channel
+            # must stay where repair put it, or the long wire comes back on its output.
+            set target [driven_channel $channels $inst]
+            return [expr {$target ne "NULL" && [lindex $target 0] eq $group}]
           }
         }
       }
@@ -105,7 +111,7 @@ proc hold_in_channels {{buffers 0}} {
         set box [$inst getBBox]
         set group [channel_at $channels [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         if {$group eq "NULL"} {
-          if {![movable $inst $buffers]} {
+          if {![movable $inst $buffers $channels]} {
             continue
           }
           set target [driven_channel $channels $inst]
@@ -117,7 +123,7 @@ proc hold_in_channels {{buffers 0}} {
           incr moved
         }
       } else {
-        if {![movable $inst $buffers]} {
+        if {![movable $inst $buffers $channels]} {
           continue
         }
         set target [driven_channel $channels $inst]

@@ -102,7 +102,7 @@ foreach {group offset patterns} $skew_groups {
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -warn_on_max_buffer_count
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent -warn_on_max_buffer_count
 
 # HOLD IN SCAN SHIFT
 # Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
