@@ -14,7 +14,7 @@ Runs
 ----
 
 The sign-off command runs the bench in Verilator, once for each run below. All
-twelve take about 14 s together (``rtl_simulation_s`` 14.2 at commit 4a1d675),
+twelve take about 13 s together (``rtl_simulation_s`` 12.7 at commit 24c5061),
 and twelve is the most that sign-off takes.
 
 ==================  ==============================================================
@@ -48,7 +48,7 @@ errors              full FIFO on every port, fifth and late hits, PARITY_INJECT,
 
 The workload run gives 4000 frames with data per 1000 crossings
 (``FIGURE bands_per_kcrossing``) and a largest request to first link word
-latency of 13 cycles (``FIGURE request_latency_cycles``), at commit 4a1d675.
+latency of 13 cycles (``FIGURE request_latency_cycles``), at commit 24c5061.
 
 Lanes
 ~~~~~
@@ -67,14 +67,16 @@ lane, the lanes at which groups of four started, and the groups whose lanes
 wrapped from lane 4 to lane 0, where lane order differs from rank order and the
 rank queueing decides the links. The workload run and both groups runs fail
 unless all five lanes carried checked requests, some group was reordered and
-groups of four started at each of the five lanes, and print:
+groups of four started at each of the five lanes, and print (at commit
+24c5061, where the second groups run also sends the undefined requests and
+counts only the groups after them):
 
 ==================  ===========  ===========  ===========
 figure              workload     groups 1     groups 2
 ==================  ===========  ===========  ===========
 lanes_used          5            5            5
 group_start_lanes   5            5            5
-reordered_groups    558          187          189
+reordered_groups    558          187          170
 ==================  ===========  ===========  ===========
 
 That these counts are true of the design, and not only of the model, is shown
