@@ -131,71 +131,113 @@ above.
 Coverage and mutants
 --------------------
 
-Measured by the sign-off command at commit 4a1d675, with the RTL of commit
-a736b7d (five lanes):
+Measured by the sign-off command at commit 24c5061, with the RTL of commit
+5acafbb (five lanes, flush at the first ``req_bcr``):
 
-==================================  ========  ========
-figure                              result    bar
-==================================  ========  ========
-RTL lines covered                   99.7%     90%
-RTL branches covered                99.6%     90%
-mutants caught, all modules         25 of 30  26
-mutants caught, control logic       17 of 20  14
-==================================  ========  ========
+==================================  ==========  ========
+figure                              result      bar
+==================================  ==========  ========
+RTL lines covered                   759 of 761  90%
+RTL branches covered                286 of 287  90%
+mutants caught, all modules         25 of 30    26
+mutants caught, control logic       17 of 20    14
+==================================  ==========  ========
 
-The lines and branches left are the saturation of an event counter at 0xFFFF
-(``rtl/event_counter.sv``:39), which needs 65,536 events. The all-modules bar is
-not met, and no test at the ports can meet it with this draw: a736b7d moved the
-draw, which adds survivor 32 below, and each of the five survivors of that draw
-is shown below to change no port, or none while the resets keep to their
-minimum lengths. At a736b7d itself, before the tests of this note, the draw gave
-25 of 30 and 16 of 20; the stronger apb run caught mutant 99. The draw and the
-design were not changed.
+The lines and the branch left are the saturation of an event counter at
+0xFFFF (``rtl/event_counter.sv``:39), which needs 65,536 events.
 
-The surviving mutants, by number in ``mutants/mutants.csv``, and why no test
-catches them:
+The all-modules bar is not met. The flush of 5acafbb did not move the draw,
+and the survivors are the eight of the run at 4a1d675. We went through each
+of them again against the specification and the RTL, asking whether any input
+sequence that the interface note allows changes a link word, an APB response
+or an APB read of a counter or of STATUS. None does, so no extension of the
+twelve runs can catch them, and the bench is unchanged. Of the five
+all-modules survivors, 26, 29 and 32 are equal to the RTL at the ports in
+functional operation, 3 changes only what an upset SRAM bit would show, and
+21 only what a core reset below its minimum length would show. The bar
+cannot be met with this draw without a change of the design or of the draw,
+and neither was made. At a736b7d, before the apb run was made stronger, the
+same draw gave 25 of 30 and 16 of 20, and the apb run then caught mutant 99.
 
-* 3, the charge parity check (``u_window.parity_error``) stuck at 0: a charge
-  parity error cannot be made at the ports. PARITY_INJECT inverts only the first
-  parity bit (valid and strip), the aligner computes both parity bits from the
-  hit word, and a store reads only lines written since reset, so no stored hit
-  ever has a wrong charge parity.
-* 21, ``pop_valid_q`` of receiver 4 without its reset: the register is clocked in
-  every cycle with ``read_take``, which is 0 after the third edge of any core
-  reset (the stop flag is set at once, passes two flops and sets the read hold),
-  so the register is 0 after the fourth. A core reset runs at least eight
-  ``clk_core`` cycles, so it is 0 well before the reset ends, as it would be with
-  its reset, and the aligner, which alone reads it, is held in reset meanwhile.
-  Only a core reset shorter than the minimum could show it.
-* 26, the window's ``bus_occupied`` term dropped from the bus clock gate: the bus
-  register only ever holds hits that the window registers also hold (slot *q*
-  taken from them in phase *q*, slot 0 at the crossing start from the values that
-  they load at the same edge), so while the bus holds a hit ``port_occupied`` is
-  set and the gate is open anyway.
-* 29, ``port_occupied`` of port 0 held at 1: this only opens the port's and the
-  bus's clock gates. With a sleeping, empty port the registers then load the
-  zeros they hold.
-* 32, ``result_rank_q`` of lane 3 without its reset (new with a736b7d): the rank
-  register loads with the same enable that raises ``result_valid``, and the
-  framer reads a lane's rank only while its ``result_valid`` is 1.
-* 97, a store's read enable in every phase: the SRAM is then read at E2, E3 and
-  E0 too, but the capture registers load only at E2, from the E1 read (the
-  macro's read data changes after the edge), and nothing else reads it. Only the
-  SRAM activity differs, which the bench cannot see; ``bench-faults`` plants
-  this fault and the workload run passes.
-* 107, the gate of framer entry 5 held open: the entry then loads zeros in every
-  cycle in which it is not written. An entry is popped at the crossing start
-  after the one at which it was pushed, since at most four results come in a
-  crossing and four links take them, so it is never zeroed before its pop. Only
-  the lengthened crossing of the first ``req_bcr`` brings five results, whose
-  frames are undefined.
-* 109, the lane pointer never moving (``lane_free`` stuck at 0 in the logic of
-  ``turn_next``; new with a736b7d): lanes 0 to 3 then serve every group in rank
-  order, and the framer sends the same frames. Outside the lengthened crossing
-  of the first ``req_bcr`` no port depends on which lane serves a request.
+The surviving mutants, by number in ``mutants/mutants.csv``, with the change
+that the sign-off command reports:
+
+=======  =================================================================  =======
+mutant   change                                                             draw
+=======  =================================================================  =======
+3        ``'^stored[7:2] != stored[0]'`` stuck at 0 (charge parity)         all
+21       ``g_port[4].u_rx.pop_valid_q`` never reset                         all
+26       ``'bus_occupied | bus_q[14*h + 13]'`` stuck at 0                   all
+29       ``u_window.g_port[0].hits_q[55]`` stuck at 1 in ``port_occupied``  all
+32       ``g_lane[3].u_lane.result_rank_q`` never reset                     all
+97       ``'phase == 2'd3'`` stuck at 1 in ``read_enable_q`` of store 1     control
+107      ``u_framer.g_entry[5].u_entry_gate.enable`` stuck at 1             control
+109      ``'lane_free[lane]'`` stuck at 0 in the logic of ``turn_next``     control
+=======  =================================================================  =======
+
+Why no port sees them:
+
+* 3: the charge parity check is never needed, because no slot that reaches
+  the window can carry a wrong charge parity. The aligner writes bit 0 of a
+  slot as the parity of the charge it stores, PARITY_INJECT inverts only bit 1
+  (valid and strip), and the store reads an address only when the written
+  count shows that it was written since reset, so every word read back was
+  written from an aligner line. The check would only matter for an upset bit
+  in the SRAM, which the bench cannot make.
+* 21: ``pop_valid_q`` is clocked in every cycle with ``read_take``. A core
+  reset sets ``read_stop_q`` at once, ``read_hold_q`` follows at the third
+  ``clk_core`` edge through the two-flop ``u_read_stop_local``, and
+  ``read_take`` is then 0, so the register is 0 from the fourth edge on. The
+  aligner, which alone reads it, is held in reset meanwhile, and the minimum
+  core reset is 8 cycles. Only a core reset of three cycles or less could show
+  the missing reset, and the interface note gives no behaviour for one.
+* 26: the bus register only holds hits that the window registers also hold.
+  In phases 0 to 2 it takes slot 1 to 3 of the registers, and at the crossing
+  start it takes slot 0 of the values that the registers load at the same
+  edge. While a bus hit is valid, ``port_occupied`` of its port is therefore
+  set and the bus gate is open anyway.
+* 29: ``port_occupied`` of port 0 held at 1 only opens the gates of port 0
+  and of the bus. The gates are shut only for a sleeping store whose window
+  slots are empty, and every empty slot is all zero (a hit enters as
+  ``{1, strip, charge}`` or as 14 zeros), so the registers load the zeros
+  they hold.
+* 32: the rank register loads with the same gate enable that raises
+  ``result_valid`` (``first_slot & finishing_valid_q``), so it is fresh
+  whenever ``result_valid`` is 1. In ``link_framer`` every term that reads
+  ``result_rank`` of a lane also needs that lane's ``result_valid``: the
+  count of results ahead takes only valid lanes, and a lane's own place is
+  used only through ``push_accept``, which needs its ``result_valid``.
+* 97: the SRAM is then read at E2, E3 and E0 too, but the capture registers
+  load only at E2, from the E1 read (the macro's read data changes after the
+  edge), and nothing else reads it. ``bench-faults`` plants this fault and the
+  workload run passes.
+* 107: framer entry 5 then loads zeros in every cycle in which it is not
+  written. Results are pushed at E3 and popped at the next E0, and at most
+  four come in a crossing for four links, so no entry is waiting at an edge
+  after the one that pops it. The first ``req_bcr`` flushes the queue, so the
+  lengthened crossing leaves no result over either.
+* 109: the lane pointer never moves, and lanes 0 to 3 serve every group in
+  rank order. The interface note states that which lane serves a request has
+  no effect at the ports, and the framer sends the same frames.
   ``bench-faults`` plants it and the groups run passes.
 
-Of the survivors that the earlier note left open, the first stage of the rx
+For 26 and 29 we also ran a proof by hand, outside the make targets: the
+``window`` module against a copy with the mutant, in SymbiYosys (PDR,
+multiclock), both copies from reset, the clock gate modelled as a latch and an
+AND, and every input free, the phase sequence included. Mutant 29 was proved
+equal in 5 minutes. Mutant 26 first gave a counterexample in which
+``scan_en`` opens the port gates in phase 0 together with ``window_clear``,
+so the bus keeps a hit that the registers drop. With ``scan_en`` held at 0,
+as in functional operation, it was proved equal in 2 minutes. A proof of 32
+over ``link_framer`` did not finish in 15 minutes and was stopped, so 32
+rests on the reading above.
+
+At 24c5061 the twelve runs pass in 12.7 s, ``bench-faults`` and
+``bench-undefined`` pass, and the mutants check took 11 minutes on four cores.
+The gate-level runs were not repeated, since neither the RTL nor the bench
+changed.
+
+Of the survivors that an earlier note left open, the first stage of the rx
 reset synchronizer held at 1 is no longer drawn; the rx_reset run now catches it
 (``bench-faults``, case rx_sync_one). ``access_pending`` held at 1 is caught by
 the apb run (mutant 99).
