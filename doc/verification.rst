@@ -143,6 +143,13 @@ mutants caught, all modules         25 of 30    26
 mutants caught, control logic       17 of 20    14
 ==================================  ==========  ========
 
+A second mutants run on the same commit gave 18 of 20 in control logic. Its
+analysis of the RAM and unused-read cases finished for mutant 107 this time,
+set it aside and drew mutant 112 (the first stage of the rx reset
+synchronizer held at 1), which the rx_reset run catches. That analysis runs
+against a time limit, so the control figure can move between 17 and 18 with
+no change of the sources. The all-modules figure was 25 of 30 in both runs.
+
 The lines and the branch left are the saturation of an event counter at
 0xFFFF (``rtl/event_counter.sv``:39), which needs 65,536 events.
 
@@ -233,13 +240,14 @@ over ``link_framer`` did not finish in 15 minutes and was stopped, so 32
 rests on the reading above.
 
 At 24c5061 the twelve runs pass in 12.7 s, ``bench-faults`` and
-``bench-undefined`` pass, and the mutants check took 11 minutes on four cores.
-The gate-level runs were not repeated, since neither the RTL nor the bench
-changed.
+``bench-undefined`` pass, and each mutants run took 10 to 11 minutes on four
+cores. The gate-level runs were not repeated, since neither the RTL nor the
+bench changed.
 
 Of the survivors that an earlier note left open, the first stage of the rx
-reset synchronizer held at 1 is no longer drawn; the rx_reset run now catches it
-(``bench-faults``, case rx_sync_one). ``access_pending`` held at 1 is caught by
+reset synchronizer held at 1 is drawn now only as a replacement (mutant 112
+above), and the rx_reset run catches it, as does ``bench-faults`` (case
+rx_sync_one). ``access_pending`` held at 1 is caught by
 the apb run (mutant 99).
 
 Own checks
