@@ -30,7 +30,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard mk/*.mk)
 
-.PHONY: all synth floorplan place cts route eco final schedule equiv image clean FORCE
+.PHONY: all synth floorplan place cts route eco final schedule clock-picture equiv image clean FORCE
 all: final schedule
 
 # CONTENT STAMPS
@@ -156,6 +156,14 @@ SCHEDULE_SOURCE ?= the build of commit $(shell git rev-parse --short HEAD)$(shel
 
 schedule: $(BUILD)/6_final.odb
 	SCHEDULE_SOURCE="$(SCHEDULE_SOURCE)" $(PNR_RUN) -log $(BUILD)/logs/schedule.log scripts/clock_schedule.tcl >/dev/null
+
+# CLOCK PICTURE
+# Sinks coloured by latency, from the sink list that the schedule table writes
+CLOCK_IMAGE ?= doc/clock_tree.png
+
+clock-picture:
+	test -s $(BUILD)/reports/clock_sinks.csv || $(MAKE) --no-print-directory schedule || test -s $(BUILD)/reports/clock_sinks.csv
+	QT_QPA_PLATFORM=offscreen $(PYTHON) scripts/clock_picture.py $(BUILD)/reports/clock_sinks.csv $(CLOCK_IMAGE)
 
 # EQUIVALENCE
 equiv: $(BUILD)/equiv/result.txt

@@ -54,6 +54,7 @@ foreach {group offset patterns} $skew_groups {
   }
 }
 
+set sink_rows {}
 set latencies {}
 set group_latencies {}
 set worst_insertion 0.0
@@ -64,6 +65,9 @@ foreach clock {clk_core rx_clk pclk} {
     set name [get_full_name $pin]
     set value [latency $pin]
     incr sinks
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    lappend sink_rows [format "%s,%.1f,%.1f,%.4f" $clock [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $value]
     if {$value > $worst_insertion} {
       set worst_insertion $value
       set worst_sink $name
@@ -109,6 +113,19 @@ dict for {group planned} $plan {
     }
   }
 }
+
+# SINKS FOR THE PICTURE
+set sink_file [open $build/reports/clock_sinks.csv w]
+puts $sink_file "# die_um [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}] mean_ns [format %.4f $reference]"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $sink_file [format "macro,%.1f,%.1f,%.1f,%.1f" [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+puts $sink_file [join $sink_rows "\n"]
+close $sink_file
 
 # HOLD CELLS BY CAUSE
 # Functional hold repair names its cells hold*, and the ECO renames those that the scan shift repair
