@@ -10,6 +10,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+source scripts/hold_cells.tcl
 
 proc extract_routed {name} {
   global rules build
@@ -80,6 +81,7 @@ utl::info FLW 121 [format "%d early clock leaves delayed, mean %.3f ns" $early_n
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1
+write_hold_cells $reports/5_eco_functional_hold_cells.txt
 
 # HOLD IN SCAN SHIFT
 # Shift paths between the clock trees see the trees' skew only in scan shift, which the functional

@@ -55,6 +55,10 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
   }
 }
+# The hold cells by name, from which the final stage tells which step added each
+source scripts/hold_cells.tcl
+write_hold_cells $reports/${stage}_hold_cells.txt
+
 lappend summary cell_area_um2 [format %.0f $cell_area] hold_area_um2 [format %.0f $hold_area] \
   hold_share_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
 foreach {key value} [expr {[info exists stage_extra] ? $stage_extra : {}}] {
