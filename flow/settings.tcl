@@ -44,6 +44,20 @@ set scan_chains 16
 set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
+# SCAN ORDER BY CLOCK ARRIVAL (after the tree)
+# Hold skew of a shift step: the capture flop's late clock arrival less the launch flop's early one,
+# less the pessimism of the clock path that both share, at each corner in scan shift. Up to
+# scan_shift_skew a step kept its hold margin on R4's routed layout (about 1 in 100 needed a hold
+# cell, against 1 in 2 beyond it); above scan_lockup_skew it gets a lockup latch, which costs less
+# than the delay cells that repair would put there and holds whatever the wires add.
+set head_latch sg13g2_dlhq_1              ;# transparent while the head flop's clock is high
+set scan_shift_skew {slow 0.08 fast 0.03} ;# ns
+set scan_lockup_skew {slow 0.35 fast 0.15} ;# ns
+set scan_order_tolerance 0.02             ;# ns at the fast corner: branches this close go nearest first
+set scan_port_window 0.30                 ;# ns from the scan_clk mean at the slow corner for heads and tails (sign-off: 0.6)
+set scan_cut_shift 0.02                   ;# share of a chain's length by which a cut may move
+set clock_fanout_limit 8                  ;# loads on a clock net, the Liberty limit
+
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
