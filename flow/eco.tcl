@@ -85,8 +85,13 @@ write_hold_cells $reports/5_eco_functional_hold_cells.txt
 
 # HOLD IN SCAN SHIFT
 # Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
-# constraints never time, so hold is repaired once more with the scan constraints loaded.
+# constraints never time, so hold is repaired once more with the scan constraints loaded. The
+# functional exceptions go first: they outlive their clocks, and their false paths for hold would
+# hide every crossing that scan shift times, as sign-off times each mode in a session of its own.
 delete_clock -all
+unset_path_exceptions -from [all_registers -cells]
+unset_path_exceptions -from [all_inputs]
+unset_path_exceptions -to [all_outputs]
 read_sdc $scan_sdc
 repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1
 delete_clock -all
