@@ -820,21 +820,26 @@ close $report
 
 # What the scan balance cells add to each domain's arrival, to judge whether they are still needed
 puts $order_report ""
-puts $order_report "Domain means at the slow corner, and the delay of the scan_balance cells on their branch:"
+puts $order_report "Domain means against the mean of all scan flops, and the delay of the scan_balance cells on their branch:"
+set mean_fast [expr {[tcl::mathop::+ {*}[lmap inst $flops { order_mid $inst fast }]] / [llength $flops]}]
 foreach dom [dict keys $sizes] {
   set members [lmap inst $flops { expr {[dict get $domain $inst] eq $dom ? $inst : [continue]} }]
-  set mean [expr {[tcl::mathop::+ {*}[lmap inst $members { order_mid $inst slow }]] / [llength $members]}]
-  set balance 0.0
-  for {set node [dict get $flop_node [lindex $members 0]]} {$node ne ""} {set node [dict get $parent $node]} {
-    set driver [order_driver [dict get $node_net $node]]
-    if {$driver ne "NULL" && [string match scan_balance_* [[$driver getInst] getName]]} {
-      set up [dict get $parent $node]
-      set balance [expr {$balance + [tcl::mathop::+ {*}[dict get $node_arrival $node slow]] / 2.0 \
-        - [tcl::mathop::+ {*}[dict get $node_arrival $up slow]] / 2.0}]
+  set line [format "  %-9s %5d flops" $dom [llength $members]]
+  foreach corner {slow fast} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap inst $members { order_mid $inst $corner }]] / [llength $members]}]
+    set balance 0.0
+    for {set node [dict get $flop_node [lindex $members 0]]} {$node ne ""} {set node [dict get $parent $node]} {
+      set driver [order_driver [dict get $node_net $node]]
+      if {$driver ne "NULL" && [string match scan_balance_* [[$driver getInst] getName]]} {
+        set up [dict get $parent $node]
+        set balance [expr {$balance + [tcl::mathop::+ {*}[dict get $node_arrival $node $corner]] / 2.0 \
+          - [tcl::mathop::+ {*}[dict get $node_arrival $up $corner]] / 2.0}]
+      }
     }
+    append line [format ", %s %+.3f ns (balance cells %.3f ns)" $corner \
+      [expr {$mean - ($corner eq "slow" ? $mean_slow : $mean_fast)}] $balance]
   }
-  puts $order_report [format "  %-9s %5d flops, mean %.3f ns (%+.3f from all), scan_balance cells %.3f ns" \
-    $dom [llength $members] $mean [expr {$mean - $mean_slow}] $balance]
+  puts $order_report $line
 }
 set summary [format "%d chains of %d to %d flops, %d clusters, %d lockup latches (%d crossings), %d head latches,\
  %d steps over the shift skew, %d buffers removed, least head latch margin %.3f ns, scan wire %.0f um before, %.0f um after, %.1f s" \

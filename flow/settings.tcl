@@ -100,6 +100,8 @@ set scan_balance_cells 8                ;# at most, on each branch
 set scan_balance_tolerance 0.08         ;# ns below the clk_core mean at the slow corner
 set scan_balance_fine_cell sg13g2_buf_2
 set scan_balance_fine_cells 6
+set scan_root_buffer sg13g2_buf_8       ;# on the scan_clk wires from the port's buffer to the muxes
+set scan_root_spacing 500.0             ;# um between them at most
 
 # ROUTING
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
