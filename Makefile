@@ -11,9 +11,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LEFS := $(SRAM_DIR)/lef/$(SRAM).lef
 MACRO_SLOW_LIBS := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 MACRO_FAST_LIBS := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+MACRO_TYP_LIBS := $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 SDC_HELPER_DIR := /opt/signoff
 
 SYNTH_SDC := constraints/func.sdc
@@ -140,11 +142,21 @@ $(BUILD)/reports/6_final.png: $(BUILD)/6_final.def flow/image.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit \
 		flow/image.tcl >$(BUILD)/logs/6_image.log 2>&1
 
+# README PICTURE
+# The final layout at 4 um a pixel, about 440 px wide and under 400 kB.
+README_IMAGE ?= doc/layout.png
+
+image: $(BUILD)/6_final.def flow/image.tcl
+	DEF=$< IMAGE=$(README_IMAGE) IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) \
+		-no_init -no_splash -exit flow/image.tcl >$(BUILD)/logs/readme_image.log 2>&1
+
 # SKEW SCHEDULE TABLE
 # Measured on the final database with its extracted parasitics at the slow corner. The table is
 # rewritten on every run, and the target fails when a figure is outside its limit.
+SCHEDULE_SOURCE ?= the build of commit $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!doc' || echo ' with uncommitted changes')
+
 schedule: $(BUILD)/6_final.odb
-	$(PNR_RUN) -log $(BUILD)/logs/schedule.log scripts/clock_schedule.tcl >/dev/null
+	SCHEDULE_SOURCE="$(SCHEDULE_SOURCE)" $(PNR_RUN) -log $(BUILD)/logs/schedule.log scripts/clock_schedule.tcl >/dev/null
 
 # EQUIVALENCE
 equiv: $(BUILD)/equiv/result.txt

@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match $hold_cell_pattern [$inst getName]]} {
+  if {[string match $hold_cell_pattern [$inst getName]] || [string match $scan_hold_cell_pattern [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
   }
 }

@@ -1,13 +1,15 @@
 // Result queue and frame output on the four links.
 module link_framer #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 5
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
   input  logic [1:0]                phase,
+  input  logic                      flush,
   input  logic [N_LANES-1:0]        result_valid,
   input  logic [N_LANES-1:0][107:0] result,
+  input  logic [N_LANES-1:0][1:0]   result_rank,
   output logic [3:0][29:0]          link_word,
   output logic                      ev_overflow
 );
@@ -85,14 +87,17 @@ module link_framer #(
 
   clock_gate u_framer_gate (
     .clk         (clk),
-    .enable      ((|result_valid) | fill_level_q[0] | (|frame_active_q)),
+    .enable      ((|result_valid) | fill_level_q[0] | (|frame_active_q) | flush),
     .test_enable (scan_en),
     .gated_clk   (framer_clk)
   );
 
   // PUSH
-  // A result takes a slot only if the slot is free before the edge, so a pop in the same
-  // cycle never makes room for it.
+  // The results of a request group arrive in one cycle and are queued by rank: a result's
+  // place is the number of results before it in rank order, and lanes of equal rank (only
+  // possible while the first req_bcr sets the phase) follow lane order. A result takes a
+  // slot only if the slot is free before the edge, so a pop in the same cycle never makes
+  // room for it.
   logic [N_LANES-1:0][2:0] push_prefix;
   logic [N_LANES-1:0]      push_accept;
   logic [2:0]              push_accept_count;
@@ -103,8 +108,17 @@ module link_framer #(
     logic [2:0] count;
     count = 3'd0;
     for (int lane = 0; lane < N_LANES; lane++) begin
-      push_prefix[lane] = count;
-      push_accept[lane] = result_valid[lane] && !fill_level_q[DEPTH - 1 - int'(count)];
+      logic [2:0] ahead;
+      ahead = 3'd0;
+      for (int other = 0; other < N_LANES; other++) begin
+        if (other != lane && result_valid[other] &&
+            ((result_rank[other] < result_rank[lane]) ||
+             ((result_rank[other] == result_rank[lane]) && (other < lane)))) begin
+          ahead = ahead + 3'd1;
+        end
+      end
+      push_prefix[lane] = ahead;
+      push_accept[lane] = result_valid[lane] && !fill_level_q[DEPTH - 1 - int'(ahead)];
       count             = count + 3'(result_valid[lane]);
     end
     for (int pushes = 0; pushes <= N_LANES; pushes++) begin
@@ -155,6 +169,11 @@ module link_framer #(
 
   always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
+      fill_level_q <= '0;
+      fill_head_q  <= '0;
+      fill_tail_q  <= '0;
+      ev_overflow  <= 1'b0;
+    end else if (flush) begin
       fill_level_q <= '0;
       fill_head_q  <= '0;
       fill_tail_q  <= '0;

@@ -1,6 +1,6 @@
 // Digital core of the Siberut strip-chamber trigger data serializer.
 module tds_core #(
-  parameter int N_LANES = 4
+  parameter int N_LANES = 5
 ) (
   // WEST: receivers
   input  logic        rx_clk,
@@ -120,6 +120,7 @@ module tds_core #(
   logic [7:0]  latency_next;
   logic        window_clear;
   logic        phase_locked;
+  logic        phase_set;
   logic        bcr_q;
   logic        ev_realign;
   logic        ev_misaligned_bcr;
@@ -148,6 +149,7 @@ module tds_core #(
     .latency_next      (latency_next),
     .window_clear      (window_clear),
     .phase_locked      (phase_locked),
+    .phase_set         (phase_set),
     .ev_realign        (ev_realign),
     .ev_misaligned_bcr (ev_misaligned_bcr)
   );
@@ -243,6 +245,7 @@ module tds_core #(
   logic [N_LANES-1:0] lane_free;
   logic               lookup_valid;
   logic [N_LANES-1:0] assign_valid;
+  logic [1:0]         assign_rank;
   logic [6:0]         assign_band;
   logic [5:0]         assign_phi;
   logic [11:0]        assign_bcid;
@@ -257,6 +260,7 @@ module tds_core #(
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
     .phase              (phase),
+    .flush              (phase_set),
     .req_valid          (req_valid),
     .req_band           (req_band),
     .req_phi            (req_phi),
@@ -271,6 +275,7 @@ module tds_core #(
     .lane_free          (lane_free),
     .lookup_valid       (lookup_valid),
     .assign_valid       (assign_valid),
+    .assign_rank        (assign_rank),
     .assign_band        (assign_band),
     .assign_phi         (assign_phi),
     .assign_bcid        (assign_bcid),
@@ -281,6 +286,7 @@ module tds_core #(
 
   logic [N_LANES-1:0]        result_valid;
   logic [N_LANES-1:0][107:0] result;
+  logic [N_LANES-1:0][1:0]   result_rank;
   logic [N_LANES-1:0]        ev_mismatch;
 
   for (genvar l = 0; l < N_LANES; l++) begin : g_lane
@@ -289,12 +295,14 @@ module tds_core #(
       .rst_n              (core_reset_n),
       .scan_en            (scan_en),
       .phase              (phase),
+      .flush              (phase_set),
       .lookup_valid       (lookup_valid),
       .assign_valid       (assign_valid[l]),
       .assign_band        (assign_band),
       .assign_phi         (assign_phi),
       .assign_bcid        (assign_bcid),
       .assign_first_strip (assign_first_strip),
+      .assign_rank        (assign_rank),
       .lane_free          (lane_free[l]),
       .bus                (window_bus),
       .thresholds         (thresholds),
@@ -302,6 +310,7 @@ module tds_core #(
       .realign_flag       (realign_flag),
       .result_valid       (result_valid[l]),
       .result             (result[l]),
+      .result_rank        (result_rank[l]),
       .ev_mismatch        (ev_mismatch[l])
     );
   end
@@ -317,8 +326,10 @@ module tds_core #(
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .phase        (phase),
+    .flush        (phase_set),
     .result_valid (result_valid),
     .result       (result),
+    .result_rank  (result_rank),
     .link_word    (link_word),
     .ev_overflow  (ev_overflow)
   );

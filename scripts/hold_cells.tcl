@@ -1,14 +1,19 @@
 # HOLD CELLS BY CAUSE AND ENDPOINT CLASS
 # Hold repair names every cell it adds hold<N>, whichever mode it repairs, so the flow lists the hold
 # cells after each repair step (write_hold_cells) and the cause of a cell is the first step whose list
-# holds it. Its endpoint class is read from the pins that it feeds, through other buffers and delay
+# holds it. The ECO renames its scan-shift cells scan_hold<N> once they are routed, which the lists
+# after it show. Its endpoint class is read from the pins that it feeds, through other buffers and delay
 # cells. The flow sources this file; run alone (HOLD_DB, HOLD_REPORTS, HOLD_OUT) it reads a database.
+
+proc is_hold_cell {name} {
+  expr {[string match $::hold_cell_pattern $name] || [string match $::scan_hold_cell_pattern $name]}
+}
 
 # Names of the hold cells of the loaded block, one a line
 proc write_hold_cells {file} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::hold_cell_pattern [$inst getName]]} {
+    if {[is_hold_cell [$inst getName]]} {
       lappend names [$inst getName]
     }
   }
@@ -132,7 +137,7 @@ proc hold_cell_split {out steps {title ""}} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
     set name [$inst getName]
-    if {![string match $::hold_cell_pattern $name]} {
+    if {![is_hold_cell $name]} {
       continue
     }
     lassign [expr {[dict exists $origin $name] ? [dict get $origin $name] : {unknown unknown}}] cause stage

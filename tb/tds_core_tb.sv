@@ -265,8 +265,8 @@ module tds_core_tb;
     if (!requests_on || band_pool.size() == 0) return;
 
     // no request from b - 11 until the phase set by the first req_bcr has settled
-    if (lock_edge >= 0 && model.cycle + 1 >= lock_edge - 11) return;
-    if (model.locked && group < model.defined_from) return;
+    if (lock_edge >= 0 && model.cycle + 1 >= lock_edge - 11 && !model.undefined_requests) return;
+    if (model.locked && group < model.defined_from && !model.undefined_requests) return;
     if (!request_positions[position] || random_below(100) >= request_rate) return;
     begin
       int centre;
@@ -386,6 +386,64 @@ module tds_core_tb;
     return {7'(strip), 6'(random_below(64)), 3'(tag)};
   endfunction
 
+  // FIFO REOPENING PROBE
+  // After an rx reset alone, with clk_core running, the FIFO takes hits again at a fixed rx_clk
+  // edge, counted from the first edge after rx_rst_n rises (edge 1): the two-stage release
+  // synchronizer ends the reset at edge 2, the release count runs four cycles (edges 3 to 6),
+  // the stop flag falls at edge 7 (both sides have cleared long before), passes the flag's own
+  // two-flop synchronizer (edges 8 and 9) and the hold register (edge 10). The hit sampled at
+  // edge 10 is the first taken; the one sampled at edge 9 is lost. The interface bounds the
+  // reopening by 32 cycles; the exact edge follows from the specification's structure, and a
+  // release through one stage or three moves it. The probe sends both, on strips that a band
+  // reads and that no other hit of the port touches nearby, so a lost hit that is taken shows
+  // in a MASK bit and a taken hit that is lost is missed.
+  localparam int REOPEN_EDGE = 10;
+  bit      reopen_probe;
+  int      probes_sent;
+  int      probe_strip [PORTS];
+
+  function automatic bit strip_quiet(int port, int strip, longint crossing);
+    for (longint c = crossing - 4; c <= crossing + 2; c++) begin
+      if (c < 0 || c > model.k) continue;
+      for (int i = 0; i < model.store.count[port][c % RING]; i++)
+        if (int'(model.store.hits[port][c % RING][i][12:6]) == strip) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic drive_probe(realtime sampled, int edge_number);
+    longint crossing;
+    crossing = model.crossing_at(sampled);
+    if (crossing < 1) return;
+    for (int p = 0; p < PORTS; p++) begin
+      int tag;
+      int strip;
+      longint outcome;
+      tag = predicted_number(crossing) % 8;
+      if (!tag_outcome(tag, sampled, 2.0, 9.0, outcome) || outcome != crossing) begin
+        fail($sformatf("reopening probe of port %0d: the arrival crossing is not determined", p));
+        continue;
+      end
+      strip = -1;
+      for (int attempt = 0; attempt < 40 && strip < 0; attempt++) begin
+        int pick;
+        pick = strip_pool[p][random_below(strip_pool[p].size())];
+        if (strip_quiet(p, pick, crossing) && (edge_number < REOPEN_EDGE || pick != probe_strip[p])) strip = pick;
+      end
+      if (strip < 0) begin
+        fail($sformatf("reopening probe of port %0d: no quiet strip", p));
+        continue;
+      end
+      hit_valid[p] = 1;
+      hit_word[p] = {7'(strip), 6'(1 + random_below(63)), 3'(tag)};
+      hit_kind[p] = (edge_number < REOPEN_EDGE) ? HIT_LOST : HIT_SURE;
+      hit_window_low[p] = 2.0;
+      hit_window_high[p] = 9.0;
+      probe_strip[p] = strip;
+      probes_sent++;
+    end
+  endtask
+
   task automatic drive_hits();
     realtime sampled;
     longint crossing;
@@ -398,6 +456,11 @@ module tds_core_tb;
       hit_kind[p] = HIT_SURE;
       hit_window_low[p] = 2.0;
       hit_window_high[p] = 7.0;
+    end
+    if (reopen_probe && rx_rst_n && core_rst_n && rx_run && core_run && model.started && model.numbers_agree()
+        && rx_since_rx_release + 1 >= REOPEN_EDGE - 1 && rx_since_rx_release + 1 <= REOPEN_EDGE) begin
+      drive_probe(sampled, rx_since_rx_release + 1);
+      return;
     end
     if (!allowed) return;
     crossing = model.crossing_at(sampled);
@@ -683,6 +746,8 @@ module tds_core_tb;
   endtask
 
   task automatic check_counters();
+    // undefined requests leave the request counters undefined
+    if (model.undefined_requests) return;
     for (int p = 0; p < PORTS; p++) begin
       apb_check(ADDR_FIFO_DROP + 12'(4 * p));
       apb_check(ADDR_FIFTH_DROP + 12'(4 * p));
@@ -797,6 +862,28 @@ module tds_core_tb;
     configure_bands(bands, with_disabled);
   endtask
 
+  // LANE USE
+  // The lanes are not seen at the ports, so the model predicts which lane serves each request
+  // (taken in turn from the lane pointer) and counts the groups whose frames matched the links.
+  // Every lane must carry requests, and some group's lanes must wrap from lane 4 to lane 0, so
+  // that its lane order differs from its rank order and the framer's rank queueing picks the
+  // links. With every_start, groups of four results must start at each of the five lanes.
+  task automatic check_lane_use(bit every_start);
+    string counts;
+    counts = "";
+    for (int l = 0; l < LANES; l++)
+      counts = {counts, $sformatf(" lane %0d: %0d requests, %0d groups started (%0d of four)", l,
+                                  model.lane_requests[l], model.group_starts[l], model.full_group_starts[l])};
+    $display("lane use:%s; %0d groups reordered", counts, model.reordered_groups);
+    $display("FIGURE lanes_used %0d", model.lanes_used());
+    $display("FIGURE group_start_lanes %0d", model.full_start_lanes());
+    $display("FIGURE reordered_groups %0d", model.reordered_groups);
+    if (model.lanes_used() < LANES) fail($sformatf("only %0d of %0d lanes carried a checked request", model.lanes_used(), LANES));
+    if (model.reordered_groups == 0) fail("no checked group had its lanes out of rank order");
+    if (every_start && model.full_start_lanes() < LANES)
+      fail($sformatf("groups of four started at only %0d of %0d lanes", model.full_start_lanes(), LANES));
+  endtask
+
   // RUNS
   task automatic test_workload();
     longint full_start;
@@ -832,6 +919,7 @@ module tds_core_tb;
     $display("FIGURE idle_start_ns %0d", longint'(idle_start_time));
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
     if (result_frames * 1000 / (count_to - count_from) < 4000) fail("fewer than four bands per crossing at full load");
+    check_lane_use(1);
   endtask
 
   task automatic test_orbit();
@@ -902,6 +990,7 @@ module tds_core_tb;
     quiet();
     wait_crossings(30);
     check_counters();
+    check_lane_use(1);
   endtask
 
   task automatic test_first_bcr();
@@ -982,11 +1071,14 @@ module tds_core_tb;
     for (int round = 0; round < 3; round++) begin
       duplicate_window = 1;
       wait_core(10 + random_below(4));
+      reopen_probe = 1;
       rx_reset(8 + random_below(3));
       wait_core(2);
       duplicate_window = 0;
       wait_crossings(60);
+      reopen_probe = 0;
     end
+    if (probes_sent != 3 * 2 * PORTS) fail($sformatf("%0d reopening probes sent, %0d planned", probes_sent, 3 * 2 * PORTS));
     check_counters();
 
     // core reset with rx_clk stopped
@@ -1086,6 +1178,15 @@ module tds_core_tb;
     check_counters();
     quiet();
     wait_crossings(10);
+    apb_write_reg(ADDR_CLEAR, 32'h0);
+    // events after a clear count again, with no transfer between the clear and the traffic, so
+    // that a clear performed more than once shows
+    light_load(50, 60);
+    mismatch_rate = 40;
+    wait_crossings(40);
+    quiet();
+    wait_crossings(10);
+    check_counters();
     apb_write_reg(ADDR_CLEAR, 32'h0);
     check_counters();
 
@@ -1536,6 +1637,7 @@ module tds_core_tb;
 
     model = new(core_period);
     if ($test$plusargs("trace")) tds_model_pkg::trace = 1;
+    if ($test$plusargs("undefined_requests")) model.undefined_requests = 1;
 
     limit = 2.0e6;
     if (test_name == "orbit") limit = 3.0e6;
