@@ -11,7 +11,7 @@
 # - The domains lie end to end, smallest first, and are cut into equal chains, so a chain crosses
 #   once at most, through a lockup latch. A cut moves a little so that tails lie near the mean
 #   arrival (the port skew) and no chain ends on a synchronizer's first stage.
-# - Each chain's head flop is taken from beside its scan_in port (see HEADS BESIDE THE PORTS).
+# - Each chain starts on its latest flop where the scan_in port can reach it (see HEADS).
 # - A step whose hold skew is over scan_lockup_skew at a corner gets a lockup latch on the launching
 #   flop's clock (transparent low), as does every crossing.
 # - Each chain starts with a latch that is transparent while the head flop's clock is high, on that
@@ -546,41 +546,62 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   lappend pieces [lrange $sequence [lindex $cuts $i] [expr {[lindex $cuts $i+1] - 1}]]
 }
 
-# HEADS BESIDE THE PORTS
-# The head latch closes half a period after the edge that launches scan_in, and the scan_in budget
-# takes 8 ns of those 10, which leaves no time for a wire across the die. So each chain's head flop
-# is the one nearest its scan_in port's buffer, of a domain that the chain holds, near the mean
-# arrival (the port skew of scan_in), outside the skew groups, and with a free load on its clock net
-# for the latch; it leaves its place in the order, and the chain's own order follows it, its domain
-# first. The long wire is then the full period from the head flop to the rest of its chain.
+# HEADS
+# The order runs latest first, so each chain's first flop is its latest or within the shift skew of
+# it. The head latch goes on the head flop's clock net and closes half a period after the edge that
+# launches scan_in, which leaves about 2 ns of the 10 for the wire from the port. So the head is the
+# first flop in the chain's order, of its first domain, within scan_head_reach of the port's buffer.
+# Where the chain lies further away, the head is the latest flop of that domain within reach, taken
+# from another chain, and the long wire is the full period from the head to the rest of its chain;
+# the step after it gets a lockup latch where it needs one. Every head lies near the mean arrival
+# (the port skew of scan_in), outside the skew groups, off a synchronizer's first stage and with a
+# free load on its clock net.
 set latch_loads {}
 proc order_free_load {net} {
   set added [expr {[dict exists $::latch_loads [$net getId]] ? [dict get $::latch_loads [$net getId]] : 0}]
   expr {[order_loads $net] + $added < $::clock_fanout_limit}
 }
-set head_candidates [lmap inst $flops {
-  expr {[order_near_mean $inst] && [order_group $inst] eq "" && ![order_sync_first $inst] ? $inst : [continue]}
-}]
+proc order_head_fits {inst first} {
+  expr {[order_near_mean $inst] && ($first || [order_group $inst] eq "") && ![order_sync_first $inst]
+    && ![dict exists $::chosen $inst] && [order_free_load [[$inst findITerm CLK] getNet]]}
+}
+proc order_in_reach {inst start} {
+  expr {[order_distance $start [dict get $::flop_location $inst]] <= $::scan_head_reach}
+}
 set heads {}
 set chosen {}
+set heads_moved 0
+set heads_taken 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set domains [lsort -unique [lmap inst [lindex $pieces $chain] { dict get $domain $inst }]]
+  set piece [lindex $pieces $chain]
+  set first_domain [dict get $domain [lindex $piece 0]]
   set start [lindex [dict get $old_chains $chain] 1 1]
   set best ""
-  set best_distance Inf
-  foreach inst $head_candidates {
-    if {[dict exists $chosen $inst] || [dict get $domain $inst] ni $domains
-        || ![order_free_load [[$inst findITerm CLK] getNet]]} {
-      continue
+  foreach inst $piece {
+    if {[dict get $domain $inst] ne $first_domain} {
+      break
     }
-    set distance [order_distance $start [dict get $flop_location $inst]]
-    if {$distance < $best_distance} {
+    if {[order_head_fits $inst [expr {$inst eq [lindex $piece 0]}]] && [order_in_reach $inst $start]} {
       set best $inst
-      set best_distance $distance
+      break
     }
   }
   if {$best eq ""} {
-    utl::error FLW 140 "no head flop for scan chain $chain"
+    set latest -Inf
+    foreach inst $flops {
+      if {[dict get $domain $inst] eq $first_domain && [order_head_fits $inst 0] && [order_in_reach $inst $start]
+          && [order_mid $inst slow] > $latest} {
+        set best $inst
+        set latest [order_mid $inst slow]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 140 "no head flop for scan chain $chain within [format %.0f $scan_head_reach] um of scan_in"
+    }
+    incr heads_taken
+  }
+  if {$best ne [lindex $piece 0]} {
+    incr heads_moved
   }
   dict set chosen $best $chain
   dict incr latch_loads [[[$best findITerm CLK] getNet] getId]
@@ -590,10 +611,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set head [lindex $heads $chain]
-  set piece [lmap inst [lindex $pieces $chain] { expr {[dict exists $chosen $inst] ? [continue] : $inst} }]
-  set first [lmap inst $piece { expr {[dict get $domain $inst] eq [dict get $domain $head] ? $inst : [continue]} }]
-  set rest [lmap inst $piece { expr {[dict get $domain $inst] ne [dict get $domain $head] ? $inst : [continue]} }]
-  set members [concat [list $head] $first $rest]
+  set members [concat [list $head] [lmap inst [lindex $pieces $chain] { expr {[dict exists $chosen $inst] ? [continue] : $inst} }]]
   # A synchronizer's first stage at the end changes place with the nearest flop before it.
   for {set k [expr {[llength $members] - 1}]} {$k >= 0 && [order_sync_first [lindex $members $k]]} {incr k -1} {}
   if {$k < [llength $members] - 1} {
@@ -842,9 +860,10 @@ foreach dom [dict keys $sizes] {
   puts $order_report $line
 }
 set summary [format "%d chains of %d to %d flops, %d clusters, %d lockup latches (%d crossings), %d head latches,\
- %d steps over the shift skew, %d buffers removed, least head latch margin %.3f ns, scan wire %.0f um before, %.0f um after, %.1f s" \
+ %d not on their first flop (%d from another chain), %d steps over the shift skew, %d buffers removed, least head latch margin %.3f ns,\
+ scan wire %.0f um before, %.0f um after, %.1f s" \
   $scan_chains [tcl::mathfunc::min {*}[lmap c $chains { llength $c }]] [tcl::mathfunc::max {*}[lmap c $chains { llength $c }]] \
-  $clusters $latches $cross_latches $scan_chains $over_shift $removed [tcl::mathfunc::min {*}$head_margins] $wire_before $wire_after \
+  $clusters $latches $cross_latches $scan_chains $heads_moved $heads_taken $over_shift $removed [tcl::mathfunc::min {*}$head_margins] $wire_before $wire_after \
   [expr {([clock milliseconds] - $order_start) / 1000.0}]]
 puts $order_report ""
 puts $order_report $summary

@@ -56,6 +56,7 @@ set scan_shift_skew {slow 0.08 fast 0.03} ;# ns
 set scan_lockup_skew {slow 0.35 fast 0.15} ;# ns
 set scan_order_tolerance 0.02             ;# ns at the fast corner: branches this close go nearest first
 set scan_port_window 0.30                 ;# ns from the scan_clk mean at the slow corner for heads and tails (sign-off: 0.6)
+set scan_head_reach 600.0                 ;# um from the scan_in port's buffer to the head flop, at most
 set scan_cut_shift 0.02                   ;# share of a chain's length by which a cut may move
 set clock_fanout_limit 8                  ;# loads on a clock net, the Liberty limit
 
