@@ -1,8 +1,9 @@
 # LAYOUT CHECKS
 CHECKS_DIR ?= build/checks_layout
-# The newest layout database, so that the chains are judged as the tree stage reordered them.
-CHECK_DB ?= $(firstword $(shell ls -t $(wildcard $(BUILD)/3_place.odb $(BUILD)/4_cts.odb \
-	$(BUILD)/5_route.odb $(BUILD)/6_final.odb) 2>/dev/null) $(BUILD)/3_place.odb)
+# The database is named by its stage, so that a database left from an older run is never judged in
+# place of the one asked for. The scan order is judged from the tree on, and fails before it.
+CHECK_STAGE ?= 6_final
+CHECK_DB ?= $(BUILD)/$(CHECK_STAGE).odb
 FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
 TM2_GDS ?= $(BUILD)/6_final.gds
 PLACED_DEF ?= $(BUILD)/3_place.def
@@ -16,7 +17,7 @@ TM2_CHECK = $(PYTHON) scripts/check_tm2.py
 # The router's log goes to a file, and only the check lines and their count are printed.
 define check_lines
 	status=0; $(1) >$(2) 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL|N/A)  |checks: ' $(2) || tail -5 $(2); \
+	grep -E '^(PASS|FAIL)  |checks: ' $(2) || tail -5 $(2); \
 	exit $$status
 endef
 
@@ -52,6 +53,8 @@ FLOORPLAN_FAULTS := \
 	fp_macro_flipped:macro_orientation \
 	fp_scan_link_cut:scan_chains \
 	fp_scan_step_late:scan_order \
+	fp_scan_no_tree:scan_order \
+	fp_scan_untimed:scan_order \
 	fp_wire_above_metal5:routing_layers
 TM2_FAULTS := \
 	tm2_wide_strap:TM2\.bR \

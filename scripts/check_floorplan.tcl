@@ -642,7 +642,7 @@ report scan_lengths [expr {$shortest > 0 && $longest <= (1.0 + $chain_tolerance)
 # clock or a net above it on the tree; and no plain shift step goes to a later clock by more than
 # scan_lockup_skew at the slow corner, counted as hold is timed in scan shift: the capture flop's
 # late arrival less the launch flop's early one, less the pessimism of the clock path they share.
-# A database without a tree is not judged.
+# A database without a tree cannot be judged, and fails: the check is run on a stage from the tree on.
 set tree_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -654,8 +654,8 @@ foreach net [$block getNets] {
   }
 }
 if {$tree_buffers == 0} {
-  puts [format "N/A   %-18s %s" scan_order "no clock tree in [file tail $::env(CHECK_DB)]: the order is judged from the tree on"]
-} else {
+  report scan_order 0 "no clock tree in [file tail $::env(CHECK_DB)]: the order is judged from the tree on"
+} elseif {[catch {
   source $::env(PLATFORM_DIR)/setRC.tcl
   foreach {layer resistance capacitance} $layer_rc {
     set_layer_rc -layer $layer -resistance [expr {$resistance * (1 + $rc_spread)}] -capacitance [expr {$capacitance * (1 + $rc_spread)}]
@@ -780,6 +780,8 @@ if {$tree_buffers == 0} {
     "[llength $faults] faults: [first_few $faults]" : \
     [format "%d head latches on their head clocks, %d lockup latches, %d plain steps within %.2f ns of hold skew (worst %.3f ns, %s)" \
       [dict size $chains] $lockups $steps $skew_limit $worst $worst_step]}]
+} message]} {
+  report scan_order 0 "could not be judged: [lindex [split $message \n] 0]"
 }
 
 # ROUTING LAYERS
