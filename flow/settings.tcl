@@ -126,6 +126,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 set eco_hold_margin 0.10            ;# ns, on extracted wires at both corners
 set eco_scan_hold_margin 0.08       ;# ns, in scan shift; 0.15 asked for more hold buffers than repair may add
+set eco_scan_hold_reach 50.0         ;# um from its endpoint, beyond which a scan-shift hold cell is moved back
 set eco_slew_margin 10              ;# percent of the slew and load limits
 set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
 set eco_clock_delay sg13g2_buf_4
