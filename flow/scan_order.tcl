@@ -12,8 +12,9 @@
 #   once at most, through a lockup latch. A cut moves a little so that tails lie near the mean
 #   arrival (the port skew) and no chain ends on a synchronizer's first stage.
 # - Each chain starts on its latest flop where the scan_in port can reach it (see HEADS).
-# - A step whose hold skew is over scan_lockup_skew at a corner gets a lockup latch on the launching
-#   flop's clock (transparent low), as does every crossing.
+# - A step whose hold skew comes within scan_lockup_guard of scan_lockup_skew at a corner gets a
+#   lockup latch on the launching flop's clock (transparent low), as does every crossing. The guard
+#   is for the arrivals that the ECO moves after the order is fixed.
 # - Each chain starts with a latch that is transparent while the head flop's clock is high, on that
 #   clock's net: it holds the bit that scan_in gave until the head flop's next rising edge, so the
 #   scan_in budget, which counts from the mean arrival, no longer meets the head flop's own clock.
@@ -552,8 +553,9 @@ for {set i 0} {$i < $scan_chains} {incr i} {
 # launches scan_in, which leaves about 2 ns of the 10 for the wire from the port. So the head is the
 # first flop in the chain's order, of its first domain, within scan_head_reach of the port's buffer.
 # Where the chain lies further away, the head is the latest flop of that domain within reach, taken
-# from another chain, and the long wire is the full period from the head to the rest of its chain;
-# the step after it gets a lockup latch where it needs one. Every head lies near the mean arrival
+# from another chain, and the long wire is the full period from the head to the rest of its chain.
+# A head that is not its chain's first flop is always followed by a lockup latch: the step leaves
+# for another part of the tree, whose clocks the ECO moves again. Every head lies near the mean arrival
 # (the port skew of scan_in), outside the skew groups, off a synchronizer's first stage and with a
 # free load on its clock net.
 set latch_loads {}
@@ -572,6 +574,7 @@ set heads {}
 set chosen {}
 set heads_moved 0
 set heads_taken 0
+set moved_heads {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set piece [lindex $pieces $chain]
   set first_domain [dict get $domain [lindex $piece 0]]
@@ -601,6 +604,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr heads_taken
   }
   if {$best ne [lindex $piece 0]} {
+    dict set moved_heads $best 1
     incr heads_moved
   }
   dict set chosen $best $chain
@@ -728,6 +732,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {[dict get $domain $inst] ne [dict get $domain $previous]} {
         set kind cross_
         incr cross_latches
+      } elseif {[dict exists $moved_heads $previous]} {
+        set kind after_head_
       } else {
         set over 0
         set lockup 0
@@ -736,7 +742,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
           if {$skew > [dict get $scan_shift_skew $corner]} {
             set over 1
           }
-          if {$skew > $limit} {
+          if {$skew > $limit - $scan_lockup_guard} {
             set lockup 1
           }
         }

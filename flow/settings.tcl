@@ -54,6 +54,7 @@ set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sy
 set head_latch sg13g2_dlhq_1              ;# transparent while the head flop's clock is high
 set scan_shift_skew {slow 0.08 fast 0.03} ;# ns
 set scan_lockup_skew {slow 0.35 fast 0.15} ;# ns
+set scan_lockup_guard 0.10                ;# ns under scan_lockup_skew, for arrivals that move after the tree
 set scan_order_tolerance 0.02             ;# ns at the fast corner: branches this close go nearest first
 set scan_port_window 0.30                 ;# ns from the scan_clk mean at the slow corner for heads and tails (sign-off: 0.6)
 set scan_head_reach 600.0                 ;# um from the scan_in port's buffer to the head flop, at most
