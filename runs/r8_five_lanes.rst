@@ -1,0 +1,113 @@
+R8 to R11: five lanes, the open band, the tree and the tag broadcast
+=====================================================================
+
+These runs take the design from four lanes to five. Every run was built at 8
+threads from a clone of the commit named; the figures are the flow's own
+reports on parasitics extracted as sign-off extracts them at the slow corner
+(the kit's rules with the capacitance raised by 12%).
+
+R8: global routing fails at five lanes
+--------------------------------------
+
+R8 (commit 990615d, the five-lane RTL with the R6 flow) failed global routing
+with 1,423 gcells over capacity at x 850 to 900 µm, y 900 to 1350 µm. That is
+the east mouth of the open band in the middle of the SRAM column, where the
+placer had spilled lane logic that then had to cross the store channels. A
+partial placement blockage over the open band, at 30% density, made it route.
+A hard blockage over the east half of the band moved the congestion to the
+west strip, and 50% gave the same result as 30%.
+
+R8 with the blockage routed, but final setup missed by 1.16 ns on SRAM data
+inputs. The ECO's hold and slew buffers in front of the SRAM pins were put past
+the macros by the legalizer, up to a millimetre from the pins. From global
+routing on, a buffer or delay cell between two cells of one SRAM channel now
+joins that channel's group before each legalization (commit 24c5061).
+
+R9: the tree and the timer broadcast
+------------------------------------
+
+R9 (commit 24c5061) routes with no overflow and no router violations, but setup
+misses by 1.01 ns after the ECO:
+
+::
+
+    stage cts          slow setup WNS +0.16   TNS    0.00
+    stage 5_groute     slow setup WNS -0.76   TNS  -79.49
+    stage 5_route      slow setup WNS -1.19   TNS -468.97
+    stage 5_eco_before slow setup WNS -0.72   TNS  -86.87   (extracted)
+    stage 6_final      slow setup WNS -1.01   TNS -205.59   hold +0.13 slow, 0.00 fast
+
+Of 1,164 failing endpoints after the ECO, 954 were paths from the timer's
+``tag_hist`` registers into the aligner lines of all six ports (worst −1.09
+ns), 140 inside the lanes (−0.49 ns) and 26 from the aligners into the store
+write data (−0.94 ns). The tag history left the timer as one register driving
+0.12 pF across the die (0.84 ns of clock-to-output) ahead of about 25 levels of
+logic. Commit 6fe8fa8 gives each aligner a local copy loaded from the timer's
+next values, as it already had for the phase and the store pointer. Placed WNS
+went from −1.00 to +0.29 ns.
+
+The schedule check on R9 gives a mean unscheduled clk_core latency of 2.594
+ns, skew outside the groups of 0.809 ns and the latest sink at 3.191 ns (a
+store write register of port 3). SRAM_CLK lies at −0.547 to −0.478 ns against
+−0.55 ns, WIN_CAPTURE at +0.180 to +0.447 ns against +0.25 ns. Hold cells are
+1.83% of the cell area (functional 1.38%, scan shift 0.45%).
+
+The clock tree
+--------------
+
+The extracted latencies of R9 are 0.24 ns later on the mean and up to 0.5 ns
+later at the tail than the placement estimates of the same database. The
+latest sinks sit behind root branches that cross the SRAM column back and forth:
+the tree builder puts its branch points where the geometry asks, and the ones
+that fall on a macro are legalized to either side of the 700 µm column, so one
+path from the clock mux to a store gate ran 959 → 109 → 952 → 529 µm in x.
+Each idea was judged on the tree alone, with placement parasitics at the slow
+corner (late rising arrival, unscheduled clk_core registers):
+
+=========================================================  =======  =======  =======
+tree                                                       mean     skew     latest
+=========================================================  =======  =======  =======
+stock tree of R9                                           2.476    0.674    2.860
+T1: buffers every 100 µm on long tree wires                3.833    0.893    4.268
+T2: levels balanced across gated branches                  2.476    0.674    2.860
+T3: own trunk of 8 bands, tree builder on listed nets      3.445    1.169    4.102
+T4: stock tree, root replaced by spine and ribs            2.611    0.736    2.999
+=========================================================  =======  =======  =======
+
+T2 changed nothing. T3 left every clock gate where placement had put it, since
+the tree builder moves gates towards their registers only when it builds the
+whole clock, and the gated trees grew from three levels to five. T4 kept the
+stock tree below the gates and replaced only the root: a spine of
+``sg13g2_buf_16`` up the stores column, halved three times to eight taps at
+1.25 to 1.27 ns, with one rib into each region free of macros (receiver strip,
+each SRAM channel, stores column, lanes) so that no rib tree spans the SRAM
+column. The ribs then stood within 80 ps of each other, but the spine cost
+0.9 ns from the mux to the ribs against 0.8 ns for the stock root, and the
+lane registers still come two gates deep with a gated tree each. In the full
+flow T4's CTS stage missed setup by 7.26 ns on data nets of 0.25 pF, a fault
+that was not found, so T4 was dropped. Two earlier attempts, moving the late
+clock gates up the stock tree and moving gates and roots by hand, had cost
+setup and recovery slack and were taken out as well.
+
+The tree targets (mean near 2.3 ns, skew well under 0.6 ns, every sink under
+2.8 ns) are therefore missed with the stock tree, and stand in
+signoff/pending with R11's figures.
+
+R10: repeaters pulled into the channels
+---------------------------------------
+
+R10 (commit 6fe8fa8) placed with +0.29 ns and met setup after the tree
+(+0.12 ns), but the ECO took the extracted WNS from −1.43 to −1.86 ns and left
+seven pins over the 2.51 ns slew limit, up to 4.40 ns:
+
+::
+
+    load_slew135857/A    2.51    4.40   -1.89 (VIOLATED)
+    load_slew135830/X    2.51    3.67   -1.16 (VIOLATED)
+
+These were repeaters that repair had put along a 2 mm net from port 0's capture
+register (SRAM channel 0) to its load in channel 5. The channel rule of R8
+moved each repeater whose driver stood in a channel and whose loads lay in one
+channel, so the chain folded back into the two channels and the long wire came
+back on a ``sg13g2_buf_1``. The rule now applies only where the driver and
+every load are in the same channel.
