@@ -389,10 +389,12 @@ The plan had assumed about 110,000 cells and 2.0 mm². The lane count, the
 sizing parameter of the architecture, was therefore raised to the top of its
 range. At N_LANES = 5 the first synthesis (commit a736b7d) gave 78,345 cells
 (74,272 logic cells without buffers) with 13,843 registers and the 12 SRAMs,
-and the RTL with the flush at the first ``req_bcr`` (commit 5acafbb) gives
-78,253 cells (74,278 logic cells). The planned size of this specification is
-therefore 78,000 synthesized cells and 1.58 mm² of standard cells after the
-scan swap, about 90,000 cells after placement repair. The design was neither
+the RTL with the flush at the first ``req_bcr`` (commit 5acafbb) gave 78,253
+cells (74,278 logic cells), and the RTL with the aligners' local tag history
+(commit 6fe8fa8) gives 78,695 cells (74,099 logic cells) with 14,011
+registers. The planned size of this specification is therefore 79,000
+synthesized cells and 1.60 mm² of standard cells after the scan swap, about
+92,000 cells after placement repair. The design was neither
 padded nor cut.
 
 Floorplan
@@ -405,13 +407,13 @@ tall as it is wide.
 ===============================================  ==============
 quantity                                         value
 ===============================================  ==============
-standard-cell area after the scan swap           1,584,049 µm²
-core area outside the macros (÷ 0.62)            2,554,918 µm²
+standard-cell area after the scan swap           1,598,505 µm²
+core area outside the macros (÷ 0.62)            2,578,234 µm²
 macros, 12 × 702.83 × 136.97 µm                  1,155,200 µm²
-core area                                        3,710,118 µm²
-core width × height (1 : 1.5, whole sites)       1572.48 × 2358.72 µm
-die (30.24 µm margin on each side)               1632.96 × 2419.20 µm
-die area                                         3.950 mm², under the 4.1 mm² ceiling
+core area                                        3,733,422 µm²
+core width × height (1 : 1.5, whole sites)       1577.76 × 2366.28 µm
+die (30.24 µm margin on each side)               1638.24 × 2426.76 µm
+die area                                         3.976 mm², under the 4.1 mm² ceiling
 ===============================================  ==============
 
 The six SRAM pairs stack along the west edge in one column. Each pair is the
