@@ -222,7 +222,49 @@ global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.
 # FILL AND ROUTE
 filler_placement $fill_cells
 global_connect
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set drc [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  return $count
+}
+
+proc violating_nets {report} {
+  set names {}
+  set drc [open $report]
+  foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc]] {
+    foreach source $list {
+      if {[string match net:* $source]} {
+        dict set names [string map {\\ {}} [string range $source 4 end]] 1
+      }
+    }
+  }
+  close $drc
+  return [dict keys $names]
+}
+
+# The router can stop with shorts where the west strip is full, and extraction then keeps no
+# parasitics. The signal nets of each violation lose their wires, are routed globally again and
+# then in detail, up to three times.
 detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+set route_rounds 3
+for {set round 1} {$round <= $route_rounds && [route_violations $reports/5_eco_drc.rpt] > 0} {incr round} {
+  global_route -start_incremental
+  set ripped 0
+  foreach name [violating_nets $reports/5_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr ripped
+    }
+  }
+  utl::warn FLW 124 "[route_violations $reports/5_eco_drc.rpt] router violations left, $ripped nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/5_eco_antenna.rpt
 
 # The cells of the scan-shift repair are renamed, so that the hold-cell area can be given by cause.
@@ -237,12 +279,7 @@ utl::info FLW 122 "$index hold cells of the scan-shift repair"
 
 write_db $build/5_eco.odb
 
-set violations 0
-if {[file exists $reports/5_eco_drc.rpt]} {
-  set drc [open $reports/5_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
+set violations [route_violations $reports/5_eco_drc.rpt]
 extract_corners 5_eco
 set stage 5_eco
 set stage_extra [list drc $violations changed_cells [llength $changed] rerouted_nets [dict size $touched]]
