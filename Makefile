@@ -85,9 +85,8 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(BUILD)/4_cts.odb
 
-LAYOUT_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/channels.tcl flow/report_stage.tcl scripts/hold_cells.tcl tools/tools.mk
-CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/skew_build.tcl flow/scan_balance.tcl flow/scan_order.tcl \
-	constraints/scan_shift.sdc
+LAYOUT_SCRIPTS := flow/corners.tcl flow/settings.tcl flow/channels.tcl flow/report_stage.tcl tools/tools.mk
+CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/skew_build.tcl flow/scan_balance.tcl constraints/scan_shift.sdc
 
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS))

@@ -193,17 +193,17 @@ In scan shift every data port, scan ports included, has a budget of 8.0 ns
 outside and 0 inside against the ``scan_clk`` mean arrival. In functional
 operation ``scan_out`` carries no defined value.
 
-Chains are stitched by location after global placement, stitched again in
-the order of the clock tree once it is built, and end on no synchronizer's
-first stage. Each chain starts with a head latch (``sg13g2_dlhq_1``, named
-``scan_lockup_head_<chain>``) that is transparent while its head flop's clock
-is high. A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) stands
-wherever a chain passes from one clock domain to another, since the domains
-keep their own trees in shift too, and wherever a step goes to a later clock by
-more than the hold margin. The number of latches and the chain lengths follow
-from that order. They are read from the scan chain report of the run that is
+Chains are stitched by location after global placement and end on no
+synchronizer's first stage. A lockup latch (``sg13g2_dllrq_1``, named
+``scan_lockup_*``) stands wherever a chain passes from one clock domain to
+another, since the domains keep their own trees in shift too. In R6 one more
+stood where a chain enters the WIN_CAPTURE group. The flow is being changed to
+order the chains by clock arrival, with a head latch at the start of each
+chain, so the number of latches and the chain lengths follow from that
+order. They are read from the scan chain report of the run that is
 handed off, the same report from which ``make scan-sim`` checks the length of
-every chain.
+every chain. In run R6 the chains held 820 or 821 flops (Verification, section
+Own checks).
 
 The SRAMs have no test access from the ports. Their BIST inputs are tied off
 (``A_BIST_*`` and ``B_BIST_*`` at 0), both ``A_DLY`` and ``B_DLY`` are tied to 1
@@ -283,6 +283,8 @@ project's sign-off list.
 * Hold cells are 2.05% of the cell area in R6, over the 2% limit.
 * The block will be closed with five lanes. The die, the pin positions and all
   views change with it.
+* The chains are being reordered by clock arrival, which moves the lockup
+  latches and changes the chain lengths.
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not timed.
 * The models leave out exceptions given with ``-to`` or ``-through``. The

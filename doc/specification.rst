@@ -324,51 +324,12 @@ Scan and test
 -------------
 
 Every flop is a scan flop (sg13g2_sdfrbp_1), in 16 chains of about equal
-length. The chains are stitched by location after global placement and
-stitched again once the clock tree and its schedule are built, in the order of
-the tree as built. A shift step then runs from a later clock to an earlier or
-equal one wherever the placement allows, so shift hold is met by the clock
-order and not by hold cells. The clock gates are sg13g2_slgcp_1 behind
-``clock_gate``, with ``scan_en`` on the test enable. The SRAMs are disabled
-while ``scan_en`` is 1.
-
-The chains follow these rules:
-
-* A chain stays in one clock domain, or crosses once through a lockup latch
-  (sg13g2_dllrq_1, transparent while the launching clock is low).
-* A step that must go to a later clock gets a lockup latch where its hold skew
-  comes within 0.10 ns of the hold margin, which is 0.35 ns at the slow corner
-  and 0.15 ns at the fast one. The skew is the capture flop's late arrival
-  less the launch flop's early one, less the pessimism of the clock path that
-  both share, and the 0.10 ns covers the clocks that the ECO moves after the
-  order is fixed. Steps under the margin need no hold cell. On the five-lane
-  layout the scan-shift repair put a hold cell on one scan data pin only.
-* Each chain starts with a head latch (sg13g2_dlhq_1) on its head flop's clock
-  net, transparent while that clock is high. It holds the bit from
-  ``scan_in`` until the head flop's next edge, so the ``scan_in`` hold check
-  does not depend on how late the head flop is clocked.
-* The head flop is the chain's latest flop where the ``scan_in`` port can
-  reach it (below), and otherwise the latest flop of the same domain within
-  reach. A head that is not its chain's first flop is followed by a lockup
-  latch.
-* Each skew group forms whole chain segments, and chains differ in length by
-  at most 10%.
-* No chain ends on the first stage of a synchronizer.
-
-The reach of a head follows from the ``scan_in`` budget. In shift, ``scan_in``
-may change up to 8.0 ns after the mean ``scan_clk`` arrival, and the head latch
-closes 10 ns (half of the 20 ns period) after the head flop's own arrival. For
-a head at the mean, that leaves 2.0 ns for the port buffer, the wire and the
-latch setup (0.8 to 1.2 ns for a head beside the port at the slow corner), so
-the head must lie within 600 µm of its port's buffer. A chain that lies
-further away takes its head from within that distance, and the wire from the
-head to the rest of the chain has the full period.
-
-Shift hold at the boundaries between the clock domains is set by the
-``scan_clk`` branches into the three root muxes. Each branch has its own chain
-of buffers from the port, one every 500 µm at most, so that the branches scale
-alike between the corners, and delay cells on the ``rx_clk`` and ``pclk``
-branches bring those domains to the ``clk_core`` mean at the slow corner.
+length, stitched by location after global placement. A chain stays in one clock
+domain, or crosses once through a lockup latch (sg13g2_dllrq_1). Each skew group
+forms whole chain segments, entered and left through a lockup latch where its
+offset exceeds the hold margin. No chain ends on the first stage of a
+synchronizer. The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+``scan_en`` on the test enable. The SRAMs are disabled while ``scan_en`` is 1.
 
 Power
 -----

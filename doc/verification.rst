@@ -263,7 +263,7 @@ make target             what it checks
 ``power-idle``          idle standard-cell power against full load, flops behind
                         clock gates
 ``check-floorplan``     utilization, outline, SRAM pairs, keep-outs, pin sides, scan
-                        chains and their order by clock arrival, routing layers
+                        chains, routing layers
 ``check-tm2``           TopMetal2 spacing against TM2.bR on the GDS
 ``schedule``            insertion delay, skew, skew-group offsets and hold-buffer area
                         on the routed database
@@ -279,12 +279,6 @@ make target             what it checks
                         outline, pins and supply pins, netlist ports, Liberty pins,
                         corners and arcs, SPEF nets and corner scale
 ======================  ==============================================================
-
-The layout checks and ``scan-sim`` read the database of the stage that
-``CHECK_STAGE`` names (``6_final`` unless given), never the newest file in the
-build folder, so a database left from an older run is not judged in place of
-the one asked for. The scan order is judged from the clock tree on. On a
-database without a tree it fails, as does any check that cannot run.
 
 Each of these checks was seen to fail on a planted fault. The layout,
 simulation and view checks carry their cases in ``check-layout-faults``,

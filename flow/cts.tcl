@@ -21,7 +21,6 @@ estimate_parasitics -placement
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl
-source flow/scan_order.tcl
 
 # TIMING WITH THE TREE
 # The SDC is read again with the tree built, so that the port budgets count from its mean arrival.

@@ -9,8 +9,6 @@ set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
-source scripts/hold_cells.tcl
-
 # Cell masters and places, to find what the repair changed
 proc cell_states {} {
   set states {}
@@ -36,8 +34,7 @@ global_route -start_incremental
 # EARLY CLOCK LEAVES
 # The extracted tree has a few leaf nets of unscheduled registers far before the mean, which the
 # estimates did not show. Each gets one buffer in front of its registers to keep the skew outside the
-# groups under its limit. Late rising arrivals at the slow corner are used throughout. Scan lockup
-# latches are left where they are, on their launching flop's clock or a net above it.
+# groups under its limit. Late rising arrivals at the slow corner are used throughout.
 set scheduled {}
 foreach {group offset patterns} $skew_groups {
   foreach pattern $patterns {
@@ -50,8 +47,7 @@ set by_net {}
 set total 0.0
 set count 0
 foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {[dict exists $scheduled [get_full_name $pin]] || [get_property [get_cells -of_objects $pin] is_macro]
-      || [get_property [get_cells -of_objects $pin] ref_name] eq $lockup_latch} {
+  if {[dict exists $scheduled [get_full_name $pin]] || [get_property [get_cells -of_objects $pin] is_macro]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
@@ -107,67 +103,17 @@ foreach {group offset patterns} $skew_groups {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent -warn_on_max_buffer_count
-write_hold_cells $reports/5_eco_functional_hold_cells.txt
 
 # HOLD IN SCAN SHIFT
 # Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
-# constraints never time, so hold is repaired once more with the scan constraints loaded. The
-# functional exceptions go first: they outlive their clocks, and their false paths for hold would
-# hide every crossing that scan shift times, as sign-off times each mode in a session of its own.
+# constraints never time, so hold is repaired once more with the scan constraints loaded.
 delete_clock -all
-unset_path_exceptions -from [all_registers -cells]
-unset_path_exceptions -from [all_inputs]
-unset_path_exceptions -to [all_outputs]
 read_sdc $scan_sdc
 set functional_holds [lsort [lmap inst [$block getInsts] { expr {[string match $hold_cell_pattern [$inst getName]] ? [$inst getName] : [continue]} }]]
-
-# Where the rows beside an endpoint are full, repair puts its cell wherever it finds room, up to a
-# millimetre away, and the long wire then costs functional setup, which is not timed here (a hold cell
-# on a FIFO read word took 2 ns). Such a cell is put back on its endpoint just before the legalizer
-# below, which finds it the nearest free site. Any earlier, and the next repair moves the endpoint
-# flops aside to make room, clock wires and all.
-proc scan_hold_cells {} {
-  lmap inst [$::block getInsts] {
-    expr {[string match $::hold_cell_pattern [$inst getName]] && [lsearch -exact -sorted $::functional_holds [$inst getName]] < 0 ? $inst : [continue]}
-  }
-}
-proc scan_hold_endpoint {inst} {
-  while {1} {
-    set next ""
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set next [$iterm getInst]
-        break
-      }
-    }
-    if {$next eq "" || ![string match $::hold_cell_pattern [$next getName]]} {
-      return $next
-    }
-    set inst $next
-  }
-}
-proc scan_holds_back {} {
-  set moved 0
-  foreach name $::scan_holds {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set endpoint [scan_hold_endpoint $inst]
-    if {$endpoint eq ""} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lassign [$endpoint getLocation] to_x to_y
-    if {abs($to_x - $x) + abs($to_y - $y) > $::eco_scan_hold_reach * $::dbu} {
-      $inst setLocation $to_x $to_y
-      incr moved
-    }
-  }
-  return $moved
-}
 repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1 -warn_on_max_buffer_count
-set scan_holds [lmap inst [scan_hold_cells] { $inst getName }]
+set scan_holds [lmap inst [$block getInsts] {
+  expr {[string match $hold_cell_pattern [$inst getName]] && [lsearch -exact -sorted $functional_holds [$inst getName]] < 0 ? [$inst getName] : [continue]}
+}]
 delete_clock -all
 unset_case_analysis [get_ports {test_mode scan_en}]
 read_sdc $::env(SYNTH_SDC)
@@ -175,7 +121,6 @@ read_sdc $::env(SYNTH_SDC)
 # Hold cells in front of the SRAM pins slow their edges, so slew is repaired once more.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_in_channels 1
-utl::info FLW 123 "scan-shift repair: [llength $scan_holds] hold cells, [scan_holds_back] moved back to their endpoints"
 
 # Cells that kept their master and place are locked while the others are legalized, so that only
 # new, resized and moved cells have their nets routed again.

@@ -19,7 +19,3 @@ extract_corners 6_final
 
 set stage 6_final
 source flow/report_stage.tcl
-
-# HOLD CELLS BY CAUSE
-# Each hold cell is counted under the first step whose list names it, and under the pins it feeds.
-hold_cell_split $reports/hold_cells.txt [hold_steps $reports] "Hold cells of 6_final by cause and endpoint class"

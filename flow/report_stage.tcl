@@ -51,14 +51,10 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match $hold_cell_pattern [$inst getName]] || [string match $scan_hold_cell_pattern [$inst getName]]} {
+  if {[string match $hold_cell_pattern [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
   }
 }
-# The hold cells by name, from which the final stage tells which step added each
-source scripts/hold_cells.tcl
-write_hold_cells $reports/${stage}_hold_cells.txt
-
 lappend summary cell_area_um2 [format %.0f $cell_area] hold_area_um2 [format %.0f $hold_area] \
   hold_share_pct [format %.2f [expr {100.0 * $hold_area / $cell_area}]]
 foreach {key value} [expr {[info exists stage_extra] ? $stage_extra : {}}] {

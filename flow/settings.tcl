@@ -45,22 +45,6 @@ set scan_chains 16
 set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
-# SCAN ORDER BY CLOCK ARRIVAL (after the tree)
-# Hold skew of a shift step: the capture flop's late clock arrival less the launch flop's early one,
-# less the pessimism of the clock path that both share, at each corner in scan shift. Up to
-# scan_shift_skew a step kept its hold margin on R4's routed layout (about 1 in 100 needed a hold
-# cell, against 1 in 2 beyond it); above scan_lockup_skew it gets a lockup latch, which costs less
-# than the delay cells that repair would put there and holds whatever the wires add.
-set head_latch sg13g2_dlhq_1              ;# transparent while the head flop's clock is high
-set scan_shift_skew {slow 0.08 fast 0.03} ;# ns
-set scan_lockup_skew {slow 0.35 fast 0.15} ;# ns
-set scan_lockup_guard 0.10                ;# ns under scan_lockup_skew, for arrivals that move after the tree
-set scan_order_tolerance 0.02             ;# ns at the fast corner: branches this close go nearest first
-set scan_port_window 0.30                 ;# ns from the scan_clk mean at the slow corner for heads and tails (sign-off: 0.6)
-set scan_head_reach 600.0                 ;# um from the scan_in port's buffer to the head flop, at most
-set scan_cut_shift 0.02                   ;# share of a chain's length by which a cut may move
-set clock_fanout_limit 8                  ;# loads on a clock net, the Liberty limit
-
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -113,8 +97,6 @@ set scan_balance_cells 8                ;# at most, on each branch
 set scan_balance_tolerance 0.08         ;# ns below the clk_core mean at the slow corner
 set scan_balance_fine_cell sg13g2_buf_2
 set scan_balance_fine_cells 6
-set scan_root_buffer sg13g2_buf_8       ;# on the scan_clk wires from the port's buffer to the muxes
-set scan_root_spacing 500.0             ;# um between them at most
 
 # ROUTING
 set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.1}
@@ -128,7 +110,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_hold_margin 0.10            ;# ns, on extracted wires at both corners
 set eco_hold_buffer_percent 2       ;# of the cells; 1% left SRAM inputs 0.12 ns short at the fast corner
 set eco_scan_hold_margin 0.08       ;# ns, in scan shift; 0.15 asked for more hold buffers than repair may add
-set eco_scan_hold_reach 50.0         ;# um from its endpoint, beyond which a scan-shift hold cell is moved back
 set eco_slew_margin 10              ;# percent of the slew and load limits
 set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
 set eco_clock_delay sg13g2_buf_4

@@ -1,9 +1,6 @@
 # LAYOUT CHECKS
 CHECKS_DIR ?= build/checks_layout
-# The database is named by its stage, so that a database left from an older run is never judged in
-# place of the one asked for. The scan order is judged from the tree on, and fails before it.
-CHECK_STAGE ?= 6_final
-CHECK_DB ?= $(BUILD)/$(CHECK_STAGE).odb
+CHECK_DB ?= $(BUILD)/3_place.odb
 FLOORPLAN_DEF ?= $(BUILD)/2_floorplan.def
 TM2_GDS ?= $(BUILD)/6_final.gds
 PLACED_DEF ?= $(BUILD)/3_place.def
@@ -52,9 +49,6 @@ FLOORPLAN_FAULTS := \
 	fp_hit_pin_moved:pin_sides \
 	fp_macro_flipped:macro_orientation \
 	fp_scan_link_cut:scan_chains \
-	fp_scan_step_late:scan_order \
-	fp_scan_no_tree:scan_order \
-	fp_scan_untimed:scan_order \
 	fp_wire_above_metal5:routing_layers
 TM2_FAULTS := \
 	tm2_wide_strap:TM2\.bR \

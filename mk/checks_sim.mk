@@ -9,11 +9,11 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 .PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-undefined
 
 # STITCHED NETLIST
-# Written from the database of the stage named, the final one unless CHECK_STAGE says otherwise, so
-# that a database left from an older run is never simulated in its place.
-CHECK_STAGE ?= 6_final
-STITCHED_DB ?= $(BUILD)/$(CHECK_STAGE).odb
-STITCHED_NETLIST = $(SIM_CHECKS_DIR)/$(notdir $(STITCHED_DB:.odb=.v))
+# Taken from the newest layout database, so that the checks follow the flow from placement to the
+# final database. A later stage left from an older run is passed over once placement is redone.
+STITCHED_DB ?= $(firstword $(shell ls -t $(wildcard $(BUILD)/3_place.odb $(BUILD)/4_cts.odb \
+	$(BUILD)/5_route.odb $(BUILD)/6_final.odb) 2>/dev/null))
+STITCHED_NETLIST = $(SIM_CHECKS_DIR)/$(if $(STITCHED_DB),$(notdir $(STITCHED_DB:.odb=.v)),no_layout.v)
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 
 stitched-netlist: $(STITCHED_NETLIST)
@@ -21,6 +21,9 @@ stitched-netlist: $(STITCHED_NETLIST)
 $(SIM_CHECKS_DIR)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(SIM_CHECKS_DIR)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(NETLIST_WRITE) >$(SIM_CHECKS_DIR)/$*_netlist.log 2>&1
+
+$(SIM_CHECKS_DIR)/no_layout.v:
+	@echo "no layout database in $(BUILD): run make place first"; exit 1
 
 # SCAN SHIFT
 scan_shift = $(SIM_RUN) $(1) tb/scan_shift_tb.sv $(call sim_top,scan_shift_tb) $(call sim_args_file,$(2)) $(3)

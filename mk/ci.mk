@@ -30,7 +30,7 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/ci_early
 
 ci-layout:
-	$(MAKE) check-floorplan check-layout-faults CHECK_STAGE=$(CI_DATABASE)
+	$(MAKE) check-floorplan check-layout-faults
 
 ci-equiv:
 	$(MAKE) equiv
@@ -60,4 +60,4 @@ ci-equiv-routed:
 
 # Shift through every chain of the final routed netlist.
 ci-scan:
-	$(MAKE) scan-sim CHECK_STAGE=$(CI_DATABASE)
+	$(MAKE) scan-sim

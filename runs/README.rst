@@ -7,9 +7,7 @@ setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1 and R6
 rows give the figures of their whole sign-off runs, with hold over both modes,
-and runs/signoff.csv holds R6's recorded figures. The S1 row gives the figures
-of the sign-off slack check alone, with hold over both modes, on the five-lane
-design. The other routed rows give
+and runs/signoff.csv holds R6's recorded figures. The other routed rows give
 the flow's own report after extraction, functional mode only.
 
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
@@ -25,5 +23,4 @@ R4     edb20a1  routed, ECO  −0.02    −0.02     +0.08     0         0      1
 R5     15f7490  routed, ECO  −0.20    −0.20     +0.08     0         0      1,682,499   r6_signoff
 R6     3c4f4e5  routed, ECO  +0.398   0.00      −0.196    0         0      1,707,222   r6_signoff
 R7     afabc97  routed, ECO  +0.61    0.00      +0.09     0         0      1,707,109   r6_signoff
-S1     31c2da8  routed, ECO  −1.219   −59.35    +0.043    n/a       0      1,831,221   s1_scan_order
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

@@ -102,9 +102,8 @@ foreach inst [$block getInsts] {
 
 # STARTING UTILIZATION
 # The placed database holds the repair buffers and resized cells, so the starting cell area is
-# taken from the floorplan DEF, which is written after the scan swap. The lockup and head latches
-# and their tie cells come later, with the stitch and the scan order, and are added from the
-# database.
+# taken from the floorplan DEF, which is written after the scan swap. The lockup latches and
+# their tie cells come later, with the stitch, and are added from the placed database.
 set master_area {}
 foreach library [$db getLibs] {
   foreach master [$library getMasters] {
@@ -137,12 +136,11 @@ while {[gets $def line] >= 0} {
 }
 close $def
 foreach inst $standard_cells {
-  set master_name [[$inst getMaster] getName]
-  if {$master_name ni [list $lockup_latch $head_latch]} {
+  if {[[$inst getMaster] getName] ne $lockup_latch} {
     continue
   }
-  set start_area [expr {$start_area + [dict get $master_area $master_name]}]
-  set reset_net [expr {[$inst findITerm RESET_B] eq "NULL" ? "NULL" : [[$inst findITerm RESET_B] getNet]}]
+  set start_area [expr {$start_area + [dict get $master_area $lockup_latch]}]
+  set reset_net [[$inst findITerm RESET_B] getNet]
   if {$reset_net ne "NULL"} {
     foreach iterm [$reset_net getITerms] {
       set master [[$iterm getInst] getMaster]
@@ -460,8 +458,8 @@ foreach inst $flops {
 }
 
 # SCAN CHAINS
-# A chain is traced from its scan_in port through SCD pins, lockup and head latches and the
-# buffers or inverters that repair puts on long scan nets.
+# A chain is traced from its scan_in port through SCD pins, lockup latches and the buffers or
+# inverters that repair puts on long scan nets.
 set repeater {}
 proc is_repeater {master} {
   set name [$master getName]
@@ -507,7 +505,7 @@ proc next_in_chain {net} {
       set pin [[$iterm getMTerm] getName]
       if {[$master getName] eq $::scan_flop && $pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[$master getName] in [list $::lockup_latch $::head_latch] && $pin eq "D"} {
+      } elseif {[$master getName] eq $::lockup_latch && $pin eq "D"} {
         lappend found [list latch $inst]
       } elseif {[is_repeater $master]} {
         foreach output [$inst getITerms] {
@@ -635,154 +633,6 @@ set shortest [tcl::mathfunc::min {*}$flop_counts]
 report scan_lengths [expr {$shortest > 0 && $longest <= (1.0 + $chain_tolerance) * $shortest}] \
   [format "%d to %d flops (longest %.0f %% over shortest, limit %.0f %%): %s" $shortest $longest \
     [expr {$shortest > 0 ? 100.0 * ($longest - $shortest) / $shortest : 0}] [expr {100 * $chain_tolerance}] [join $flop_counts " "]]
-
-# SCAN ORDER
-# Once the tree is built, each chain starts with a head latch that is open while the head flop's
-# clock is high, on that flop's clock net; each lockup latch is clocked by its launching flop's
-# clock or a net above it on the tree; and no plain shift step goes to a later clock by more than
-# scan_lockup_skew at the slow corner, counted as hold is timed in scan shift: the capture flop's
-# late arrival less the launch flop's early one, less the pessimism of the clock path they share.
-# A database without a tree cannot be judged, and fails: the check is run on a stage from the tree on.
-set tree_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [is_repeater [[$iterm getInst] getMaster]]} {
-        incr tree_buffers
-      }
-    }
-  }
-}
-if {$tree_buffers == 0} {
-  report scan_order 0 "no clock tree in [file tail $::env(CHECK_DB)]: the order is judged from the tree on"
-} elseif {[catch {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  foreach {layer resistance capacitance} $layer_rc {
-    set_layer_rc -layer $layer -resistance [expr {$resistance * (1 + $rc_spread)}] -capacitance [expr {$capacitance * (1 + $rc_spread)}]
-  }
-  foreach {kind values} [list -signal $signal_wire_rc -clock $clock_wire_rc] {
-    lassign $values resistance capacitance
-    set_wire_rc $kind -resistance [expr {$resistance * (1 + $rc_spread)}] -capacitance [expr {$capacitance * (1 + $rc_spread)}]
-  }
-  delete_clock -all
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  set ::clock_tree_built 1
-  read_sdc $scan_sdc
-  estimate_parasitics -placement
-  set skew_limit [dict get $scan_lockup_skew slow]
-
-  proc scan_arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 4 $pin }
-    if {![regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      return {}
-    }
-    list $early $late
-  }
-  # Clock nets from a clock pin up to the root, each with the spread of its driver's arrival
-  proc clock_path {iterm} {
-    set path {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-      set driver NULL
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver $candidate
-        }
-      }
-      if {$driver eq "NULL"} {
-        lappend path [list $net 0.0]
-        break
-      }
-      lassign [scan_arrival [get_pins [$driver getName]]] early late
-      lappend path [list $net [expr {$early eq "" ? 0.0 : $late - $early}]]
-      set up NULL
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [sta::is_clock [get_pins [$input getName]]]} {
-          set up [$input getNet]
-        }
-      }
-      set net $up
-    }
-    return $path
-  }
-  proc clock_of {inst} {
-    foreach pin {CLK GATE GATE_N} {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        return [$inst findITerm $pin]
-      }
-    }
-  }
-
-  set faults {}
-  set steps 0
-  set worst -Inf
-  set worst_step ""
-  set lockups 0
-  set path_cache {}
-  dict for {chain members} $chains {
-    set head [lindex $members 0]
-    set first_flop [lindex [lsearch -inline -index 0 $members flop] 1]
-    if {[lindex $head 0] ne "latch" || [[[lindex $head 1] getMaster] getName] ne $head_latch} {
-      lappend faults "chain $chain starts without a head latch"
-    } elseif {[[[lindex $head 1] findITerm GATE] getNet] ne [[$first_flop findITerm CLK] getNet]} {
-      lappend faults "chain $chain head latch is not on its head flop's clock net"
-    }
-    set previous ""
-    set latched 0
-    foreach member [lrange $members 1 end] {
-      lassign $member kind inst
-      if {$kind eq "latch"} {
-        if {[[$inst getMaster] getName] ne $lockup_latch} {
-          lappend faults "[plain [$inst getName]] is no lockup latch"
-        } elseif {$previous ne ""} {
-          set gate [[$inst findITerm GATE_N] getNet]
-          if {$gate ni [lmap entry [clock_path [$previous findITerm CLK]] { lindex $entry 0 }]} {
-            lappend faults "[plain [$inst getName]] is not on the clock of [plain [$previous getName]]"
-          }
-        }
-        incr lockups
-        set latched 1
-        continue
-      }
-      if {$previous ne "" && !$latched && [dict exists $domain $previous] && [dict exists $domain $inst]
-          && [dict get $domain $previous] eq [dict get $domain $inst]} {
-        foreach end [list $previous $inst] {
-          if {![dict exists $path_cache $end]} {
-            dict set path_cache $end [list [scan_arrival [get_pins [[clock_of $end] getName]]] [clock_path [clock_of $end]]]
-          }
-        }
-        lassign [dict get $path_cache $previous] launch launch_path
-        lassign [dict get $path_cache $inst] capture capture_path
-        set shared 0.0
-        set launch_nets [lmap entry $launch_path { lindex $entry 0 }]
-        foreach entry $capture_path {
-          if {[lindex $entry 0] in $launch_nets} {
-            set shared [lindex $entry 1]
-            break
-          }
-        }
-        set skew [expr {[lindex $capture 1] - [lindex $launch 0] - $shared}]
-        incr steps
-        if {$skew > $worst} {
-          set worst $skew
-          set worst_step "[plain [$previous getName]] to [plain [$inst getName]]"
-        }
-        if {$skew > $skew_limit} {
-          lappend faults [format "chain %d steps %.3f ns later from %s to %s without a lockup latch" $chain $skew \
-            [plain [$previous getName]] [plain [$inst getName]]]
-        }
-      }
-      set previous $inst
-      set latched 0
-    }
-  }
-  report scan_order [expr {[llength $faults] == 0 && $steps > 0}] [expr {[llength $faults] ? \
-    "[llength $faults] faults: [first_few $faults]" : \
-    [format "%d head latches on their head clocks, %d lockup latches, %d plain steps within %.2f ns of hold skew (worst %.3f ns, %s)" \
-      [dict size $chains] $lockups $steps $skew_limit $worst $worst_step]}]
-} message]} {
-  report scan_order 0 "could not be judged: [lindex [split $message \n] 0]"
-}
 
 # ROUTING LAYERS
 # The layers of routed signal wires are read from the database, so this also holds after routing.

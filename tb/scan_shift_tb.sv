@@ -92,17 +92,12 @@ module scan_shift_tb;
   endtask
 
   // SHIFT CYCLE
-  // Inputs are driven a quarter period after the rising edge, inside the scan_in budget of the scan
-  // constraints (0 to 8 ns after the edge). A chain's head latch is open while the clock is high,
-  // so it takes each bit then and holds it over the falling edge until the head flop's next rising
-  // edge. Outputs are sampled at the falling edge that follows, half a period after the rising edge
-  // that shifted them.
+  // Outputs are sampled and inputs driven at the falling edge, so each value has half a period on
+  // either side of the rising edge that shifts it.
   task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
-    @(posedge scan_clk);
-    #(SCAN_PERIOD / 4.0);
-    scan_in = bits;
     @(negedge scan_clk);
     seen = scan_out;
+    scan_in = bits;
   endtask
 
   // FLUSH
