@@ -5,9 +5,11 @@ Each row is one run of the flow at full size, at 8 threads, from the commit
 named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
-A record in this folder explains each run that decided something. The R1 and R6
-rows give the figures of their whole sign-off runs, with hold over both modes,
-and runs/signoff.csv holds R6's recorded figures. The other routed rows give
+A record in this folder explains each run that decided something. The R1, R6
+and R11 rows give the figures of their whole sign-off runs, with hold over
+both modes, and runs/signoff.csv holds the recorded figures of the last whole
+run. The S1 row, built at 6 threads, gives the figures of the sign-off slack
+check alone, with hold over both modes, on the five-lane design. The other routed rows give
 the flow's own report after extraction, functional mode only.
 
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
@@ -23,4 +25,10 @@ R4     edb20a1  routed, ECO  −0.02    −0.02     +0.08     0         0      1
 R5     15f7490  routed, ECO  −0.20    −0.20     +0.08     0         0      1,682,499   r6_signoff
 R6     3c4f4e5  routed, ECO  +0.398   0.00      −0.196    0         0      1,707,222   r6_signoff
 R7     afabc97  routed, ECO  +0.61    0.00      +0.09     0         0      1,707,109   r6_signoff
+R8     990615d  global route n/a      n/a       n/a       1,423     n/a    n/a         r8_five_lanes
+R9     24c5061  routed, ECO  −1.01    −205.59   0.00      0         0      1,818,441   r8_five_lanes
+R10    6fe8fa8  routed, ECO  −1.86    −161.92   0.00      0         0      1,845,022   r8_five_lanes
+R11    907fdc0  routed, ECO  −1.722   −110.4    −0.217    0         0      1,848,211   r8_five_lanes
+S1     31c2da8  routed, ECO  −1.219   −59.35    +0.043    n/a       0      1,831,221   s1_scan_order
+R12    62c3cd0  routed, ECO  −1.09    −454.84   +0.10     0         0      1,847,222   r8_five_lanes
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
