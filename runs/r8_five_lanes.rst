@@ -1,4 +1,4 @@
-R8 to R11: five lanes, the open band, the tree and the tag broadcast
+R8 to R13: five lanes, the open band, the tree and the tag broadcast
 =====================================================================
 
 These runs take the design from four lanes to five. Every run was built at 8
@@ -111,3 +111,80 @@ moved each repeater whose driver stood in a channel and whose loads lay in one
 channel, so the chain folded back into the two channels and the long wire came
 back on a ``sg13g2_buf_1``. The rule now applies only where the driver and
 every load are in the same channel.
+
+R11: the whole sign-off run at five lanes
+-----------------------------------------
+
+R11 is ``make signoff`` from a clean clone of commit 907fdc0 (the local tag
+history and the narrowed channel rule, before the scan order work of S1). The
+flow's final report read −1.83 ns of setup and −0.03 ns of fast hold. The
+sign-off command gave SIGNOFF FAIL with 26 checks passed:
+
+::
+
+    FAIL  slack   setup/func/slow: -1.7224 ns, g_port[3].u_align.store_ptr[2] to
+                  g_port[3].u_store.write_data_q[33]; 452 of 28996 endpoints miss
+                  recovery/func/slow: -1.2731 ns, u_rx_reset_sync.release_q to
+                  g_port[1].u_rx.write_cleared_q/RESET_B; 7 of 12610 endpoints miss
+                  hold/func/fast: -0.031768 ns, g_port[3].u_store.read_addr_q[3] to
+                  u_sram_lo/B_ADDR[3]; 20 of 28768 endpoints miss
+                  hold/scan_shift: -0.141 (slow), -0.176 (typical), -0.217 ns (fast)
+    FAIL  electrical  input65270/X 481.9 fF (at most 300), scan_hold20/A 3.299 ns
+                  (at most 2.507), SRAM A_ADDR[0] of port 3 0.563 ns (at most 0.476)
+    FAIL  mutants  25 of 30 caught (at least 85%), 18 of 20 in control logic
+    FAIL  record   R6's figures in runs/signoff.csv
+
+DRC, LVS, antennas, routing, IR drop, power, clocks, SDC, exceptions,
+crossings, equivalence and the gate-level bench passed. The own checks passed
+but two: the schedule table (latest sink and skew) and idle power, at 15.6% of
+full load against 15% (typical corner, an estimate), with 94.1% of the flops
+behind clock gates. The flow's −1.83 ns against sign-off's −1.72 ns is within
+the 0.11 ns that the flow reads worse at the slow corner.
+
+The worst setup class after the local tag history is the aligner output into
+the store's write data and parity (−1.72 ns), then the receiver FIFO read words
+into the aligner lines (−1.13 ns), then paths inside the lanes (−0.71 ns). In
+the route stage a net from a store capture register to the window of the same
+port ran 0.41 pF, after global routing had detoured it round the congested
+mouths of SRAM channel 0 (up to 26 wires on 22 tracks at x 863 to 869 µm). The
+input buffer of ``hit3_word[1]`` drives a scan-shift hold cell 370 µm away,
+which is the electrical miss; S1's rule that puts such cells back on their
+endpoint came after this run.
+
+R12: the scan order merged, and taken out again
+-----------------------------------------------
+
+R12 is commit 62c3cd0: R11's design with the scan chains stitched again after
+the tree in clock order (run S1). Its ECO first stopped with 61 to 98 router
+shorts in the full west strip, where the scan-shift hold cells had been put
+back on their endpoints, and extraction then kept no parasitics. Starting the
+router again on its own wires went from 62 to 79 violations. The ECO now takes
+the wires off the nets of each remaining violation and routes them globally
+and in detail again, up to three times, and the first such round ended at 0.
+The flow's final report read −1.09 ns of setup and +0.10 ns of fast hold, with
+hold cells at 1.23% of the cell area.
+
+The sign-off run of R12 was stopped after these checks:
+
+::
+
+    FAIL  equiv      outputs: 1 of 154 outputs differ from the synthesised netlist:
+                     link0_word[6]; registers: 49 of 14017 registers' next states differ
+    FAIL  gatesim    final/test=workload,seed=1: fails from seed1, seed2, seed3, ones
+    FAIL  crossings  stage 1 of 2 (u_rx_reset_sync.stage_q) must feed one flip-flop
+                     of its own clock and nothing else, and feeds scan_lockup_73523
+    FAIL  sdc, constrained  scan_in[*] has no input budget in the functional mode
+
+R11 passed equiv and gatesim on the same RTL, so the final netlist of R12 does
+something else than its RTL, and the scan order stage is the only change. The
+cause was not found in the time left, and the merge was reverted (commit
+a4c0d3d). The lockups after synchronizer first stages and the head latches on
+``scan_in`` are further faults of that stage that the slack check alone had not
+shown.
+
+R13: the closing run
+--------------------
+
+R13 is ``make final``, ``signoff run signoff/tds_core.toml --record`` and
+``make own-checks`` from a clean clone of commit a4c0d3d, which builds the
+layout of R11 with the ECO's rip-up step.

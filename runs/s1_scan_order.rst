@@ -91,3 +91,15 @@ Open after S1:
 * The schedule check still fails the latest clock sink (3.122 ns) and the
   skew outside the groups (0.882 ns); the hold cells pass it at 1.03%.
 * Only the slack check of sign-off was run, not the whole sign-off.
+
+Taken out again
+---------------
+
+The whole sign-off run of R12, which merged this work with the local tag
+history of the aligners, failed equiv (49 registers and ``link0_word[6]``
+differ from the synthesized netlist) and the gate-level bench on the final
+netlist, which R11 without this work passed. It also failed crossings, with
+lockup latches after three synchronizer first stages, and the sdc and
+constrained checks on the ``scan_in`` ports that now reach the head latches.
+The merge was reverted (commit a4c0d3d) and the chains are stitched by place
+again, so hold in scan shift is open once more (run record "R8 to R13").
