@@ -26,7 +26,7 @@ equiv-routed: $(BUILD)/6_final.odb
 ROUTED_FAULTS := \
 	gate:u_config.response_error \
 	input:u_timer.locked_q \
-	hold:u_config.apb_slverr \
+	hold:* \
 	clock:u_config.response_error
 ROUTED_FAULT_DIR = $(ROUTED_EQUIV_DIR)_faults
 
@@ -43,7 +43,7 @@ equiv-routed-faults: equiv-routed
 	  cp -r $(ROUTED_EQUIV_DIR)/in/ref.v $(ROUTED_EQUIV_DIR)/in/ref.v.boxes $(ROUTED_EQUIV_DIR)/in/stages $$case_dir/in/; \
 	  cp $(ROUTED_EQUIV_DIR)/job.yaml $$case_dir/; \
 	  if ! what=$$(python3 tests/cases/equiv_cell_changed.py --netlist $(ROUTED_EQUIV_DIR)/in/net.v \
-	      --out $$case_dir/in/net.v --change $$change --register $$register --liberty $(SLOW_LIB) 2>&1); then \
+	      --out $$case_dir/in/net.v --change $$change --register "$$register" --liberty $(SLOW_LIB) 2>&1); then \
 	    echo "FAIL  $$change: $$what"; failed=$$((failed + 1)); continue; \
 	  fi; \
 	  start=$$(date +%s); \

@@ -53,9 +53,8 @@ for cell in cells:
             driver[net] = cell
 
 flops = [cell for cell in cells if cell[0].startswith("sg13g2_sdfrbp") and cell[1].split("$")[0] == arguments.register]
-if len(flops) != 1:
+if arguments.register != "*" and len(flops) != 1:
     sys.exit(f"{arguments.netlist}: {len(flops)} flops named {arguments.register}, one expected")
-flop = flops[0]
 
 
 def back_from(net, stop):
@@ -71,6 +70,18 @@ def inverter_for(master):
     strength = family(master)[1] if master.startswith("sg13g2_buf") else "1"
     return f"sg13g2_inv_{strength}"
 
+
+# Hold cells move from layout to layout, so the hold case can take the first register by name that
+# has one before D (register "*").
+if arguments.register == "*":
+    if arguments.change != "hold":
+        sys.exit("register * serves the hold case only")
+    flops = sorted((cell for cell in cells if cell[0].startswith("sg13g2_sdfrbp")
+                    and back_from(cell[2]["D"], lambda cell: HOLD_NAME.match(cell[1])) is not None),
+                   key=lambda cell: cell[1])
+    if not flops:
+        sys.exit(f"{arguments.netlist}: no register has a hold cell before D")
+flop = flops[0]
 
 if arguments.change in ("gate", "input"):
     victim = back_from(flop[2]["D"], lambda cell: not passes_through(cell[0]))
@@ -131,6 +142,6 @@ text = text[:statement.start()] + statement.group(1) + master + statement.group(
 with open(arguments.out, "w") as out:
     out.write(text)
 if arguments.change == "input":
-    print(f"{arguments.register}: {victim[1]} {victim[0]}, {inputs[-1]} moved to the net of {inputs[0]}")
+    print(f"{flop[1].split('$')[0]}: {victim[1]} {victim[0]}, {inputs[-1]} moved to the net of {inputs[0]}")
 else:
-    print(f"{arguments.register}: {victim[1]} {victim[0]} -> {master}")
+    print(f"{flop[1].split('$')[0]}: {victim[1]} {victim[0]} -> {master}")
