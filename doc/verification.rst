@@ -347,7 +347,10 @@ a hold cell or the clock tree changes the function that is compared. The fault
 cases show it. ``make equiv-routed-faults`` runs the proof once for each case
 below, on the routed netlist with one cell changed, and a case passes only when
 the proof reports a difference. The cell is found from a register's RTL name,
-so the case repeats on every run. On R6:
+so the case repeats on every run. Hold cells move from layout to layout, so
+the hold case takes the first register by name that has one before D (on R13,
+``hold138445`` before ``g_lane[0].u_lane.active_bcid_q[4]``, found in 123 s).
+On R6:
 
 ======  =============================  ==============================================  ===================  ======
 case    register                       change                                          difference seen at   time
