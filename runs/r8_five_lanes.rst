@@ -188,3 +188,38 @@ R13: the closing run
 R13 is ``make final``, ``signoff run signoff/tds_core.toml --record`` and
 ``make own-checks`` from a clean clone of commit a4c0d3d, which builds the
 layout of R11 with the ECO's rip-up step.
+It took 2,255 s in all (flow, sign-off and own checks) at 8 threads, with the
+CI dry run sharing the machine. The layout is that of R11: every stage report
+is the same, and the ECO's rip-up step found no violation to act on.
+
+::
+
+    SIGNOFF FAIL tds_core (not signed off): 26 passed; failed: mutants, slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+    own checks: 6 passed, 2 failed (schedule, power-idle)
+
+The failing items are R11's, listed above; the clone still held R6's pending
+list, which is why the verdict is FAIL and not OPEN. The schedule table of R13
+reads a mean unscheduled ``clk_core`` latency of 2.617 ns, skew outside the
+groups of 0.648 ns, the latest sink at 3.061 ns (``g_port[4].u_store.capture_q[61]``),
+SRAM_CLK from −0.550 to −0.263 ns and WIN_CAPTURE from +0.183 to +0.443 ns
+against −0.55 and +0.25 ns. Hold cells are 1.88% of the cell area, 0.20% of
+it from the scan-shift repair. Idle power is 15.6% of full load (typical
+corner, an estimate), with 94.1% of the flops gated.
+
+The flow's last report against sign-off, functional mode (the flow does not
+report scan shift after the ECO; sign-off reads −0.141, −0.176 and −0.217 ns
+of scan-shift hold at the slow, typical and fast corners):
+
+=====================  ==========  ==========  ==========
+figure                 flow        sign-off    difference
+=====================  ==========  ==========  ==========
+setup, slow            −1.83 ns    −1.722 ns   0.11 ns
+hold, slow             +0.25 ns    +0.236 ns   0.01 ns
+setup, fast            +1.80 ns    +1.740 ns   0.06 ns
+hold, fast             −0.03 ns    −0.032 ns   0.00 ns
+=====================  ==========  ==========  ==========
+
+Hold agrees within 25 ps. Setup reads 60 to 110 ps worse in the flow than in
+sign-off on the same path, more than the 25 ps aimed at; the cause was not
+looked into. The flow's report gives slack to 10 ps.
