@@ -5,8 +5,8 @@ Each row is one run of the flow at full size, at 8 threads, from the commit
 named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
-A record in this folder explains each run that decided something. The R1, R6
-and R11 rows give the figures of their whole sign-off runs, with hold over
+A record in this folder explains each run that decided something. The R1, R6,
+R11 and R13 rows give the figures of their whole sign-off runs, with hold over
 both modes, and runs/signoff.csv holds the recorded figures of the last whole
 run. The S1 row, built at 6 threads, gives the figures of the sign-off slack
 check alone, with hold over both modes, on the five-lane design. The other routed rows give
@@ -31,4 +31,5 @@ R10    6fe8fa8  routed, ECO  −1.86    −161.92   0.00      0         0      1
 R11    907fdc0  routed, ECO  −1.722   −110.4    −0.217    0         0      1,848,211   r8_five_lanes
 S1     31c2da8  routed, ECO  −1.219   −59.35    +0.043    n/a       0      1,831,221   s1_scan_order
 R12    62c3cd0  routed, ECO  −1.09    −454.84   +0.10     0         0      1,847,222   r8_five_lanes
+R13    a4c0d3d  routed, ECO  −1.722   −110.4    −0.217    0         0      1,848,211   r8_five_lanes
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
