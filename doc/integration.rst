@@ -10,14 +10,14 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R6 (commit 3c4f4e5) is the last full-size
-sign-off run and has four lanes; the block will be closed with five lanes, so
-every figure below from R6 will be replaced by that run's.
+name the run that made them. Run R13 (commit a4c0d3d) is the last full-size
+sign-off run, at five lanes. It is not signed off, and its open items are
+listed at the end of this note.
 
 Outline and pins
 ----------------
 
-In run R6 the die is 1591.20 × 2354.94 µm, with the core 30.24 µm inside each
+In run R13 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
 edge. Signal routing uses Metal1 to Metal5 and the power grid TopMetal1 and
 TopMetal2.
 
@@ -36,7 +36,7 @@ north  Metal4  APB, then the test ports, ending near the north-east corner
 
 The position of every pin is in the table "Pin positions as built", which
 ``make pin-table`` generates from the final DEF. The committed table is that
-of run R6. The LEF abstract carries the antenna gate and diffusion areas of
+of run R13. The LEF abstract carries the antenna gate and diffusion areas of
 each pin.
 
 Supply and power grid
@@ -60,7 +60,7 @@ must not route other TopMetal2 over it.
 
 Static IR drop is held to 2% of the supply inside the block, with each supply
 fed over its TopMetal2 pins. The rest of the chip's drop budget belongs to the
-top. R6's sign-off run met the 2% limit at 122.02 mW, the full-load power of
+top. R13's sign-off run met the 2% limit at 127.82 mW, the full-load power of
 the workload at the typical corner. The drop figure itself is not recorded.
 
 Clocks and the skew schedule
@@ -85,10 +85,12 @@ block's own. Every timing model gives the earliest and latest clock tree
 path of each clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``)
 at its corner, and ``make check-views`` prints the latest one of each clock at
 each corner. To line the block's registers up with its own, the top's tree
-reaches the block's clock pin earlier by that latency. The plan is 2.2 ns at
-the mean of the ``clk_core`` registers and 2.6 ns at the latest scheduled
-sink, against a limit of 3.0 ns (Siberut-TDS specification, section Clock
-tree and skew schedule).
+reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
+less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
+against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
+skew schedule). In run R13 the mean latency at the slow corner is 2.617 ns
+for ``clk_core``, 1.740 ns for ``rx_clk`` and 1.221 ns for ``pclk``, and the
+latest sink is at 3.061 ns, so R13 misses that aim (see the open items below).
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -96,8 +98,8 @@ mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
 =============  ===========================================  ===============
 group          sinks                                        planned offset
 =============  ===========================================  ===============
-SRAM_CLK       A_CLK and B_CLK of the SRAMs                 −0.40 ns
-WIN_CAPTURE    the read-capture flops (``capture_q``)       +0.40 ns
+SRAM_CLK       A_CLK and B_CLK of the SRAMs                 −0.55 ns
+WIN_CAPTURE    the read-capture flops (``capture_q``)       +0.25 ns
 =============  ===========================================  ===============
 
 Each group must lie within 100 ps of its offset. The offsets achieved, the
@@ -262,29 +264,34 @@ view check passed, and each of the eleven planted faults (a wrong LEF size, a
 pin on the wrong edge, supply pins on the wrong layer, a Liberty pin or arc
 missing, a slow model given as the fast one, a SPEF without a net, unscaled
 or empty, a port added to the RTL, a missing LEF) failed the item that it
-breaks. ``make views`` took about 2.5 minutes at four threads. No view has yet
-been written from a five-lane layout, and no view was read into a top-level
-design.
+breaks. ``make views`` took about 2.5 minutes at four threads. In runs R11 and
+R13, at five lanes, ``make views`` and ``make check-views`` ran as own checks
+of the closing run and passed; the planted faults were not run again there.
+No view was read into a top-level design.
 
 Open items and estimates
 ------------------------
 
-These are inherited by the top. The first three are the open items of the
-project's sign-off list.
+These are inherited by the top. The block is not signed off, and the first
+items are the open items of the project's sign-off list for run R13.
 
-* Hold in scan shift misses on R6 by up to 0.196 ns at the slow corner
-  (6 endpoints), 0.146 ns at the typical (10) and 0.166 ns at the fast (22),
-  the worst from ``scan_in[0]`` to ``u_config.request_addr[1]/SCD``. Until it
-  is closed, a top that launches ``scan_in[0]`` less than that after the
-  ``scan_clk`` mean arrival misses hold. The models do not show it, since they
-  cover the functional mode only.
-* The latest clock sink of R6 is 3.066 ns at the slow corner
-  (``g_port[2].u_store.capture_q[58]``), over the 3.0 ns limit.
-* Hold cells are 2.05% of the cell area in R6, over the 2% limit.
-* The block will be closed with five lanes. The die, the pin positions and all
-  views change with it.
-* The chains are being reordered by clock arrival, which moves the lockup
-  latches and changes the chain lengths.
+* Functional setup misses by 1.72 ns at the slow corner on 452 endpoints
+  (aligner to store write data, FIFO read words to the aligners, lane paths),
+  and reset recovery by 1.27 ns on the ``rx_clk`` reset release. The block
+  does not yet run at 160.32 MHz at the slow corner, and the timing models
+  carry these paths as they are.
+* Functional hold misses by 0.03 ns at the fast corner on 20 SRAM inputs of
+  port 3.
+* Hold in scan shift misses by up to 0.22 ns (fast corner, 33 endpoints, the
+  worst from ``scan_in[4]``). Until it is closed, a top that launches
+  ``scan_in`` less than that after the ``scan_clk`` mean arrival misses hold.
+  The models do not show it, since they cover the functional mode only.
+* The clock schedule misses its targets: the latest sink, the skew outside
+  the groups and the spread of the groups are in "Skew schedule as built".
+* Three electrical limits are missed: the input buffer of ``hit3_word[1]``
+  drives 482 fF against 300 fF, a hold cell sees 3.30 ns of slew, and the
+  ``A_ADDR[0]`` pins of port 3's SRAMs see 0.56 ns against 0.48 ns at the
+  typical corner.
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not timed.
 * The models leave out exceptions given with ``-to`` or ``-through``. The
@@ -298,5 +305,5 @@ project's sign-off list.
   capacitance in all, 3.3% below the 1334.5 pF of the flow's own extraction,
   which the flow's final report and the schedule table use. Sign-off extracts
   afresh.
-* Idle power is 14.3% of full load on the routed netlist of R6, an estimate at
-  the typical corner (Idle power estimate, in the run records).
+* Idle power is 15.6% of full load on the routed netlist of R13, over the 15%
+  target, an estimate at the typical corner (Idle power estimate, in the run records).
