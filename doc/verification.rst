@@ -143,7 +143,11 @@ mutants caught, all modules         25 of 30    26
 mutants caught, control logic       17 of 20    14
 ==================================  ==========  ========
 
-A second mutants run on the same commit gave 18 of 20 in control logic. Its
+The closing run R13 (commit a4c0d3d, RTL of commit 6fe8fa8 with the aligners'
+local tag history) gave the same: 25 of 30 over all modules with the same five
+survivors, and 17 of 20 in control logic with survivors 97, 107 and 109.
+
+A second mutants run on commit 24c5061 gave 18 of 20 in control logic. Its
 analysis of the RAM and unused-read cases finished for mutant 107 this time,
 set it aside and drew mutant 112 (the first stage of the rx reset
 synchronizer held at 1), which the rx_reset run catches. That analysis runs
