@@ -223,3 +223,14 @@ hold, fast             −0.03 ns    −0.032 ns   0.00 ns
 Hold agrees within 25 ps. Setup reads 60 to 110 ps worse in the flow than in
 sign-off on the same path, more than the 25 ps aimed at; the cause was not
 looked into. The flow's report gives slack to 10 ps.
+
+The sign-off command was run once more on R13's build from a clone of commit
+1791282, whose pending list holds R13's open items (1,243 s):
+
+::
+
+    SIGNOFF OPEN tds_core (not signed off): 27 passed; open: mutants, slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+The record check passes there against the figures that R13 wrote to
+runs/signoff.csv.
