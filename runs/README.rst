@@ -25,7 +25,7 @@ R4     edb20a1  routed, ECO  −0.02    −0.02     +0.08     0         0      1
 R5     15f7490  routed, ECO  −0.20    −0.20     +0.08     0         0      1,682,499   r6_signoff
 R6     3c4f4e5  routed, ECO  +0.398   0.00      −0.196    0         0      1,707,222   r6_signoff
 R7     afabc97  routed, ECO  +0.61    0.00      +0.09     0         0      1,707,109   r6_signoff
-R8     990615d  global route n/a      n/a       n/a       1,423     n/a    n/a         r8_five_lanes
+R8     990615d  global       n/a      n/a       n/a       1,423     n/a    n/a         r8_five_lanes
 R9     24c5061  routed, ECO  −1.01    −205.59   0.00      0         0      1,818,441   r8_five_lanes
 R10    6fe8fa8  routed, ECO  −1.86    −161.92   0.00      0         0      1,845,022   r8_five_lanes
 R11    907fdc0  routed, ECO  −1.722   −110.4    −0.217    0         0      1,848,211   r8_five_lanes
