@@ -155,6 +155,8 @@ package tds_model_pkg;
     int          count  [PORTS][RING];
     logic [12:0] hits   [PORTS][RING][4];
     bit          inject [PORTS][RING];
+    bit [3:0]    upset  [PORTS][RING];  // slots whose stored word took a bit upset
+    bit [3:0]    upset_framed [PORTS][RING];  // upset slots that a result frame's strips covered
     longint      total [COUNTERS];
     longint      fuzzy [COUNTERS];
     longint      busy_until [PORTS];
@@ -164,6 +166,8 @@ package tds_model_pkg;
       foreach (count[p, k]) begin
         count[p][k] = 0;
         inject[p][k] = 0;
+        upset[p][k] = 0;
+        upset_framed[p][k] = 0;
       end
       foreach (total[i]) begin
         total[i] = 0;
@@ -179,6 +183,8 @@ package tds_model_pkg;
       for (int p = 0; p < PORTS; p++) begin
         count[p][k % RING] = 0;
         inject[p][k % RING] = 0;
+        upset[p][k % RING] = 0;
+        upset_framed[p][k % RING] = 0;
       end
     endfunction
   endclass
@@ -301,7 +307,9 @@ package tds_model_pkg;
         source = (k - 1) - latency_at[(k - 1) % RING];
         if (source >= 0) begin
           for (int p = 0; p < PORTS; p++) begin
-            if (store.count[p][source % RING] > 0 && store.inject[p][source % RING]) own[CNT_PARITY + p]++;
+            int line;
+            line = int'(source % RING);
+            if ((store.count[p][line] > 0 && store.inject[p][line]) || store.upset[p][line] != 0) own[CNT_PARITY + p]++;
           end
         end
       end
@@ -438,6 +446,10 @@ package tds_model_pkg;
               strip = 128 * port + int'(store.hits[port][slot][i][12:6]);
               if (strip >= r.first && strip < r.first + 16) begin
                 int k;
+                if (store.upset[port][slot][i]) begin
+                  store.upset_framed[port][slot][i] = 1'b1;
+                  continue;
+                end
                 k = strip - r.first;
                 mask[k] = 1'b1;
                 if (store.hits[port][slot][i][5:0] > peak[k]) peak[k] = store.hits[port][slot][i][5:0];
