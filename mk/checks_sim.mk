@@ -6,7 +6,7 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-undefined
+.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-undefined bench-upset
 
 # STITCHED NETLIST
 # Taken from the newest layout database, so that the checks follow the flow from placement to the
@@ -178,3 +178,29 @@ bench-undefined:
 	    echo "$$run seed $$seed with undefined requests: passes"; \
 	  else echo "$$run seed $$seed with undefined requests: FAILS, see $$log"; failed=1; fi; \
 	done; test $$failed -eq 0
+
+# SRAM UPSETS
+# The errors run inside a testbench that flips single bits of stored hits in the SRAM models
+# between their write and their read. The sign-off bench must stay out of the design, so this
+# runs outside it. Every upset hit must be dropped and counted in PARITY, and the run must fail
+# with the charge parity check removed (mutant 3 of the sign-off draw).
+BENCH_UPSET_DIR = $(SIM_CHECKS_DIR)/bench_upset
+BENCH_UPSETS = 12
+bench_upset_run = $(SIM_RUN) $(1) $(BENCH_FILES) tb/tds_upset_tb.sv $(call sim_top,tds_upset_tb) \
+	+test=errors +seed=1 +period_ns=6.237 >$(BENCH_UPSET_DIR)/$(2).log 2>&1
+
+bench-upset:
+	@mkdir -p $(BENCH_UPSET_DIR)
+	@$(call bench_upset_run,$(RTL_FILES),errors) && grep -q '^BENCH PASS' $(BENCH_UPSET_DIR)/errors.log \
+	  || { echo "errors run with upsets: FAILS"; tail -20 $(BENCH_UPSET_DIR)/errors.log; exit 1; }
+	@grep -q '^FIGURE sram_upsets $(BENCH_UPSETS)$$' $(BENCH_UPSET_DIR)/errors.log \
+	  || { echo "errors run with upsets: not every planned upset was made"; exit 1; }
+	@echo "errors run with upsets: passes, $$(awk '$$2 == "upsets_in_frames" {print $$3; exit}' \
+	  $(BENCH_UPSET_DIR)/errors.log) of $(BENCH_UPSETS) upset hits in checked frames"
+	@$(PYTHON) tests/cases/bench_faults.py --rtl rtl --out $(BENCH_UPSET_DIR)/charge_parity --case charge_parity >/dev/null
+	@if $(call bench_upset_run,$(addprefix $(BENCH_UPSET_DIR)/charge_parity/,$(notdir $(RTL_FILES))),charge_parity); then \
+	  echo "charge_parity: errors run with upsets passed"; exit 1; fi
+	@grep -q -e 'link words differ' -e 'APB read of 0x1[67]' $(BENCH_UPSET_DIR)/charge_parity.log \
+	  || { echo "charge_parity: failed for another reason"; tail -5 $(BENCH_UPSET_DIR)/charge_parity.log; exit 1; }
+	@echo "charge_parity: caught by the errors run with upsets"
+	@echo "BENCH UPSETS AS EXPECTED"

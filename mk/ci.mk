@@ -15,9 +15,10 @@ check-tools:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_function
 
-# The bench's planted faults, and the requests around the first req_bcr outside the twelve sign-off runs.
+# The bench's planted faults, the requests around the first req_bcr and the SRAM upsets, outside
+# the twelve sign-off runs.
 ci-bench:
-	$(MAKE) bench-faults bench-undefined
+	$(MAKE) bench-faults bench-undefined bench-upset
 
 ci-flow:
 	$(MAKE) $(CI_TARGET)

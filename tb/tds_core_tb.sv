@@ -1476,6 +1476,10 @@ module tds_core_tb;
     check_counters();
   endtask
 
+  // The upset testbench flips single bits of stored hits while this is set. The sign-off runs
+  // leave the design alone, so in them it marks the stretch and nothing more.
+  bit sram_upsets;
+
   task automatic test_errors();
     start_core(12, 20, 258, 1);
     configure_thresholds(0);
@@ -1521,7 +1525,9 @@ module tds_core_tb;
     wait_crossings(9);
     apb_write_reg(ADDR_CONTROL, 32'h0000_003F);
     hits_paused = 0;
+    sram_upsets = 1;
     wait_crossings(60);
+    sram_upsets = 0;
     check_counters();
 
     // a port disabled and enabled again

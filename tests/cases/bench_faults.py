@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of the RTL with one planted fault, for the bench's own fault cases (make bench-faults).
+"""Copy of the RTL with one planted fault, for the bench's own fault cases (make bench-faults and
+bench-upset).
 
 The lanes, the lane pointer and the reset synchronizers are not seen at the ports, and the
 sign-off rules keep the bench out of the design, so these cases show from the outside that the
@@ -87,6 +88,8 @@ CASES = {
     "read_every_phase": replace("hit_store.sv",
                                 "      read_enable_q  <= (phase == 2'd3) & ~asleep_q & read_allowed;\n",
                                 "      read_enable_q  <= ~asleep_q & read_allowed;\n"),
+    # The charge parity of a stored hit is never found wrong (mutant 3): only an SRAM upset shows it.
+    "charge_parity": replace("window.sv", "(^stored[7:2] != stored[0])", "1'b0"),
 }
 
 parser = argparse.ArgumentParser()
