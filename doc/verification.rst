@@ -193,8 +193,10 @@ Why no port sees them:
   slot as the parity of the charge it stores, PARITY_INJECT inverts only bit 1
   (valid and strip), and the store reads an address only when the written
   count shows that it was written since reset, so every word read back was
-  written from an aligner line. The check would only matter for an upset bit
-  in the SRAM, which the bench cannot make.
+  written from an aligner line. The check only matters for an upset bit in
+  the SRAM, which the sign-off bench cannot make, since it must stay out of
+  the design. ``make bench-upset`` makes such upsets and catches this mutant
+  (SRAM upsets, below).
 * 21: ``pop_valid_q`` is clocked in every cycle with ``read_take``. A core
   reset sets ``read_stop_q`` at once, ``read_hold_q`` follows at the third
   ``clk_core`` edge through the two-flop ``u_read_stop_local``, and
@@ -254,6 +256,102 @@ above), and the rx_reset run catches it, as does ``bench-faults`` (case
 rx_sync_one). ``access_pending`` held at 1 is caught by
 the apb run (mutant 99).
 
+SRAM upsets
+~~~~~~~~~~~
+
+Mutant 3 removes the charge parity check of a stored hit, which only an upset
+bit in the SRAM can exercise. The check ``make bench-upset`` runs the errors
+run inside the testbench ``tds_upset_tb`` (``tb/tds_upset_tb.sv``), which
+instantiates the sign-off bench and writes into the memory array of the kit's
+SRAM model (``i_SRAM_2P_behavioral_bm_bist.mem_arr`` under each store's
+``u_sram_lo`` and ``u_sram_hi``). Slots 0 and 1 of a line are held by the low
+SRAM and slots 2 and 3 by the high one.
+
+The upsets land in the 60 crossings after PARITY_INJECT is cleared, at
+*L* = 20 and with no LATENCY write pending. The line of crossing *y* is written
+at E2 of crossing *y* + 7 to address *y* mod 256 and read at E1 of crossing
+*y* + *L*, so an upset made at the falling edge after E2 of crossing *y* + 9
+lands between the two and is read 11 crossings later. There are twelve, two on
+each port, a charge bit and the charge parity bit in turn, on slots 0 to 3 in
+turn where the line holds that many hits. Before each flip the testbench
+checks that the slot holds the hit that the model placed there, in the line
+format of the specification.
+
+The model marks the slot as upset. From the interface note (Hit store) it then
+expects the hit to be missing from every frame, and PARITY of its port to count
+the crossing once when it is read. The PARITY reads after the stretch compare
+every port's count exactly, and the link words are checked in every cycle as
+in the other runs. The run prints the upsets made and how many upset hits lay
+in the strips of a checked frame, and the target fails unless all twelve were
+made.
+
+=====================================  ==========================================
+run                                    result
+=====================================  ==========================================
+errors with upsets, RTL                BENCH PASS, 12 upsets, 5 of them in the
+                                       strips of a checked frame
+errors with upsets, mutant 3 planted   BENCH FAIL: link words differ from cycle
+                                       7104 (crossing 1772) on, and every PARITY
+                                       read is 2 low (0x160 gave 0x38, expected
+                                       0x3a)
+=====================================  ==========================================
+
+The mutant was first applied by hand to a copy of the RTL outside the
+repository, and the target now plants it itself (case charge_parity of the
+bench's fault cases). The same write into ``mem_arr`` also works in Verilator:
+the testbench built there with the kit's functional SRAM model passes with the
+same twelve upsets.
+
+The check cannot join the twelve sign-off runs, so the sign-off figure stays
+at 25 of 30:
+
+* The sign-off command's design check fails a bench that reaches inside the
+  design. With one write into ``mem_arr`` added to ``tb/tds_core_tb.sv`` it
+  reported ``fail bench/inside: 1 places where the bench reaches inside the
+  design``.
+* The mutant runs simulate a flattened netlist, in which the SRAM instance is
+  the escaped name ``\g_port[0].u_store.u_sram_lo.u_macro`` in ``tds_core``, so
+  the RTL path does not exist there.
+
+The errors run of the sign-off bench only marks the stretch (``sram_upsets``)
+and is otherwise unchanged.
+
+Upsets of the valid bit are not part of the check. A one-off run with bit 15 of
+each slot flipped instead (a valid hit made empty) failed on every PARITY read,
+2 low on each port, with the link words right. The window tests the parities
+only of slots whose valid bit is set (``rtl/window.sv``, line 31), so such a
+hit is dropped without a count, while the interface note (Hit store) says that
+an upset valid bit is caught too, as finding C9 of the Design review intended.
+The RTL is frozen, so this stays an open finding.
+
+The sign-off figures with the check (commit fad4cf2) and without it (commit
+9dded35), both with the RTL of 6fe8fa8:
+
+==================================  ===============  ===============
+figure                              9dded35          fad4cf2
+==================================  ===============  ===============
+RTL lines covered                   765 of 767       765 of 767
+RTL branches covered                290 of 291       290 of 291
+mutants caught, all modules         25 of 30         25 of 30
+mutants caught, control logic       17 of 20         17 of 20
+mutant 3                            survives         survives the
+                                                     sign-off runs,
+                                                     caught by
+                                                     ``bench-upset``
+==================================  ===============  ===============
+
+The coverage of 9dded35 was measured again for this table, and its mutant
+figures are those of run R13 on the same RTL. The lines and the branch still
+missed are the saturation in ``rtl/event_counter.sv``. The survivors are
+again 3, 21, 26, 29 and 32 over all modules and 97, 107 and 109 in control
+logic. We ran ``signoff run signoff/tds_core.toml -j 4`` with ``--only
+design,bench``, ``--only mutants`` (612 s) and ``--only coverage`` (67 s) on
+fad4cf2, and
+``make bench-faults bench-undefined bench-upset`` and the twelve runs in the
+simulator on four threads, all passing but the open mutants bar. The twelve
+sign-off runs took 15.7 s together (``rtl_simulation_s``). The gate-level runs
+were not repeated, since the RTL did not change.
+
 Own checks
 ----------
 
@@ -279,6 +377,9 @@ make target             what it checks
                         in every phase must pass (not seen at the ports)
 ``bench-undefined``     requests around the first ``req_bcr``, above; failed on
                         the RTL of a736b7d, passes since 5acafbb
+``bench-upset``         the errors run with twelve single-bit upsets of stored hits
+                        in the SRAM models (SRAM upsets, above); the charge parity
+                        check removed must fail it
 ``check-views``         the hand-off views against each other and the design: LEF
                         outline, pins and supply pins, netlist ports, Liberty pins,
                         corners and arcs, SPEF nets and corner scale
@@ -287,9 +388,10 @@ make target             what it checks
 Each of these checks was seen to fail on a planted fault. The layout,
 simulation and view checks carry their cases in ``check-layout-faults``,
 ``sim-check-faults`` and ``check-views-faults``. ``bench-faults`` is itself the
-list of the bench's planted faults, and ``bench-undefined`` failed on the RTL of
-a736b7d. The schedule check passed on the database of run R5 and failed on the
-same database with the plan of WIN_CAPTURE set to +0.90 ns
+list of the bench's planted faults, ``bench-undefined`` failed on the RTL of
+a736b7d, and ``bench-upset`` carries its own case. The schedule check passed
+on the database of run R5 and failed on the same database with the plan of
+WIN_CAPTURE set to +0.90 ns
 (``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make schedule``), naming the group.
 
 On run R6 the own checks give: four-state check, scan shift (16 chains of 820
