@@ -16,6 +16,10 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 # -max_skew stops it from delaying whole branches for data paths, which had made every sink later.
 export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones -max_skew 0.3
 
+# The router's repair prices cell area against period. The core has room, so period is worth ten times
+# the default, and where the worst endpoint cannot meet, repair still closes those within reach.
+export REPAIR_TOOL_CONFIG = -area_per_period 10 -close_reachable 1
+
 # EQUIVALENCE
 # The reference keeps scan_out, which the RTL drives low, so the proof covers it too.
 EQUIV_REF = $(GATESYN) ref --top $(TOP) --threads $(THREADS) \
