@@ -5,6 +5,10 @@ read_db $build/2_floorplan.odb
 read_sdc $::env(SYNTH_SDC)
 source flow/skew_schedule.tcl
 set_routing_layers -signal $signal_layers
+
+# REPAIR SETTINGS
+# Kept in the database, so that every later stage repairs with them.
+set_opt_config {*}$::env(REPAIR_TOOL_CONFIG)
 set db [ord::get_db]
 set block [ord::get_db_block]
 

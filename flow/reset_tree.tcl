@@ -67,6 +67,14 @@ proc build_reset_tree {net_name} {
     set roots [buffer_level $roots $cell]
     set cell $reset_tree_buffer
   }
+  # The roots hang on one strong buffer beside the driver, so that a small driver, such as a gate of
+  # the test bypass, sees one short wire, and the long wire to the roots is driven hard.
+  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  global dbu reset_tree_nets
+  set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap entry $roots { lindex $entry 2 }] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name reset_tree -net_name reset_tree]
+  lappend reset_tree_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 
 set reset_counts {}

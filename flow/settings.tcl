@@ -32,7 +32,7 @@ set channel_logic_levels 1          ;# store logic gathered into the channels, b
 set setup_margin 0.05
 set signal_layers Metal2-Metal5
 set capture_pattern {*u_store.capture_q*}
-set reset_tree_loads 64             ;# reset nets with more loads are built as trees
+set reset_tree_loads 16             ;# reset nets with more loads are built as trees; the rx reset has 48
 set reset_tree_fanout 7
 set reset_tree_leaf sg13g2_buf_4
 set reset_tree_buffer sg13g2_buf_16
