@@ -88,16 +88,26 @@ dict for {column area} $column_area {
 proc column_width {area} {
   expr {$::site_width * ceil($area / $::core_utilization / $::core_height / $::site_width)}
 }
-# The SRAM column has room only in its channels and the gaps between pairs. What the aligners and
-# stores need beyond that room at the core utilization goes into the west strip, beside the pairs,
-# rather than east of the column, where their wires would cross the macros.
+# The SRAM column has room only in its channels, which hold the stores, and in the gaps between the
+# pairs, which take cells up to their density limit. What the aligners and stores need beyond that
+# room goes into the west strip, beside the pairs, rather than east of the column, where their wires
+# would cross the macros. The west strip and the lane column then share what is left of the width
+# in proportion to their cell area, so that both start at the same density.
 set sram_master_cell [[ord::get_db] findMaster $sram_master]
 set sram_count [llength [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $sram_master_cell ? $inst : [continue]} }]]
-set sram_room [expr {double([$sram_master_cell getWidth]) / $dbu * $core_height
-  - $sram_count * double([$sram_master_cell getWidth]) * [$sram_master_cell getHeight] / $dbu / $dbu}]
-set sram_spill [expr {max(0.0, [dict get $column_area srams] - $core_utilization * $sram_room)}]
-set west_strip [expr {max($west_strip, [column_width [expr {[dict get $column_area receivers] + $sram_spill}]])}]
+set sram_width [expr {double([$sram_master_cell getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master_cell getHeight]) / $dbu}]
+set pair_count [expr {$sram_count / 2}]
+set pair_span [expr {2 * $sram_height + $row_height * round(($sram_height + $pair_channel) / $row_height) - $sram_height}]
+set channel_room [expr {$pair_count * $sram_width * ($pair_span - 2 * $sram_height - 2 * $macro_halo)}]
+set gap_room [expr {min($sram_width, $pair_gap_open) * max(0.0, $core_height - $pair_count * $pair_span - 2 * $macro_halo * ($pair_count - 1))}]
+set sram_room [expr {$channel_room * $core_utilization + $gap_room * $pair_gap_density / 100.0}]
+set sram_spill [expr {max(0.0, [dict get $column_area srams] - $sram_room)}]
 set east_width [column_width [dict get $column_area east]]
 set store_width [column_width [dict get $column_area stores]]
+set west_area [expr {[dict get $column_area receivers] + $sram_spill}]
+set shared_width [expr {$core_width - $sram_width - $store_width - $east_width}]
+set west_strip [expr {max($west_strip, $site_width * round($shared_width * $west_area
+  / ($west_area + [dict get $column_area lanes]) / $site_width))}]
 utl::info FLW 50 [format "unit areas (um2, unowned share %.2f): %s; %.0f um2 of the SRAM column's share in the west strip" \
   $logic_scale [join [lmap {column area} $column_area { format "%s %.0f" $column $area }] ", "] $sram_spill]

@@ -36,32 +36,19 @@ proc snap {value grid} {
   expr {$grid * round($value / $grid)}
 }
 
-# The lower half of the pairs is stacked up from the bottom of the core and the upper half down from
-# its top, pair_gap apart, and the height to spare is left as one open band across the middle of the
-# column. A narrow gap between two pairs would hold cells whose wires can leave only at its two ends,
-# so the narrow gaps and the ends of the column are blocked for placement.
-proc row_up {value} {
-  expr {$::core_y0 + $::row_height * ceil(($value - $::core_y0) / $::row_height - 1e-6)}
-}
+# The first pair stands on the bottom of the core and the last under its top, and the height to spare
+# is shared out between the pairs, so that each aligner finds room in the gaps beside its pair, between
+# its FIFO in the west strip and its channel.
 proc row_down {value} {
   expr {$::core_y0 + $::row_height * floor(($value - $::core_y0) / $::row_height + 1e-6)}
 }
 set hi_step [snap [expr {$sram_height + $pair_channel}] $row_height]
 set pair_span [expr {$hi_step + $sram_height}]
-set low_half [expr {($per_column + 1) / 2}]
+set gap_step [expr {$per_column > 1 ? ($core_height - $per_column * $pair_span) / ($per_column - 1) : 0.0}]
 set pair_bottom {}
-set bottom $core_y0
-for {set row 0} {$row < $low_half} {incr row} {
-  dict set pair_bottom $row $bottom
-  set bottom [row_up [expr {$bottom + $pair_span + $pair_gap}]]
+for {set row 0} {$row < $per_column} {incr row} {
+  dict set pair_bottom $row [row_down [expr {$core_y0 + $row * ($pair_span + $gap_step)}]]
 }
-set top [expr {$core_y0 + $core_height}]
-for {set row [expr {$per_column - 1}]} {$row >= $low_half} {incr row -1} {
-  set bottom [row_down [expr {$top - $pair_span}]]
-  dict set pair_bottom $row $bottom
-  set top [expr {$bottom - $pair_gap}]
-}
-
 set pair_centre {}
 foreach port $ports {
   set column [expr {$port / $per_column}]
@@ -76,7 +63,11 @@ foreach port $ports {
   dict set channel_box $port [list $x [expr {$y_low + $sram_height}] [expr {$x + $sram_width}] $y_high]
 }
 
-# NARROW GAPS
+# GAPS BETWEEN PAIRS
+# A narrow gap would hold cells whose wires can leave only at its two ends, so it is blocked. A wider
+# one is open to cells only at its west end, beside the west strip, for the aligners. Left open along
+# its whole length it took lane and framer logic in at its east mouth, and global routing overflowed
+# there. The legalizer treats a partial blockage as a full one, so the rest is blocked outright.
 set stacked [lsort -real -index 1 [dict values $pair_box]]
 set edges [list [list - - - $core_y0]]
 lappend edges {*}$stacked [list - [expr {$core_y0 + $core_height}] - -]
@@ -86,9 +77,8 @@ for {set i 1} {$i < [llength $edges]} {incr i} {
   set above [lindex $edges $i 1]
   if {$above - $below > 0.0 && $above - $below < 2 * $pair_gap + 1e-6} {
     odb::dbBlockage_create $block {*}[lmap value [list $left $below $right $above] { expr {int(round($value * $dbu))} }]
-  } elseif {$above - $below > 0.0} {
-    set band [odb::dbBlockage_create $block {*}[lmap value [list $left $below $right $above] { expr {int(round($value * $dbu))} }]]
-    $band setMaxDensity $open_band_density
+  } elseif {$above - $below > 0.0 && $left + $pair_gap_open < $right} {
+    odb::dbBlockage_create $block {*}[lmap value [list [expr {$left + $pair_gap_open}] $below $right $above] { expr {int(round($value * $dbu))} }]
   }
 }
 

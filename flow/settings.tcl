@@ -4,8 +4,9 @@ set core_aspect 1.5                 ;# height over width
 set core_margin 30.24               ;# die edge to core, whole sites and rows
 set west_strip 60.0                 ;# receiver registers and FIFOs
 set pair_channel 60.0               ;# between the two macros of a pair
-set pair_gap 10.0                   ;# least space between pairs
-set open_band_density 30.0          ;# percent, most cell area in the open band between pairs
+set pair_gap 10.0                   ;# least space between pairs; the spare height is shared out between them
+set pair_gap_open 350.0             ;# um of each gap between pairs open to cells, from its west end
+set pair_gap_density 62.0           ;# percent, cell area that the plan counts in the open part of the gaps
 set macro_halo 2.0                  ;# rows cut around each macro
 set macro_halo_x 4.0                ;# wider at the sides: the kit's NW.b1 wants 1.8 um of PWell between the rows' wells and the SRAM's
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
