@@ -30,7 +30,7 @@ include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard mk/*.mk)
 
-.PHONY: all synth floorplan place cts route eco final schedule clock-picture equiv image clean FORCE
+.PHONY: all synth floorplan place cts route eco eco-hold final schedule clock-picture equiv image clean FORCE
 all: final schedule
 
 # CONTENT STAMPS
@@ -110,7 +110,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum
 # routed again.
 eco: $(BUILD)/5_eco.odb
 
-ECO_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco.tcl constraints/scan_shift.sdc
+ECO_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco.tcl flow/eco_route.tcl constraints/scan_shift.sdc
 
 $(BUILD)/eco.sum: $(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS))
@@ -118,14 +118,27 @@ $(BUILD)/eco.sum: $(BUILD)/5_route.odb $(SYNTH_SDC) $(ECO_SCRIPTS) FORCE
 $(BUILD)/5_eco.odb: $(BUILD)/eco.sum
 	$(PNR_RUN) -log $(BUILD)/logs/5_eco.log flow/eco.tcl >/dev/null
 
+# SECOND ECO ROUND
+# Hold in both modes and the electrical limits are read again on the first round's routes, and what
+# they left is mended the same way.
+eco-hold: $(BUILD)/5_eco_hold.odb
+
+ECO_HOLD_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco_hold.tcl flow/eco_route.tcl constraints/scan_shift.sdc
+
+$(BUILD)/eco_hold.sum: $(BUILD)/5_eco.odb $(SYNTH_SDC) $(ECO_HOLD_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/5_eco.odb $(SYNTH_SDC) $(ECO_HOLD_SCRIPTS))
+
+$(BUILD)/5_eco_hold.odb: $(BUILD)/eco_hold.sum
+	$(PNR_RUN) -log $(BUILD)/logs/5_eco_hold.log flow/eco_hold.tcl >/dev/null
+
 # FINAL DATABASE, DEF, GDS AND PICTURE
 # The DEF is written before extraction, and the GDS is merged from it with the kit's cell and SRAM views.
 final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 
 FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) flow/final.tcl
 
-$(BUILD)/final.sum: $(BUILD)/5_eco.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
-	$(call stamp,$(BUILD)/5_eco.odb $(SYNTH_SDC) $(FINAL_SCRIPTS))
+$(BUILD)/final.sum: $(BUILD)/5_eco_hold.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
+	$(call stamp,$(BUILD)/5_eco_hold.odb $(SYNTH_SDC) $(FINAL_SCRIPTS))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/final.sum
 	$(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/final.tcl >/dev/null

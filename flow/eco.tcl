@@ -9,15 +9,7 @@ set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
-# Cell masters and places, to find what the repair changed
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    lassign [$inst getLocation] x y
-    dict set states [$inst getName] [list [[$inst getMaster] getName] $x $y]
-  }
-  return $states
-}
+source flow/eco_route.tcl
 
 # EXTRACTED TIMING
 extract_corners 5_eco_before
@@ -106,14 +98,15 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_
 
 # HOLD IN SCAN SHIFT
 # Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
-# constraints never time, so hold is repaired once more with the scan constraints loaded.
-delete_clock -all
+# constraints never time, so hold is repaired once more with the scan constraints loaded. The timer
+# first starts a mode of its own, which drops every functional constraint: the functional exceptions
+# (no hold check from scan_in, none into the pointer synchronizers) would otherwise stay and hide
+# exactly the shift paths that sign-off checks.
+set_mode scan_shift
 read_sdc $scan_sdc
-set functional_holds [lsort [lmap inst [$block getInsts] { expr {[string match $hold_cell_pattern [$inst getName]] ? [$inst getName] : [continue]} }]]
+set functional_holds [hold_cell_names]
 repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1 -warn_on_max_buffer_count
-set scan_holds [lmap inst [$block getInsts] {
-  expr {[string match $hold_cell_pattern [$inst getName]] && [lsearch -exact -sorted $functional_holds [$inst getName]] < 0 ? [$inst getName] : [continue]}
-}]
+set scan_holds [lmap name [hold_cell_names] { expr {[lsearch -exact -sorted $functional_holds $name] < 0 ? $name : [continue]} }]
 delete_clock -all
 unset_case_analysis [get_ports {test_mode scan_en}]
 read_sdc $::env(SYNTH_SDC)
@@ -122,110 +115,15 @@ read_sdc $::env(SYNTH_SDC)
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_in_channels 1
 
-# Cells that kept their master and place are locked while the others are legalized, so that only
-# new, resized and moved cells have their nets routed again.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] $x $y]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Wires of every net at a changed cell are routed again.
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 120 "[llength $changed] cells changed, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-# FILL AND ROUTE
-filler_placement $fill_cells
-global_connect
-proc route_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set drc [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-  return $count
-}
-
-proc violating_nets {report} {
-  set names {}
-  set drc [open $report]
-  foreach {match list} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $drc]] {
-    foreach source $list {
-      if {[string match net:* $source]} {
-        dict set names [string map {\\ {}} [string range $source 4 end]] 1
-      }
-    }
-  }
-  close $drc
-  return [dict keys $names]
-}
-
-# The router can stop with shorts where the west strip is full, and extraction then keeps no
-# parasitics. The signal nets of each violation lose their wires, are routed globally again and
-# then in detail, up to three times.
-detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-set route_rounds 3
-for {set round 1} {$round <= $route_rounds && [route_violations $reports/5_eco_drc.rpt] > 0} {incr round} {
-  global_route -start_incremental
-  set ripped 0
-  foreach name [violating_nets $reports/5_eco_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  utl::warn FLW 124 "[route_violations $reports/5_eco_drc.rpt] router violations left, $ripped nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-}
+set changed [reroute_changed $before 5_eco]
 check_antennas -report_file $reports/5_eco_antenna.rpt
 
-# The cells of the scan-shift repair are renamed, so that the hold-cell area can be given by cause.
-set index 0
-foreach name $scan_holds {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst rename scan_hold[incr index]
-  }
-}
-utl::info FLW 122 "$index hold cells of the scan-shift repair"
+utl::info FLW 122 "[rename_scan_holds $scan_holds] hold cells of the scan-shift repair"
 
 write_db $build/5_eco.odb
 
 set violations [route_violations $reports/5_eco_drc.rpt]
 extract_corners 5_eco
 set stage 5_eco
-set stage_extra [list drc $violations changed_cells [llength $changed] rerouted_nets [dict size $touched]]
+set stage_extra [list drc $violations changed_cells [llength $changed] rerouted_nets $::rerouted_nets]
 source flow/report_stage.tcl

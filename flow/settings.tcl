@@ -108,9 +108,11 @@ set antenna_margin 30               ;# percent under the ratio
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO
-set eco_hold_margin 0.10            ;# ns, on extracted wires at both corners
+set eco_hold_margin 0.05            ;# ns, on extracted wires at both corners; the second round mends what routing takes
 set eco_hold_buffer_percent 2       ;# of the cells; 1% left SRAM inputs 0.12 ns short at the fast corner
-set eco_scan_hold_margin 0.08       ;# ns, in scan shift; 0.15 asked for more hold buffers than repair may add
+set eco_scan_hold_margin 0.05       ;# ns, in scan shift
+set eco_mend_hold_margin 0.02       ;# ns, in the second round, both modes
+set eco_mend_setup_margin 0.05      ;# ns, in the second round, at the slow corner
 set eco_slew_margin 10              ;# percent of the slew and load limits
 set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
 set eco_clock_delay sg13g2_buf_4
