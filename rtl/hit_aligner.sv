@@ -138,7 +138,7 @@ module hit_aligner (
 
   for (genvar s = 0; s < 4; s++) begin : g_out
     assign line_data[16*s +: 16] = out_valid[s] ?
-        {1'b1, out_data[s][12:6], out_data[s][5:0], ^out_data[s][12:6], ^out_data[s][5:0]} : 16'h0000;
+        {1'b1, out_data[s][12:6], out_data[s][5:0], ^{1'b1, out_data[s][12:6]}, ^out_data[s][5:0]} : 16'h0000;
   end
 
   assign line_empty = out_valid == 4'd0;

@@ -28,7 +28,7 @@ module window (
       logic [15:0] stored;
 
       assign stored             = capture_data[p][16*s +: 16];
-      assign parity_error[p][s] = stored[15] & ((^stored[14:8] != stored[1]) | (^stored[7:2] != stored[0]));
+      assign parity_error[p][s] = (^stored[15:8] != stored[1]) | (^stored[7:2] != stored[0]);
       assign incoming[p][s]     = (stored[15] & ~parity_error[p][s] & ~store_asleep[p]) ? {1'b1, stored[14:2]} : 14'd0;
     end
 
