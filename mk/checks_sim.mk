@@ -180,12 +180,14 @@ bench-undefined:
 	done; test $$failed -eq 0
 
 # SRAM UPSETS
-# The errors run inside a testbench that flips single bits of stored hits in the SRAM models
-# between their write and their read. The sign-off bench must stay out of the design, so this
-# runs outside it. Every upset hit must be dropped and counted in PARITY, and the run must fail
-# with the charge parity check removed (mutant 3 of the sign-off draw).
+# The errors run inside a testbench that flips single bits of stored slots in the SRAM models
+# between their write and their read: charge bits, charge parity bits and valid bits, both of hits
+# and of empty slots. The sign-off bench must stay out of the design, so this runs outside it.
+# Every upset slot must be dropped and counted in PARITY, and the run must fail with the charge
+# parity check removed (mutant 3 of the sign-off draw) and with only valid slots checked.
 BENCH_UPSET_DIR = $(SIM_CHECKS_DIR)/bench_upset
-BENCH_UPSETS = 12
+BENCH_UPSETS = 24
+BENCH_UPSET_FAULTS = charge_parity valid_slots_only
 bench_upset_run = $(SIM_RUN) $(1) $(BENCH_FILES) tb/tds_upset_tb.sv $(call sim_top,tds_upset_tb) \
 	+test=errors +seed=1 +period_ns=6.237 >$(BENCH_UPSET_DIR)/$(2).log 2>&1
 
@@ -197,10 +199,12 @@ bench-upset:
 	  || { echo "errors run with upsets: not every planned upset was made"; exit 1; }
 	@echo "errors run with upsets: passes, $$(awk '$$2 == "upsets_in_frames" {print $$3; exit}' \
 	  $(BENCH_UPSET_DIR)/errors.log) of $(BENCH_UPSETS) upset hits in checked frames"
-	@$(PYTHON) tests/cases/bench_faults.py --rtl rtl --out $(BENCH_UPSET_DIR)/charge_parity --case charge_parity >/dev/null
-	@if $(call bench_upset_run,$(addprefix $(BENCH_UPSET_DIR)/charge_parity/,$(notdir $(RTL_FILES))),charge_parity); then \
-	  echo "charge_parity: errors run with upsets passed"; exit 1; fi
-	@grep -q -e 'link words differ' -e 'APB read of 0x1[67]' $(BENCH_UPSET_DIR)/charge_parity.log \
-	  || { echo "charge_parity: failed for another reason"; tail -5 $(BENCH_UPSET_DIR)/charge_parity.log; exit 1; }
-	@echo "charge_parity: caught by the errors run with upsets"
+	@for case in $(BENCH_UPSET_FAULTS); do \
+	  $(PYTHON) tests/cases/bench_faults.py --rtl rtl --out $(BENCH_UPSET_DIR)/$$case --case $$case >/dev/null || exit 1; \
+	  if $(call bench_upset_run,$(addprefix $(BENCH_UPSET_DIR)/$$case/,$(notdir $(RTL_FILES))),$$case); then \
+	    echo "$$case: errors run with upsets passed"; exit 1; fi; \
+	  grep -q -e 'link words differ' -e 'APB read of 0x1[67]' $(BENCH_UPSET_DIR)/$$case.log \
+	    || { echo "$$case: failed for another reason"; tail -5 $(BENCH_UPSET_DIR)/$$case.log; exit 1; }; \
+	  echo "$$case: caught by the errors run with upsets"; \
+	done
 	@echo "BENCH UPSETS AS EXPECTED"

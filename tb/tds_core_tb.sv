@@ -1526,7 +1526,7 @@ module tds_core_tb;
     apb_write_reg(ADDR_CONTROL, 32'h0000_003F);
     hits_paused = 0;
     sram_upsets = 1;
-    wait_crossings(60);
+    wait_crossings(90);
     sram_upsets = 0;
     check_counters();
 

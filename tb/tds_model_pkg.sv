@@ -155,7 +155,7 @@ package tds_model_pkg;
     int          count  [PORTS][RING];
     logic [12:0] hits   [PORTS][RING][4];
     bit          inject [PORTS][RING];
-    bit [3:0]    upset  [PORTS][RING];  // slots whose stored word took a bit upset
+    bit [3:0]    upset  [PORTS][RING];  // slots whose stored word took a bit upset, filled or empty
     bit [3:0]    upset_framed [PORTS][RING];  // upset slots that a result frame's strips covered
     longint      total [COUNTERS];
     longint      fuzzy [COUNTERS];
@@ -306,6 +306,7 @@ package tds_model_pkg;
         longint source;
         source = (k - 1) - latency_at[(k - 1) % RING];
         if (source >= 0) begin
+          // parity errors, once per crossing read
           for (int p = 0; p < PORTS; p++) begin
             int line;
             line = int'(source % RING);
@@ -441,8 +442,12 @@ package tds_model_pkg;
             int slot;
             slot = int'(source % RING);
             if (store.inject[port][slot]) continue;
-            for (int i = 0; i < store.count[port][slot]; i++) begin
+
+            // Every slot is checked when read, so an empty slot that an upset made valid is dropped
+            // too. Its entry in hits holds what it reads back as.
+            for (int i = 0; i < 4; i++) begin
               int strip;
+              if (i >= store.count[port][slot] && !store.upset[port][slot][i]) continue;
               strip = 128 * port + int'(store.hits[port][slot][i][12:6]);
               if (strip >= r.first && strip < r.first + 16) begin
                 int k;

@@ -6,9 +6,13 @@ module tds_upset_tb;
   tds_core_tb bench ();
 
   // UPSET PLAN
-  localparam int PLANNED = 12;
-  localparam int SPACING = 4;     // crossings between upsets
+  // Twelve charge upsets, then six valid bits of stored hits cleared and six of empty slots set.
+  localparam int PLANNED = 24;
+  localparam int CHARGE_UPSETS = 12;
+  localparam int CLEARED_UPSETS = 6;
+  localparam int SPACING = 3;     // crossings between upsets
   localparam int AGE = 9;         // crossings between the hits' own crossing and the upset
+  localparam int VALID_BIT = 15;
 
   int     upsets;
   longint next_crossing;
@@ -32,23 +36,47 @@ module tds_upset_tb;
     line = model.k - AGE;
     count = model.store.count[port][line % RING];
     if (count == 0 || model.store.inject[port][line % RING]) return 0;
-    slot = (upsets % 4 < count) ? upsets % 4 : count - 1;
+
     // a charge bit and the charge parity bit in turn
-    flip = (upsets % 2 == 0) ? 2 + (upsets / 2) % 6 : 0;
+    if (upsets < CHARGE_UPSETS) begin
+      slot = (upsets % 4 < count) ? upsets % 4 : count - 1;
+      flip = (upsets % 2 == 0) ? 2 + (upsets / 2) % 6 : 0;
+      return 1;
+    end
+
+    // valid bit of a stored hit
+    flip = VALID_BIT;
+    if (upsets < CHARGE_UPSETS + CLEARED_UPSETS) begin
+      slot = (upsets % 4 < count) ? upsets % 4 : count - 1;
+      return 1;
+    end
+
+    // valid bit of an empty slot, in a line that holds hits so that the store is awake
+    if (count == 4) return 0;
+    slot = count + upsets % (4 - count);
     return 1;
   endfunction
 
-  function automatic void record_upset(int port, longint line, int slot);
+  function automatic void record_upset(int port, longint line, int slot, logic [15:0] upset_word);
     target_port[upsets] = port;
     target_line[upsets] = line;
     target_slot[upsets] = slot;
     bench.model.store.upset[port][line % RING][slot] = 1'b1;
+    if (slot >= bench.model.store.count[port][line % RING])
+      bench.model.store.hits[port][line % RING][slot] = upset_word[14:2];
     upsets++;
     next_crossing = bench.model.k + SPACING;
   endfunction
 
-  function automatic bit holds_hit(logic [15:0] stored, int port, longint line, int slot);
+  // An empty slot is all zero.
+  function automatic bit holds_slot(logic [15:0] stored, int port, longint line, int slot);
+    if (slot >= bench.model.store.count[port][line % RING]) return stored == 16'h0000;
     return stored[15] && stored[14:2] == bench.model.store.hits[port][line % RING][slot];
+  endfunction
+
+  function automatic string slot_text(int port, longint line, int slot);
+    if (slot >= bench.model.store.count[port][line % RING]) return "an empty slot";
+    return $sformatf("the hit %04h", bench.model.store.hits[port][line % RING][slot]);
   endfunction
 
   // UPSETS
@@ -66,9 +94,9 @@ module tds_upset_tb;
         position = 16 * (slot % 2);
         if (slot < 2) word = bench.dut.g_port[p].u_store.u_sram_lo.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
         else word = bench.dut.g_port[p].u_store.u_sram_hi.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-        if (!holds_hit(word[position +: 16], p, line, slot)) begin
-          bench.fail($sformatf("upset: port %0d address %0d slot %0d holds %04h, not the hit %04h of crossing %0d",
-                               p, address, slot, word[position +: 16], bench.model.store.hits[p][line % RING][slot], line));
+        if (!holds_slot(word[position +: 16], p, line, slot)) begin
+          bench.fail($sformatf("upset: port %0d address %0d slot %0d holds %04h, not %s of crossing %0d",
+                               p, address, slot, word[position +: 16], slot_text(p, line, slot), line));
           next_crossing = bench.model.k + 1;
         end else begin
           word[position + flip] = ~word[position + flip];
@@ -76,7 +104,7 @@ module tds_upset_tb;
           else bench.dut.g_port[p].u_store.u_sram_hi.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address] = word;
           $display("%t upset: port %0d crossing %0d (address %0d) slot %0d bit %0d, read in crossing %0d",
                    $realtime, p, line, address, slot, flip, line + bench.model.hyp[0].latency);
-          record_upset(p, line, slot);
+          record_upset(p, line, slot, word[position +: 16]);
         end
       end
     end

@@ -90,6 +90,11 @@ CASES = {
                                 "      read_enable_q  <= ~asleep_q & read_allowed;\n"),
     # The charge parity of a stored hit is never found wrong (mutant 3): only an SRAM upset shows it.
     "charge_parity": replace("window.sv", "(^stored[7:2] != stored[0])", "1'b0"),
+    # Only slots whose valid bit is set are checked: a hit whose valid bit an upset cleared is lost
+    # without a count.
+    "valid_slots_only": replace("window.sv",
+                                "assign parity_error[p][s] = (^stored[15:8] != stored[1])",
+                                "assign parity_error[p][s] = stored[15] & (^stored[15:8] != stored[1])"),
 }
 
 parser = argparse.ArgumentParser()
