@@ -120,7 +120,8 @@ The specification departs from the plan in a few places:
 * A unit ``crossing_timer`` holds the phase, store pointer, crossing number and
   centre number that every other unit reads.
 * PARITY counts crossings with at least one parity error, and
-  CONTROL.PARITY_INJECT inverts stored strip parity to test that path.
+  CONTROL.PARITY_INJECT inverts the stored parity over valid and strip to test
+  that path.
 
 Review of the changed plan
 --------------------------
@@ -181,7 +182,7 @@ had no part in it. The findings and their fixes follow.
      - Parity injection on empty slots would fail every crossing, and an upset valid bit passed both parity checks.
      - low
      - The first parity bit covers valid and strip, every slot is checked, and injection touches valid slots only.
-     - bench ``errors`` (PARITY_INJECT)
+     - bench ``errors`` (PARITY_INJECT), ``make bench-upset`` (a valid bit cleared on a stored hit and one set on an empty slot in each port, each dropped and counted in PARITY). The RTL checked valid slots only until commit c8aa824, and the upset run failed on it.
    * - C10
      - The hold text had the effect of the early SRAM clock reversed, and the hold-cell area was 0.74%, not 0.5%.
      - low

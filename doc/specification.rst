@@ -74,9 +74,25 @@ at E0.
   (*c* − *k*) mod 8, *k* the smallest of 0 to 6 whose tag matches, and placed
   in the next free of the line's four slots at the following edge.
 * In phase 0 the aligner presents line (*c* − 7) mod 8 as ``line_data`` (four
-  stored hits of 16 bits: valid, strip, charge, parity over valid and strip,
-  parity over charge; slot *s* at bits [16*s* + 15 : 16*s*]) and clears that
-  line at E1. No hit can target it in that cycle.
+  stored slots of 16 bits in the format below, slot *s* at bits
+  [16*s* + 15 : 16*s*]) and clears that line at E1. No hit can target it in
+  that cycle.
+
+A stored slot holds one hit:
+
+=======  ==========================================================
+bits     field
+=======  ==========================================================
+[15]     valid
+[14:8]   strip
+[7:2]    charge
+[1]      parity over valid and strip, the XOR of bits [15:8]
+[0]      parity over charge, the XOR of bits [7:2]
+=======  ==========================================================
+
+An empty slot is all zero, so its parity bits are 0 and it passes the check
+like a hit. A valid bit that an upset flips either way therefore breaks the
+first parity.
 
 ``hit_store``
 
@@ -99,9 +115,13 @@ at E0.
 ``window``
 
 * At E0 the three crossings shift: the newest takes the capture registers
-  after the parity check of every slot, or every slot is emptied when
-  ``window_clear`` is 1.
+  after the parity check, or every slot is emptied when ``window_clear`` is 1.
   A port whose store sleeps shifts in empty hits.
+* The check covers every slot read back, valid or not. A slot whose bit 1 is
+  not the XOR of bits [15:8], or whose bit 0 is not the XOR of bits [7:2],
+  enters the window empty. A port with at least one such slot raises its
+  PARITY event once at that E0, unless ``window_clear`` is 1 or its store
+  sleeps.
 * The bus register holds slot *q* of the 18 held hits (3 crossings × 6 ports,
   14 bits each: valid, strip, charge) in phase *q*. Slot 0 is therefore taken
   at E0 from the values being shifted in. Hit (crossing *j*, port *p*) is at

@@ -131,8 +131,10 @@ above.
 Coverage and mutants
 --------------------
 
-Measured by the sign-off command at commit 24c5061, with the RTL of commit
-5acafbb (five lanes, flush at the first ``req_bcr``):
+The parity fix of commit c8aa824 moved the draw, and its figures are given
+under Valid bits of stored slots, below. Before it, the sign-off command
+measured at commit 24c5061, with the RTL of commit 5acafbb (five lanes, flush
+at the first ``req_bcr``):
 
 ==================================  ==========  ========
 figure                              result      bar
@@ -170,8 +172,8 @@ cannot be met with this draw without a change of the design or of the draw,
 and neither was made. At a736b7d, before the apb run was made stronger, the
 same draw gave 25 of 30 and 16 of 20, and the apb run then caught mutant 99.
 
-The surviving mutants, by number in ``mutants/mutants.csv``, with the change
-that the sign-off command reports:
+The surviving mutants before the parity fix, by number in
+``mutants/mutants.csv``, with the change that the sign-off command reports:
 
 =======  =================================================================  =======
 mutant   change                                                             draw
@@ -259,51 +261,75 @@ the apb run (mutant 99).
 SRAM upsets
 ~~~~~~~~~~~
 
-Mutant 3 removes the charge parity check of a stored hit, which only an upset
-bit in the SRAM can exercise. The check ``make bench-upset`` runs the errors
+Mutant 3 (mutant 2 since the parity fix) removes the charge parity check of a
+stored hit, which only an upset bit in the SRAM can exercise. The same holds
+for the valid bit, which the check has covered since that fix. The check
+``make bench-upset`` runs the errors
 run inside the testbench ``tds_upset_tb`` (``tb/tds_upset_tb.sv``), which
 instantiates the sign-off bench and writes into the memory array of the kit's
 SRAM model (``i_SRAM_2P_behavioral_bm_bist.mem_arr`` under each store's
 ``u_sram_lo`` and ``u_sram_hi``). Slots 0 and 1 of a line are held by the low
 SRAM and slots 2 and 3 by the high one.
 
-The upsets land in the 60 crossings after PARITY_INJECT is cleared, at
+The upsets land in the 90 crossings after PARITY_INJECT is cleared, at
 *L* = 20 and with no LATENCY write pending. The line of crossing *y* is written
 at E2 of crossing *y* + 7 to address *y* mod 256 and read at E1 of crossing
 *y* + *L*, so an upset made at the falling edge after E2 of crossing *y* + 9
-lands between the two and is read 11 crossings later. There are twelve, two on
-each port, a charge bit and the charge parity bit in turn, on slots 0 to 3 in
-turn where the line holds that many hits. Before each flip the testbench
-checks that the slot holds the hit that the model placed there, in the line
-format of the specification.
+lands between the two and is read 11 crossings later. There are 24, three
+crossings apart, with four on each port:
+
+* two charge upsets, a charge bit on ports 0, 2 and 4 and the charge parity
+  bit on ports 1, 3 and 5, on slots 0 to 3 in turn where the line holds that
+  many hits
+* the valid bit of a stored hit cleared
+* the valid bit of an empty slot set, in a line that holds hits, so that the
+  store is awake and reads it
+
+Before each flip the testbench checks that the slot holds the hit that the
+model placed there, or zero for an empty slot, in the slot format of the
+specification.
 
 The model marks the slot as upset. From the interface note (Hit store) it then
 expects the hit to be missing from every frame, and PARITY of its port to count
-the crossing once when it is read. The PARITY reads after the stretch compare
+the crossing once when it is read. An empty slot that an upset made valid is
+dropped in the same way. The testbench gives the model the hit that such a
+slot reads back as (strip 0 of its port, charge 0), so that the run can tell
+whether a checked frame covered it. The PARITY reads after the stretch compare
 every port's count exactly, and the link words are checked in every cycle as
 in the other runs. The run prints the upsets made and how many upset hits lay
-in the strips of a checked frame, and the target fails unless all twelve were
+in the strips of a checked frame, and the target fails unless all 24 were
 made.
 
-=====================================  ==========================================
-run                                    result
-=====================================  ==========================================
-errors with upsets, RTL                BENCH PASS, 12 upsets, 5 of them in the
-                                       strips of a checked frame
-errors with upsets, mutant 3 planted   BENCH FAIL: link words differ from cycle
-                                       7104 (crossing 1772) on, and every PARITY
-                                       read is 2 low (0x160 gave 0x38, expected
-                                       0x3a)
-=====================================  ==========================================
+With the 24 upsets, at commit 8c246d4:
 
-The mutant was first applied by hand to a copy of the RTL outside the
-repository, and the target now plants it itself (case charge_parity of the
-bench's fault cases). The same write into ``mem_arr`` also works in Verilator:
-the testbench built there with the kit's functional SRAM model passes with the
-same twelve upsets.
+=======================================  ==========================================
+run                                      result
+=======================================  ==========================================
+errors with upsets, RTL of c8aa824       BENCH PASS, 24 upsets, 12 of them in the
+                                         strips of a checked frame
+errors with upsets, RTL before the fix   BENCH FAIL: link words differ from cycle
+                                         7356 (crossing 1835) on, and every PARITY
+                                         read is 2 low (0x160 gave 0x3a, expected
+                                         0x3c)
+charge parity check removed (mutant 2)   BENCH FAIL: link words differ from cycle
+                                         7104 (crossing 1772) on, and every PARITY
+                                         read is 2 low (0x160 gave 0x3a, expected
+                                         0x3c)
+only valid slots checked                 BENCH FAIL: every PARITY read is 1 low
+                                         (0x160 gave 0x3b, expected 0x3c), link
+                                         words right
+=======================================  ==========================================
 
-The check cannot join the twelve sign-off runs, so the sign-off figure stays
-at 25 of 30:
+The target plants the last two itself (cases charge_parity and
+valid_slots_only of the bench's fault cases). The first version of the check,
+with the twelve charge upsets alone, passed on the RTL with 5 upset hits in
+checked frames and failed with mutant 3 from the same cycle 7104. The same
+write into ``mem_arr`` also works in Verilator: the testbench built there with
+the kit's functional SRAM model passed with those twelve upsets. The 24 were
+run in the simulator of the own checks only.
+
+The check cannot join the twelve sign-off runs, so mutant 2 survives in the
+sign-off figure:
 
 * The sign-off command's design check fails a bench that reaches inside the
   design. With one write into ``mem_arr`` added to ``tb/tds_core_tb.sv`` it
@@ -313,16 +339,9 @@ at 25 of 30:
   the escaped name ``\g_port[0].u_store.u_sram_lo.u_macro`` in ``tds_core``, so
   the RTL path does not exist there.
 
-The errors run of the sign-off bench only marks the stretch (``sram_upsets``)
-and is otherwise unchanged.
-
-Upsets of the valid bit are not part of the check. A one-off run with bit 15 of
-each slot flipped instead (a valid hit made empty) failed on every PARITY read,
-2 low on each port, with the link words right. The window tests the parities
-only of slots whose valid bit is set (``rtl/window.sv``, line 31), so such a
-hit is dropped without a count, while the interface note (Hit store) says that
-an upset valid bit is caught too, as finding C9 of the Design review intended.
-The RTL is frozen, so this stays an open finding.
+The errors run of the sign-off bench only marks the stretch (``sram_upsets``),
+which is 90 crossings long since the valid-bit upsets were added, and is
+otherwise unchanged.
 
 The sign-off figures with the check (commit fad4cf2) and without it (commit
 9dded35), both with the RTL of 6fe8fa8:
@@ -352,6 +371,81 @@ simulator on four threads, all passing but the open mutants bar. The twelve
 sign-off runs took 15.7 s together (``rtl_simulation_s``). The gate-level runs
 were not repeated, since the RTL did not change.
 
+Valid bits of stored slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface note (Hit store) says that each stored slot carries a parity bit
+over its valid bit and strip and one over its charge, and that every slot is
+checked when it is read back, so an upset valid bit is caught too. Finding C9
+of the design review asked for this, but the RTL did not do it. The aligner
+wrote bit 1 as the parity of the strip alone, and the window checked a slot
+only when its valid bit was set, with the first check over bits [14:8]. A valid
+bit cleared by an upset therefore dropped its hit without a count, and one set
+in an empty slot brought in a hit on strip 0 of the port with charge 0, which
+passed both checks. A one-off run with bit 15 of each stored hit flipped
+instead of the charge upsets failed on every PARITY read, 2 low on each port,
+with the link words right.
+
+Commit c8aa824 fixes the RTL:
+
+* The aligner writes bit 1 as the XOR of the valid bit and the strip. An empty
+  slot stays all zero, with parity 0.
+* The window checks every slot read back, valid or not, over bits [15:8] and
+  [7:2]. A slot with a parity error is dropped and its crossing counted once in
+  PARITY, as before.
+* PARITY_INJECT still inverts bit 1 of valid slots only.
+
+No register stage was added. The check on the paths out of the capture flops
+takes one more input. Synthesis gives 78,693 cells with 14,011 registers
+(78,695 before), and ``make equiv`` proves the synthesized netlist equivalent
+to the RTL.
+
+The upset check (SRAM upsets, above) now also clears the valid bit of a stored
+hit and sets the valid bit of an empty slot on every port. On the RTL before
+the fix it failed, first on the hits that the set valid bits brought in::
+
+  ERROR: tb/tds_core_tb.sv:648:             45888599 link words differ at cycle 7356 (crossing 1835, 1 hypotheses)
+
+and then on every PARITY read, 2 low (``APB read of 0x160 gave 0x0000003a,
+expected 0x0000003c``). On c8aa824 it passes. A planted window that checks
+valid slots only stays in the target as its second fault case.
+
+The sign-off figures before the fix (fad4cf2, RTL of 6fe8fa8) and after it
+(8c246d4, RTL of c8aa824):
+
+==============================  ====================  ====================
+figure                          fad4cf2               8c246d4
+==============================  ====================  ====================
+RTL lines covered               765 of 767            765 of 767
+RTL branches covered            290 of 291            290 of 291
+mutants caught, all modules     25 of 30              26 of 30
+mutants caught, control logic   17 of 20              18 of 20
+survivors, all modules          3, 21, 26, 29, 32     2, 21, 26, 30
+survivors, control logic        97, 107, 109          97, 109
+==============================  ====================  ====================
+
+The all-modules bar of 26 is now met, because the draw moved and not because
+a survivor is now caught. The changed parity line gives a new mutant, 28 (bit
+6 of the stored charge inverted in the charge parity), which the groups run
+with seed 2 catches, and the former survivor 32 (``result_rank_q`` of lane 3
+never reset) is no longer among the 30. The others keep their changes under
+new numbers: 2 was 3, 30 was 29, and the SRAM read enable held at 1, now 29
+and before 28, is set aside by rule in both draws. The reasons given above
+for 3 and 29 hold for 2 and 30, and mutant 2 is still caught only by
+``bench-upset``. In control logic 107 was set aside and 112 drawn and caught,
+as in the second run at 24c5061. Two mutants runs on 8c246d4 gave the same
+figures and survivors in 529 s and 556 s. The first failed only on the
+pending row for the all-modules bar, which the sign-off command asks to remove
+once nothing fails under it, and the row was removed.
+
+We ran ``signoff run signoff/tds_core.toml -j 4`` with ``--only
+design,bench`` (twelve runs in 8.8 s), ``--only mutants`` twice and ``--only
+coverage`` (88 s) on 8c246d4, and ``make bench-faults bench-undefined
+bench-upset`` and ``make equiv`` on four threads. All passed. The gate-level
+runs, the layout and the rest of the sign-off were not run. The routed
+database of run R13 was built from the RTL before the fix, so the layout must
+be rebuilt before the sign-off checks that compare it with the RTL can pass.
+
 Own checks
 ----------
 
@@ -377,9 +471,10 @@ make target             what it checks
                         in every phase must pass (not seen at the ports)
 ``bench-undefined``     requests around the first ``req_bcr``, above; failed on
                         the RTL of a736b7d, passes since 5acafbb
-``bench-upset``         the errors run with twelve single-bit upsets of stored hits
-                        in the SRAM models (SRAM upsets, above); the charge parity
-                        check removed must fail it
+``bench-upset``         the errors run with 24 single-bit upsets of stored slots
+                        in the SRAM models, charge and valid bits (SRAM upsets,
+                        above); the charge parity check removed and a check of
+                        valid slots only must fail it
 ``check-views``         the hand-off views against each other and the design: LEF
                         outline, pins and supply pins, netlist ports, Liberty pins,
                         corners and arcs, SPEF nets and corner scale
@@ -389,7 +484,7 @@ Each of these checks was seen to fail on a planted fault. The layout,
 simulation and view checks carry their cases in ``check-layout-faults``,
 ``sim-check-faults`` and ``check-views-faults``. ``bench-faults`` is itself the
 list of the bench's planted faults, ``bench-undefined`` failed on the RTL of
-a736b7d, and ``bench-upset`` carries its own case. The schedule check passed
+a736b7d, and ``bench-upset`` carries its own cases. The schedule check passed
 on the database of run R5 and failed on the same database with the plan of
 WIN_CAPTURE set to +0.90 ns
 (``SCHEDULE_PLAN="WIN_CAPTURE 0.9" make schedule``), naming the group.
