@@ -43,7 +43,9 @@ set_dont_touch [get_nets $clock_nets]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-hold_in_channels
+# Hold cells in front of the SRAM pins join their channel here already. Left outside, they were
+# legalized past the macros, and every later repair chained repeaters on the long wires back.
+hold_in_channels 1
 detailed_placement
 check_placement
 

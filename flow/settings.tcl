@@ -59,8 +59,9 @@ set skew_groups {
 set schedule_tolerance 0.05         ;# aim, inside the 100 ps that the groups allow
 set schedule_raise_margin 0.10      ;# a raised gate lands this far under its offset, for its branch delay
 # Aims against the planned offsets on estimated wires. The ECO trims each branch again on extracted
-# wires, so no aim is needed here unless the estimates drift.
-set schedule_aim {SRAM_CLK 0.0 WIN_CAPTURE 0.0}
+# wires, but it can only take delay out. The SRAM branches came out up to 0.12 ns late on extracted
+# wires, so they are built early enough to leave the trim some delay.
+set schedule_aim {SRAM_CLK -0.10 WIN_CAPTURE 0.0}
 set early_window 0.25               ;# ns before the mean on estimated wires, about 0.22 ns extracted
 set schedule_driver sg13g2_buf_4
 set sram_clock_driver sg13g2_buf_8
