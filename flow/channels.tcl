@@ -29,8 +29,15 @@ proc channel_at {channels x y} {
   return NULL
 }
 
-# The channel that holds every pin a cell drives, with their centre, or NULL
-proc driven_channel {channels inst} {
+# A buffer or delay cell that belongs to no group yet
+proc free_repeater {inst} {
+  expr {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]}
+}
+
+# The channel that holds every pin a cell drives, with their centre, or NULL. A free repeater among the
+# loads counts by the pins at the end of its own chain, so that a chain of hold cells and repeaters
+# between a channel's registers and its SRAM pins joins the channel as a whole.
+proc driven_channel {channels inst {depth 0}} {
   set group NULL
   set points {}
   foreach iterm [$inst getITerms] {
@@ -39,6 +46,15 @@ proc driven_channel {channels inst} {
     }
     foreach load [[$iterm getNet] getITerms] {
       if {[$load getInst] eq $inst} {
+        continue
+      }
+      if {$depth < 8 && [free_repeater [$load getInst]]} {
+        set chain [driven_channel $channels [$load getInst] [expr {$depth + 1}]]
+        if {$chain eq "NULL" || ($group ne "NULL" && [lindex $chain 0] ne $group)} {
+          return NULL
+        }
+        lassign $chain group x y
+        lappend points [list $x $y]
         continue
       }
       lassign [$load getAvgXY] ok x y
@@ -61,6 +77,23 @@ proc driven_channel {channels inst} {
   list $group $x $y
 }
 
+# The group of the first cell ahead of a chain of free repeaters, or NULL
+proc chain_source_group {inst {depth 0}} {
+  if {$depth >= 8 || ![free_repeater $inst]} {
+    return [$inst getGroup]
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal]} {
+          return [chain_source_group [$source getInst] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
 proc movable {inst buffers channels} {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     return 1
@@ -73,7 +106,7 @@ proc movable {inst buffers channels} {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         foreach source [[$iterm getNet] getITerms] {
           if {[$source isOutputSignal]} {
-            set group [[$source getInst] getGroup]
+            set group [chain_source_group [$source getInst]]
             if {$group eq "NULL" || ![string match store_channel_* [$group getName]]} {
               return 0
             }

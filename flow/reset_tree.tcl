@@ -4,7 +4,8 @@
 # instead. Its loads are split by position into clusters of at most reset_tree_fanout pins, each
 # cluster gets a buffer at its centre, and the buffers are clustered in turn up to the driver. The
 # loads in each SRAM channel get a subtree of their own, so that a single reset wire enters a channel.
-# The tree's nets are then kept from repair, which would otherwise chain buffers on them again.
+# The tree's nets are then kept from repair, which would otherwise chain buffers on them again. The
+# driver's net to the root buffer is left to repair, which buffers it as any two-pin wire.
 proc split_by_position {entries size} {
   if {[llength $entries] <= $size} {
     return [list $entries]
@@ -67,10 +68,11 @@ proc build_reset_tree {net_name} {
     set roots [buffer_level $roots $cell]
     set cell $reset_tree_buffer
   }
-  # The roots hang on one strong buffer beside the driver, so that a small driver, such as a gate of
-  # the test bypass, sees one short wire, and the long wire to the roots is driven hard.
-  set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+  # The roots hang on one strong buffer at their centre, so that a small driver, such as a gate of
+  # the test bypass, sees one wire, and no root is further from the buffer than half the spread. Put
+  # beside the driver in a corner of the core, it drove 0.7 pF to roots across the die.
+  set x [expr {[tcl::mathop::+ {*}[lmap entry $roots { lindex $entry 0 }]] / [llength $roots]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap entry $roots { lindex $entry 1 }]] / [llength $roots]}]
   global dbu reset_tree_nets
   set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap entry $roots { lindex $entry 2 }] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name reset_tree -net_name reset_tree]
@@ -90,7 +92,6 @@ dict for {net_name count} $reset_counts {
   if {$count >= $reset_tree_loads && $driver ne "" && ![string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
     set before [llength [$block getInsts]]
     build_reset_tree $net_name
-    lappend reset_tree_nets [get_nets $net_name]
     utl::info FLW 85 "reset net $net_name: $count reset pins, tree of [expr {[llength [$block getInsts]] - $before}] buffers"
   }
 }
