@@ -400,26 +400,33 @@ die area                                         3.976 mm², under the 4.1 mm² 
 The six SRAM pairs stack along the west edge in one column. Each pair is the
 lower macro mirrored (MX) under the upper one (R0), so that the pins of both,
 which lie on one long edge of the macro, face a 60 µm channel between them. A
-pair is 333.9 µm tall. The pairs stack 10 µm apart from the bottom and from
-the top of the core, with one open band in the middle, because narrow gaps
-between pairs trapped cells whose wires could only leave at both ends. The
+pair is 333.5 µm tall. The first pair stands on the bottom of the core and the
+last under its top, and the spare height is shared out between them, which
+leaves five gaps of about 73 µm. Each gap is open to cells over its west
+350 µm, beside the west strip, where the aligners of the neighbouring ports use
+it, and blocked over the rest. A gap open over its whole length took lane and
+framer logic in at its east mouth, and global routing overflowed there. The
 store registers of each port (write data, address and capture flops) are held
 in a region over their channel, so that the SRAM read data reaches the capture
 flops over a short wire, and cells that stand in a channel join its group.
 
-From west to east the core has five columns. Their widths come from the
-synthesized area of the units in them, each sized to start at 62%. The west
-strip also takes the part of the aligners that the SRAM column cannot hold.
-The densities after placement of run R6 are given too:
+From west to east the core has five columns. The store, east and SRAM
+columns take their widths from the synthesized area of their units at 62%.
+The SRAM column holds the stores in its channels and part of the aligners in
+its gaps; the rest of the aligners goes into the west strip. The west strip
+and the lane column share the remaining width in proportion to their cell
+area, so that both start at the same density. Starting at 62% overall, the
+columns outside the SRAMs start near 70%, because the SRAM column cannot be
+filled. The densities after placement of the closing run are:
 
 ===========  ========  ==========  ================================================
 column       width µm  placed      contents
 ===========  ========  ==========  ================================================
-receivers    243.8     73.6%       input registers and FIFOs, aligners, rx_clk tree
-SRAMs        702.8     47.8%       six SRAM pairs with their channels
-stores       92.2      43.3%       window registers and the 252-bit bus
-lanes        322.9     72.6%       four lanes, dispatcher and band table
-east         169.0     74.1%       framer, link registers, configuration
+receivers    189.6     75.4%       input registers and FIFOs, most of the aligners
+SRAMs        702.8     38.2%       six SRAM pairs, the stores in their channels
+stores       72.5      52.7%       window registers and the 252-bit bus
+lanes        413.2     75.1%       five lanes, dispatcher and band table
+east         199.7     72.7%       framer, link registers, configuration
 ===========  ========  ==========  ================================================
 
 Pins sit on the edges in port order: receiver *p*'s pins at the height of its

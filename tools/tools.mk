@@ -14,7 +14,10 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 # The router's tree builder spends skew on timing and picks weak inverters unless told, so the tree is
 # built of buffers with sharp edges and no copied gates, and the schedule is then built by the flow.
 # -max_skew stops it from delaying whole branches for data paths, which had made every sink later.
-export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones -max_skew 0.3
+# Sink clusters stay under 100 um across, less than an SRAM is tall, so that no leaf net joins a
+# channel's registers to cells in the gap beyond the macro: such a net went round the macro, and its
+# 29 register clock pins had 0.27 ns edges at the typical corner against the limit of 0.15 ns.
+export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones -max_skew 0.3 -sink_clustering_max_diameter 100
 
 # The router's repair prices cell area against period. The core has room, so period is worth ten times
 # the default, and where the worst endpoint cannot meet, repair still closes those within reach.
