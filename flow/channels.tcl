@@ -29,9 +29,18 @@ proc channel_at {channels x y} {
   return NULL
 }
 
-# A buffer or delay cell that belongs to no group yet
+# A buffer or delay cell on a data net that belongs to no group yet. Clock buffers are left out: the
+# tree's upper levels pulled into a channel made its registers 0.4 ns late.
 proc free_repeater {inst} {
-  expr {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]}
+  if {[$inst getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # The channel that holds every pin a cell drives, with their centre, or NULL. A free repeater among the
