@@ -4,8 +4,7 @@
 # instead. Its loads are split by position into clusters of at most reset_tree_fanout pins, each
 # cluster gets a buffer at its centre, and the buffers are clustered in turn up to the driver. The
 # loads in each SRAM channel get a subtree of their own, so that a single reset wire enters a channel.
-# The tree's nets are then kept from repair, which would otherwise chain buffers on them again. The
-# driver's net to the root buffer is left to repair, which buffers it as any two-pin wire.
+# The tree's nets are then kept from repair, which would otherwise chain buffers on them again.
 proc split_by_position {entries size} {
   if {[llength $entries] <= $size} {
     return [list $entries]
@@ -68,15 +67,42 @@ proc build_reset_tree {net_name} {
     set roots [buffer_level $roots $cell]
     set cell $reset_tree_buffer
   }
-  # The roots hang on one strong buffer at their centre, so that a small driver, such as a gate of
-  # the test bypass, sees one wire, and no root is further from the buffer than half the spread. Put
-  # beside the driver in a corner of the core, it drove 0.7 pF to roots across the die.
+  # The roots hang on one strong buffer at their centre, so that no root is further from it than half
+  # the spread. Put beside the driver in a corner of the core, it drove 0.7 pF to roots across the die.
+  global dbu reset_tree_nets reset_tree_span
   set x [expr {[tcl::mathop::+ {*}[lmap entry $roots { lindex $entry 0 }]] / [llength $roots]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $roots { lindex $entry 1 }]] / [llength $roots]}]
-  global dbu reset_tree_nets
   set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap entry $roots { lindex $entry 2 }] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name reset_tree -net_name reset_tree]
   lappend reset_tree_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+
+  # A single inverter or buffer that drives the net stands with the gate ahead of it, since the
+  # placer, which leaves nets this large out, had put one at the far edge of the core from the
+  # synchronizer. The wire from it to the root buffer gets repeaters every reset_tree_span, and is
+  # kept from repair, which had chained 17 repeaters on it.
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]]]
+  set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }]
+  if {[llength $inputs] == 1 && [regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName]]} {
+    foreach source [[[lindex $inputs 0] getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        $driver setLocation {*}[[$source getInst] getLocation]
+      }
+    }
+  }
+  lassign [$driver getLocation] x0 y0
+  set length [expr {abs($x - $x0) + abs($y - $y0)}]
+  set repeaters [expr {int($length / ($reset_tree_span * $dbu))}]
+  set head [get_pins -of_objects $buffer -filter "direction == input"]
+  for {set index $repeaters} {$index > 0} {incr index -1} {
+    set along [expr {$length * $index / ($repeaters + 1.0)}]
+    set step_x [expr {min($along, abs($x - $x0))}]
+    set point_x [expr {$x0 + ($x >= $x0 ? $step_x : -$step_x)}]
+    set point_y [expr {$y0 + ($y >= $y0 ? 1 : -1) * ($along - $step_x)}]
+    set repeater [insert_buffer -buffer_cell $reset_tree_buffer -load_pins $head \
+      -location [list [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]] -buffer_name reset_tree -net_name reset_tree]
+    lappend reset_tree_nets [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+    set head [get_pins -of_objects $repeater -filter "direction == input"]
+  }
 }
 
 set reset_counts {}

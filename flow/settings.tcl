@@ -37,6 +37,7 @@ set reset_tree_loads 16             ;# reset nets with more loads are built as t
 set reset_tree_fanout 7
 set reset_tree_leaf sg13g2_buf_4
 set reset_tree_buffer sg13g2_buf_16
+set reset_tree_span 500.0            ;# um between repeaters from the reset driver to its tree
 
 # SCAN
 set plain_flop sg13g2_dfrbp_1
