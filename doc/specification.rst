@@ -373,7 +373,7 @@ range. At N_LANES = 5 the first synthesis (commit a736b7d) gave 78,345 cells
 the RTL with the flush at the first ``req_bcr`` (commit 5acafbb) gave 78,253
 cells (74,278 logic cells), and the RTL with the aligners' local tag history
 (commit 6fe8fa8) gives 78,695 cells (74,099 logic cells) with 14,011
-registers. The planned size of this specification is therefore 79,000
+registers, and the parity fix (commit c8aa824) 78,693 cells. The planned size of this specification is therefore 79,000
 synthesized cells and 1.60 mm² of standard cells after the scan swap, about
 92,000 cells after placement repair. The design was neither
 padded nor cut.
@@ -383,13 +383,14 @@ Floorplan
 
 The outline is derived from the five-lane design: the cell area after the scan
 swap, at 62% of the core area outside the macros, with the core 1.5 times as
-tall as it is wide.
+tall as it is wide. The figures are those of commit b1a4df1, after the parity
+fix; the RTL freeze commit 6fe8fa8 gave 1,598,505 µm² and the same outline.
 
 ===============================================  ==============
 quantity                                         value
 ===============================================  ==============
-standard-cell area after the scan swap           1,598,505 µm²
-core area outside the macros (÷ 0.62)            2,578,234 µm²
+standard-cell area after the scan swap           1,598,775 µm²
+core area outside the macros (÷ 0.62)            2,578,669 µm²
 macros, 12 × 702.83 × 136.97 µm                  1,155,200 µm²
 core area                                        3,733,422 µm²
 core width × height (1 : 1.5, whole sites)       1577.76 × 2366.28 µm
@@ -417,16 +418,17 @@ its gaps; the rest of the aligners goes into the west strip. The west strip
 and the lane column share the remaining width in proportion to their cell
 area, so that both start at the same density. Starting at 62% overall, the
 columns outside the SRAMs start near 70%, because the SRAM column cannot be
-filled. The densities after placement of the closing run are:
+filled. The densities after placement of the closing run R14 (commit b1a4df1)
+are:
 
 ===========  ========  ==========  ================================================
 column       width µm  placed      contents
 ===========  ========  ==========  ================================================
-receivers    189.6     75.4%       input registers and FIFOs, most of the aligners
-SRAMs        702.8     38.2%       six SRAM pairs, the stores in their channels
-stores       72.5      52.7%       window registers and the 252-bit bus
-lanes        413.2     75.1%       five lanes, dispatcher and band table
-east         199.7     72.7%       framer, link registers, configuration
+receivers    189.1     77.2%       input registers and FIFOs, most of the aligners
+SRAMs        702.8     36.7%       six SRAM pairs, the stores in their channels
+stores       73.0      52.3%       window registers and the 252-bit bus
+lanes        412.7     74.1%       five lanes, dispatcher and band table
+east         200.2     74.1%       framer, link registers, configuration
 ===========  ========  ==========  ================================================
 
 Pins sit on the edges in port order: receiver *p*'s pins at the height of its
