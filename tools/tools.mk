@@ -17,6 +17,9 @@ PNR_RUN = $(LAYPNR) -threads $(THREADS) -no_init -no_splash -exit
 # Sink clusters stay under 100 um across, less than an SRAM is tall, so that no leaf net joins a
 # channel's registers to cells in the gap beyond the macro: such a net went round the macro, and its
 # 29 register clock pins had 0.27 ns edges at the typical corner against the limit of 0.15 ns.
+# A hook that evens out the tree right after it is built
+export CTS_TREE_HOOK = tools/cts_tree.tcl
+
 export CTS_TOOL_ARGS = -no_inverters -max_slew 0.15 -no_gate_clones -max_skew 0.3 -sink_clustering_max_diameter 100
 
 # The router's repair prices cell area against period. The core has room, so period is worth ten times
