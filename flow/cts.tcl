@@ -18,6 +18,14 @@ clock_tree_synthesis -sink_clustering_size $cts_fanout \
 set_max_fanout 8 [current_design]
 hold_in_channels
 estimate_parasitics -placement
+
+# TREE HOOK
+# The tools may even out the stock tree before the schedule is built on it.
+if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
+  source $::env(CTS_TREE_HOOK)
+  hold_in_channels
+  estimate_parasitics -placement
+}
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl
