@@ -6,9 +6,10 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11 and R13 rows give the figures of their whole sign-off runs, with hold over
-both modes, and runs/signoff.csv holds the recorded figures of the last whole
-run. The S1 row, built at 6 threads, gives the figures of the sign-off slack
+R11, R13, R14 and R15 rows give the figures of their whole sign-off runs, with
+hold over both modes, and runs/signoff.csv holds the recorded figures of the
+last whole run, R15. The rL row, built at 4 and 8 threads, gives the sign-off
+slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
 check alone, with hold over both modes, on the five-lane design. The other routed rows give
 the flow's own report after extraction, functional mode only.
 
@@ -32,4 +33,7 @@ R11    907fdc0  routed, ECO  −1.722   −110.4    −0.217    0         0     
 S1     31c2da8  routed, ECO  −1.219   −59.35    +0.043    n/a       0      1,831,221   s1_scan_order
 R12    62c3cd0  routed, ECO  −1.09    −454.84   +0.10     0         0      1,847,222   r8_five_lanes
 R13    a4c0d3d  routed, ECO  −1.722   −110.4    −0.217    0         0      1,848,211   r8_five_lanes
+rL     483cd4f  routed, ECO  +0.069   0.00      +0.022    0         0      1,878,606   r14_columns_eco
+R14    b1a4df1  routed, ECO  +0.065   0.00      +0.025    0         0      1,895,984   r14_columns_eco
+R15    691540b  routed, ECO  +0.362   0.00      +0.041    0         0      1,860,379   r14_columns_eco
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
