@@ -10,14 +10,14 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R13 (commit a4c0d3d) is the last full-size
-sign-off run, at five lanes. It is not signed off, and its open items are
-listed at the end of this note.
+name the run that made them. Run R15 (commit 691540b) is the closing run: it
+is signed off (SIGNOFF PASS, 29 checks), and the two own targets that it
+misses are listed at the end of this note.
 
 Outline and pins
 ----------------
 
-In run R13 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
+In run R15 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
 edge. Signal routing uses Metal1 to Metal5 and the power grid TopMetal1 and
 TopMetal2.
 
@@ -36,7 +36,7 @@ north  Metal4  APB, then the test ports, ending near the north-east corner
 
 The position of every pin is in the table "Pin positions as built", which
 ``make pin-table`` generates from the final DEF. The committed table is that
-of run R13. The LEF abstract carries the antenna gate and diffusion areas of
+of run R15. The LEF abstract carries the antenna gate and diffusion areas of
 each pin.
 
 Supply and power grid
@@ -60,7 +60,7 @@ must not route other TopMetal2 over it.
 
 Static IR drop is held to 2% of the supply inside the block, with each supply
 fed over its TopMetal2 pins. The rest of the chip's drop budget belongs to the
-top. R13's sign-off run met the 2% limit at 127.82 mW, the full-load power of
+top. R15's sign-off run met the 2% limit at 124.54 mW, the full-load power of
 the workload at the typical corner. The drop figure itself is not recorded.
 
 Clocks and the skew schedule
@@ -88,9 +88,10 @@ each corner. To line the block's registers up with its own, the top's tree
 reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
 less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
 against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
-skew schedule). In run R13 the mean latency at the slow corner is 2.617 ns
-for ``clk_core``, 1.740 ns for ``rx_clk`` and 1.221 ns for ``pclk``, and the
-latest sink is at 3.061 ns, so R13 misses that aim (see the open items below).
+skew schedule). In run R15 the mean latency at the slow corner, midway between
+early and late arrival, is 2.694 ns for ``clk_core``, 1.912 ns for ``rx_clk``
+and 0.782 ns for ``pclk``, and the latest sink is at 3.035 ns, so R15 misses
+that aim and the limit by 35 ps (see the open items below).
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -199,13 +200,12 @@ Chains are stitched by location after global placement and end on no
 synchronizer's first stage. A lockup latch (``sg13g2_dllrq_1``, named
 ``scan_lockup_*``) stands wherever a chain passes from one clock domain to
 another, since the domains keep their own trees in shift too. In R6 one more
-stood where a chain enters the WIN_CAPTURE group. The flow is being changed to
-order the chains by clock arrival, with a head latch at the start of each
-chain, so the number of latches and the chain lengths follow from that
-order. They are read from the scan chain report of the run that is
-handed off, the same report from which ``make scan-sim`` checks the length of
-every chain. In run R6 the chains held 820 or 821 flops (Verification, section
-Own checks).
+stood where a chain enters the WIN_CAPTURE group. The chains are stitched by
+place; an order by clock arrival was tried and taken out again (run S1). Hold
+in shift is met at every corner by the ECO's scan-shift repair. The number of
+latches and the chain lengths are read from the scan chain report of the run
+that is handed off, the same report from which ``make scan-sim`` checks the
+length of every chain. In run R15 the chains held 875 or 876 flops.
 
 The SRAMs have no test access from the ports. Their BIST inputs are tied off
 (``A_BIST_*`` and ``B_BIST_*`` at 0), both ``A_DLY`` and ``B_DLY`` are tied to 1
@@ -265,33 +265,23 @@ pin on the wrong edge, supply pins on the wrong layer, a Liberty pin or arc
 missing, a slow model given as the fast one, a SPEF without a net, unscaled
 or empty, a port added to the RTL, a missing LEF) failed the item that it
 breaks. ``make views`` took about 2.5 minutes at four threads. In runs R11 and
-R13, at five lanes, ``make views`` and ``make check-views`` ran as own checks
-of the closing run and passed; the planted faults were not run again there.
+R13, R14 and R15, at five lanes, ``make views`` and ``make check-views`` ran as
+own checks of the closing run and passed; the planted faults were not run again there.
 No view was read into a top-level design.
 
 Open items and estimates
 ------------------------
 
-These are inherited by the top. The block is not signed off, and the first
-items are the open items of the project's sign-off list for run R13.
+These are inherited by the top. The block is signed off; the first two items
+are the own targets that run R15 misses, which stand in the project's pending
+list.
 
-* Functional setup misses by 1.72 ns at the slow corner on 452 endpoints
-  (aligner to store write data, FIFO read words to the aligners, lane paths),
-  and reset recovery by 1.27 ns on the ``rx_clk`` reset release. The block
-  does not yet run at 160.32 MHz at the slow corner, and the timing models
-  carry these paths as they are.
-* Functional hold misses by 0.03 ns at the fast corner on 20 SRAM inputs of
-  port 3.
-* Hold in scan shift misses by up to 0.22 ns (fast corner, 33 endpoints, the
-  worst from ``scan_in[4]``). Until it is closed, a top that launches
-  ``scan_in`` less than that after the ``scan_clk`` mean arrival misses hold.
-  The models do not show it, since they cover the functional mode only.
-* The clock schedule misses its targets: the latest sink, the skew outside
-  the groups and the spread of the groups are in "Skew schedule as built".
-* Three electrical limits are missed: the input buffer of ``hit3_word[1]``
-  drives 482 fF against 300 fF, a hold cell sees 3.30 ns of slew, and the
-  ``A_ADDR[0]`` pins of port 3's SRAMs see 0.56 ns against 0.48 ns at the
-  typical corner.
+* The latest clock sink is 3.035 ns at the slow corner, against the 3.0 ns
+  limit (a read-capture flop of port 5 at its +0.25 ns offset). The top's
+  tree must allow for it.
+* Idle power is 15.7% of full load on the routed netlist of R15, over the 15%
+  target, an estimate at the typical corner (Idle power estimate, in the run
+  records).
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not timed.
 * The models leave out exceptions given with ``-to`` or ``-through``. The
@@ -305,5 +295,3 @@ items are the open items of the project's sign-off list for run R13.
   capacitance in all, 3.3% below the 1334.5 pF of the flow's own extraction,
   which the flow's final report and the schedule table use. Sign-off extracts
   afresh.
-* Idle power is 15.6% of full load on the routed netlist of R13, over the 15%
-  target, an estimate at the typical corner (Idle power estimate, in the run records).
