@@ -149,6 +149,11 @@ The closing run R13 (commit a4c0d3d, RTL of commit 6fe8fa8 with the aligners'
 local tag history) gave the same: 25 of 30 over all modules with the same five
 survivors, and 17 of 20 in control logic with survivors 97, 107 and 109.
 
+The closing run R15 (commit 691540b, RTL of the parity fix) gave 26 of 30 over
+all modules, with survivors 2 (the charge parity check, caught only by the
+SRAM upset check), 21, 26 and 30 (mutant 29 of the earlier draw), and 18 of 20
+in control logic, with survivors 97 and 109. Both bars are met.
+
 A second mutants run on commit 24c5061 gave 18 of 20 in control logic. Its
 analysis of the RAM and unused-read cases finished for mutant 107 this time,
 set it aside and drew mutant 112 (the first stage of the rx reset
