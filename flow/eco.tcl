@@ -93,37 +93,6 @@ foreach {group offset patterns} $skew_groups {
   }
 }
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent -warn_on_max_buffer_count
-
-# HOLD IN SCAN SHIFT
-# Shift paths between the clock trees see the trees' skew only in scan shift, which the functional
-# constraints never time, so hold is repaired once more with the scan constraints loaded. The timer
-# first starts a mode of its own, which drops every functional constraint: the functional exceptions
-# (no hold check from scan_in, none into the pointer synchronizers) would otherwise stay and hide
-# exactly the shift paths that sign-off checks.
-set_mode scan_shift
-read_sdc $scan_sdc
-set functional_holds [hold_cell_names]
-repair_timing -hold -hold_margin $eco_scan_hold_margin -max_buffer_percent 1 -warn_on_max_buffer_count
-set scan_holds [lmap name [hold_cell_names] { expr {[lsearch -exact -sorted $functional_holds $name] < 0 ? $name : [continue]} }]
-delete_clock -all
-unset_case_analysis [get_ports {test_mode scan_en}]
-read_sdc $::env(SYNTH_SDC)
-
-# Hold cells in front of the SRAM pins slow their edges, so slew is repaired once more.
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-hold_in_channels 1
-
-set changed [reroute_changed $before 5_eco]
-check_antennas -report_file $reports/5_eco_antenna.rpt
-
-utl::info FLW 122 "[rename_scan_holds $scan_holds] hold cells of the scan-shift repair"
-
-write_db $build/5_eco.odb
-
-set violations [route_violations $reports/5_eco_drc.rpt]
-extract_corners 5_eco
-set stage 5_eco
-set stage_extra [list drc $violations changed_cells [llength $changed] rerouted_nets $::rerouted_nets]
+set scan_holds [repair_holds $eco_hold_margin $eco_scan_hold_margin]
+finish_round $before 5_eco
 source flow/report_stage.tcl

@@ -132,3 +132,41 @@ proc hold_cell_names {} {
     expr {[string match $::hold_cell_pattern [$inst getName]] ? [$inst getName] : [continue]}
   }]
 }
+
+# Hold repair of one round on the wires at hand: functional hold at both corners, then scan shift in
+# a timing mode of its own, which drops the functional constraints. Their exceptions (no hold check
+# from scan_in, none into the pointer synchronizers) would otherwise stay and hide exactly the shift
+# paths that sign-off checks. Slew and load are repaired before and after, since hold cells in front
+# of the SRAM pins slow their edges. Returns the names of the scan-shift hold cells.
+proc repair_holds {functional_margin scan_margin} {
+  global eco_slew_margin eco_hold_buffer_percent scan_sdc
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -hold -hold_margin $functional_margin -max_buffer_percent $eco_hold_buffer_percent -warn_on_max_buffer_count
+
+  set_mode scan_shift
+  read_sdc $scan_sdc
+  set functional_holds [hold_cell_names]
+  repair_timing -hold -hold_margin $scan_margin -max_buffer_percent 1 -warn_on_max_buffer_count
+  set scan_holds [lmap name [hold_cell_names] { expr {[lsearch -exact -sorted $functional_holds $name] < 0 ? $name : [continue]} }]
+  delete_clock -all
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  read_sdc $::env(SYNTH_SDC)
+
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  hold_in_channels 1
+  return $scan_holds
+}
+
+# The end of a round: routing of what changed, antennas, the scan-shift hold cells named by cause,
+# the database, and the stage report on a new extraction.
+proc finish_round {before name} {
+  global build reports stage stage_extra scan_holds
+  set changed [reroute_changed $before $name]
+  check_antennas -report_file $reports/${name}_antenna.rpt
+  utl::info FLW 122 "[rename_scan_holds $scan_holds] hold cells of the scan-shift repair"
+  write_db $build/$name.odb
+  set violations [route_violations $reports/${name}_drc.rpt]
+  extract_corners $name
+  set stage $name
+  set stage_extra [list drc $violations changed_cells [llength $changed] rerouted_nets $::rerouted_nets]
+}
