@@ -157,3 +157,8 @@ its worse tree (skew 1.138 ns, hold cells 2.30%).
 
 The sign-off run took 1,628 s for R14 and 1,102 s for R15, the own checks
 about 10 minutes each.
+
+After R15, commit a51a3e6 rewrote the two ECO rounds with shared
+procedures and no other change. Both rounds and the final stage, rerun on
+R15's routed database at 8 threads, wrote a final DEF identical byte for byte
+to R15's.
