@@ -162,3 +162,16 @@ After R15, commit a51a3e6 rewrote the two ECO rounds with shared
 procedures and no other change. Both rounds and the final stage, rerun on
 R15's routed database at 8 threads, wrote a final DEF identical byte for byte
 to R15's.
+
+Release
+-------
+
+``signoff run signoff/tds_core.toml --release`` on R15's build, from a clean
+clone of commit 3de9f58, took 1,253 s and gave::
+
+    SIGNOFF PASS tds_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check compared the run's figures with runs/signoff.csv of R15
+and passed 24 of 24. A first attempt of this run ended with errors in eight
+checks when the disk of the build machine filled up; it was run again from
+the start.
