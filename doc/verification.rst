@@ -447,9 +447,9 @@ We ran ``signoff run signoff/tds_core.toml -j 4`` with ``--only
 design,bench`` (twelve runs in 8.8 s), ``--only mutants`` twice and ``--only
 coverage`` (88 s) on 8c246d4, and ``make bench-faults bench-undefined
 bench-upset`` and ``make equiv`` on four threads. All passed. The gate-level
-runs, the layout and the rest of the sign-off were not run. The routed
-database of run R13 was built from the RTL before the fix, so the layout must
-be rebuilt before the sign-off checks that compare it with the RTL can pass.
+runs, the layout and the rest of the sign-off were not run. The layout was
+rebuilt on the fixed RTL in the closing runs R14 and R15, whose whole sign-off
+runs pass equiv, rtl and gatesim (run record "R14 and R15").
 
 Own checks
 ----------
@@ -504,9 +504,18 @@ break. Its first run failed the corner scale of the typical SPEF (0.893 of
 nominal), because the extraction script had taken ``adjust_rc`` as scaling the
 values of the call before it.
 
+On the closing run R15 (commit 691540b) the own checks give: four-state
+check, scan shift (16 chains of 875 or 876 flops), floorplan (12 of 12),
+TopMetal2 spacing and the views (23 of 23) pass. The schedule check fails on
+the latest sink only (3.035 ns against 3.0 ns); every group sink lies within
+100 ps, the skew outside the groups is 0.483 ns and hold cells are 1.58%. Idle
+power is 15.7% of full load (94.1% of flops gated) and fails its 15% limit.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
-corner, and R6 gave 111 ps.
+corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins
+(0.27 ns), which led to the tree builder's cluster limit (run record "R14 and
+R15").
 
 Equivalence proofs
 ------------------
