@@ -4,9 +4,7 @@ module hit_store (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [1:0]  phase_next,
-  input  logic        pointer_step,
   input  logic [7:0]  store_ptr_next,
-  input  logic        latency_step,
   input  logic [7:0]  latency_next,
   input  logic        parity_inject,
   input  logic [63:0] line_data,
@@ -32,49 +30,21 @@ module hit_store (
 
   // LOCAL TIMING COPIES
   // Each store keeps its own copy of the phase, pointer and latency, loaded from the timer's next
-  // values, so the broadcast from the timer is a register-to-register path. The reset values are the
-  // timer's, so each copy equals the timer's register in every cycle. The pointer changes only in the
-  // timer's pointer step and the latency only in its latency step, so each of these copies sits behind
-  // a clock gate that opens only in its step: in any other cycle the next value is the value held.
+  // values, so the broadcast from the timer is a register-to-register path.
   logic [1:0] phase;
   logic [7:0] store_ptr;
   logic [7:0] latency;
-  logic       pointer_clk;
-  logic       latency_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      phase <= 2'd3;
-    else
-      phase <= phase_next;
-  end
-
-  clock_gate u_pointer_gate (
-    .clk         (clk),
-    .enable      (pointer_step),
-    .test_enable (scan_en),
-    .gated_clk   (pointer_clk)
-  );
-
-  always_ff @(posedge pointer_clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      phase     <= 2'd3;
       store_ptr <= 8'd255;
-    else
+      latency   <= 8'd100;
+    end else begin
+      phase     <= phase_next;
       store_ptr <= store_ptr_next;
-  end
-
-  clock_gate u_latency_gate (
-    .clk         (clk),
-    .enable      (latency_step),
-    .test_enable (scan_en),
-    .gated_clk   (latency_clk)
-  );
-
-  always_ff @(posedge latency_clk or negedge rst_n) begin
-    if (!rst_n)
-      latency <= 8'd100;
-    else
-      latency <= latency_next;
+      latency   <= latency_next;
+    end
   end
 
   // CLOCK GATES
