@@ -136,7 +136,7 @@ electrical                  3 misses      clean         clean
 mutants, all modules        25 of 30      26 of 30      26 of 30
 skew outside groups, ns     0.648         1.138         0.483
 latest sink, ns             3.061         3.559         3.035
-hold cells                  1.88%         2.30%         +0.041CELLS
+hold cells                  1.88%         2.30%         1.58%
 idle power share            15.6%         15.8%         15.7%
 flow, synthesis to GDS      about 20 min  399 s         532 s
 ==========================  ============  ============  ============
