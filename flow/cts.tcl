@@ -26,19 +26,6 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   hold_in_channels
   estimate_parasitics -placement
 }
-# LATE GATED BRANCHES
-source flow/late_gates.tcl
-set clock_pins {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  if {![get_property [get_cells -of_objects $pin] is_macro]} {
-    lappend clock_pins $pin
-  }
-}
-if {[move_late_gates $clock_pins $late_gate_window] > 0} {
-  detailed_placement
-  hold_in_channels
-  estimate_parasitics -placement
-}
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl

@@ -50,15 +50,12 @@ set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sy
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_gate_master sg13g2_slgcp_1
-set gate_branch_distance 20.0      ;# um from a clock gate to the first cell of its branch
-set late_gate_window 0.20           ;# ns after the mean arrival from which a gated branch counts as late
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
 set schedule_corner slow
 set skew_groups {
   SRAM_CLK    -0.55 {*u_store.u_sram_*.u_macro/A_CLK *u_store.u_sram_*.u_macro/B_CLK}
-  WIN_CAPTURE  0.10 {*u_store.capture_q*/CLK}
+  WIN_CAPTURE  0.25 {*u_store.capture_q*/CLK}
 }
 set schedule_tolerance 0.05         ;# aim, inside the 100 ps that the groups allow
 set schedule_raise_margin 0.10      ;# a raised gate lands this far under its offset, for its branch delay

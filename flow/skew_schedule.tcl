@@ -7,5 +7,5 @@
 # several ns of setup to spare.
 set_clock_latency -0.55 [get_pins -quiet {*u_macro/A_CLK *u_macro/B_CLK}]
 
-# WIN_CAPTURE: the read capture flops are clocked 0.10 ns late, to leave room after the SRAM access.
-set_clock_latency 0.10 [get_pins -quiet -hierarchical {*u_store.capture_q*/CLK}]
+# WIN_CAPTURE: the read capture flops are clocked 0.25 ns late, to leave room after the 5.3 ns access.
+set_clock_latency 0.25 [get_pins -quiet -hierarchical {*u_store.capture_q*/CLK}]
