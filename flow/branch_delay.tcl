@@ -101,3 +101,59 @@ proc tune_branch {pins loads target name tolerance estimate} {
   utl::info FLW 77 [format "%-16s %d delay cells, %+.3f ns from its target" $name [llength [chain_cells $name]] $error]
   return $added
 }
+
+# Buffers of the tree below a gate, deepest last
+proc branch_buffers {gate} {
+  set cells {}
+  set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend cells $cell
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $cells
+}
+
+proc arrival_spread {pins} {
+  set arrivals [lmap pin $pins { arrival $pin }]
+  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+# Resizes the buffers of the tree below a gate, leaves first, each to the master that gives the
+# branch's sinks the smallest spread of arrivals. Masters are given from the smallest up, and a buffer
+# only grows, so that no edge gets slower than the tree builder made it. A change must narrow the
+# spread by a picosecond.
+proc even_branch {gate pins masters} {
+  set cells [lreverse [branch_buffers $gate]]
+  set nets {}
+  foreach cell $cells {
+    lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell]]
+  }
+  unset_dont_touch $nets
+  set spread [arrival_spread $pins]
+  set start $spread
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach cell $cells {
+      set best [get_property $cell ref_name]
+      foreach master [lrange $masters [expr {[lsearch -exact $masters $best] + 1}] end] {
+        set previous [get_property $cell ref_name]
+        replace_cell $cell $master
+        set trial [arrival_spread $pins]
+        if {$trial < $spread - 0.001} {
+          set spread $trial
+          set best $master
+        } else {
+          replace_cell $cell $previous
+        }
+      }
+    }
+  }
+  set_dont_touch $nets
+  utl::info FLW 122 [format "%s: spread of its sinks %.3f to %.3f ns" [get_full_name $gate] $start $spread]
+  return $spread
+}

@@ -86,6 +86,10 @@ foreach {group offset patterns} $skew_groups {
       set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.capture_q*/CLK"]
       set loads [get_pins -of_objects $gate -filter "name == CLK"]
       set name win_capture_p$port
+      # The capture flops of a port lie along both SRAMs of its pair, up to 700 um apart, and their
+      # leaves arrived up to 0.2 ns apart (run rD: the group from +0.02 to +0.22 ns, against 100 ps
+      # allowed). The branch's buffers are resized to narrow that before its chain is refitted.
+      even_branch $gate $pins $cts_buffers
     }
     unset_dont_touch [branch_nets $name $loads]
     tune_branch $pins $loads $target $name $eco_schedule_tolerance 0
