@@ -165,8 +165,8 @@ The lines and the branch left are the saturation of an event counter at
 0xFFFF (``rtl/event_counter.sv``:39), which needs 65,536 events.
 
 The all-modules bar is not met. The flush of 5acafbb did not move the draw,
-and the survivors are the eight of the run at 4a1d675. We went through each
-of them again against the specification and the RTL, asking whether any input
+and the survivors are the eight of the run at 4a1d675. Each of them was read
+again against the specification and the RTL, asking whether any input
 sequence that the interface note allows changes a link word, an APB response
 or an APB read of a counter or of STATUS. None does, so no extension of the
 twelve runs can catch them, and the bench is unchanged. Of the five
@@ -241,7 +241,7 @@ Why no port sees them:
   no effect at the ports, and the framer sends the same frames.
   ``bench-faults`` plants it and the groups run passes.
 
-For 26 and 29 we also ran a proof by hand, outside the make targets: the
+For 26 and 29 a proof was also run outside the make targets: the
 ``window`` module against a copy with the mutant, in SymbiYosys (PDR,
 multiclock), both copies from reset, the clock gate modelled as a latch and an
 AND, and every input free, the phase sequence included. Mutant 29 was proved
@@ -368,7 +368,7 @@ The coverage of 9dded35 was measured again for this table, and its mutant
 figures are those of run R13 on the same RTL. The lines and the branch still
 missed are the saturation in ``rtl/event_counter.sv``. The survivors are
 again 3, 21, 26, 29 and 32 over all modules and 97, 107 and 109 in control
-logic. We ran ``signoff run signoff/tds_core.toml -j 4`` with ``--only
+logic. The runs were ``signoff run signoff/tds_core.toml -j 4`` with ``--only
 design,bench``, ``--only mutants`` (612 s) and ``--only coverage`` (67 s) on
 fad4cf2, and
 ``make bench-faults bench-undefined bench-upset`` and the twelve runs in the
@@ -443,7 +443,7 @@ figures and survivors in 529 s and 556 s. The first failed only on the
 pending row for the all-modules bar, which the sign-off command asks to remove
 once nothing fails under it, and the row was removed.
 
-We ran ``signoff run signoff/tds_core.toml -j 4`` with ``--only
+The runs were ``signoff run signoff/tds_core.toml -j 4`` with ``--only
 design,bench`` (twelve runs in 8.8 s), ``--only mutants`` twice and ``--only
 coverage`` (88 s) on 8c246d4, and ``make bench-faults bench-undefined
 bench-upset`` and ``make equiv`` on four threads. All passed. The gate-level
@@ -578,7 +578,7 @@ clock   ``u_config.response_error``    ``clkbuf_leaf_0__000770_`` made an invert
 
 Each case ended with a difference, not with no answer, and the checker named
 the changed cell as the suspect. The whole target takes about 6 minutes with
-the passing proof. We also tried, by hand and outside the target:
+the passing proof. Also tried, outside the target:
 
 * The root buffer of the ``clk_core`` tree (``clkbuf_0__000931_``) made an
   inverter: found, at the SRAM clock pins.

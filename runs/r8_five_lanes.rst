@@ -86,7 +86,7 @@ column. The ribs then stood within 80 ps of each other, but the spine cost
 lane registers still come two gates deep with a gated tree each. In the full
 flow T4's CTS stage missed setup by 7.26 ns on data nets of 0.25 pF, a fault
 that was not found, so T4 was dropped. Two earlier attempts, moving the late
-clock gates up the stock tree and moving gates and roots by hand, had cost
+clock gates up the stock tree and moving gates and roots one by one, had cost
 setup and recovery slack and were taken out as well.
 
 The tree targets (mean near 2.3 ns, skew well under 0.6 ns, every sink under
