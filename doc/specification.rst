@@ -333,7 +333,10 @@ gate is moved up the trunk to an earlier net, where the latest sink of its
 branch lands under the group's offset. One chain of delay cells in front of
 the branch sets its offset, so every sink of a group keeps the small spread of
 its own subtree. The layout stage that repairs the extracted design fits each
-chain again on the extracted wires. The targets are a mean latency of about
+chain again on the extracted wires. Before that it resizes the buffers of each
+capture branch, leaves first, to larger tree sizes where that narrows the
+spread of the branch's flops, since a port's capture flops lie along both
+SRAMs of its pair and one branch's leaves arrived up to 0.2 ns apart. The targets are a mean latency of about
 2.3 ns or less, skew outside the groups well under 0.6 ns, every sink under
 2.8 ns at the slow corner against the limit of 3.0 ns, and every sink of a
 group within 100 ps of its offset. The port registers stay at the

@@ -6,9 +6,12 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14 and R15 rows give the figures of their whole sign-off runs, with
-hold over both modes, and runs/signoff.csv holds the recorded figures of the
-last whole run, R15. The rL row, built at 4 and 8 threads, gives the sign-off
+R11, R13, R14, R15 and R16 rows give the figures of their whole sign-off runs,
+with hold over both modes, and runs/signoff.csv holds the recorded figures of
+the last whole run, R16. rA was built at 4 threads. rB carries the RTL of
+e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
+and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
+database through that ECO (run record "R16"). The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
 check alone, with hold over both modes, on the five-lane design. The other routed rows give
 the flow's own report after extraction, functional mode only.
@@ -36,4 +39,11 @@ R13    a4c0d3d  routed, ECO  −1.722   −110.4    −0.217    0         0     
 rL     483cd4f  routed, ECO  +0.069   0.00      +0.022    0         0      1,878,606   r14_columns_eco
 R14    b1a4df1  routed, ECO  +0.065   0.00      +0.025    0         0      1,895,984   r14_columns_eco
 R15    691540b  routed, ECO  +0.362   0.00      +0.041    0         0      1,860,379   r14_columns_eco
+rA     e86dc3d  routed, ECO  +0.15    0.00      +0.05     0         0      1,874,451   r16_schedule_power
+rB     e86dc3d  routed, ECO  −0.05    −0.05     +0.05     0         0      1,849,414   r16_schedule_power
+rD     8eda7f3  routed, ECO  −0.02    −0.02     +0.04     0         0      1,889,057   r16_schedule_power
+rDx    8eda7f3  routed, ECO  −0.01    −0.01     +0.05     0         0      1,889,115   r16_schedule_power
+rF     d3e2d6e  routed, ECO  +0.11    0.00      +0.05     0         0      1,851,927   r16_schedule_power
+rG     165288c  routed, ECO  +0.30    0.00      +0.05     0         0      1,860,814   r16_schedule_power
+R16    165288c  routed, ECO  +0.363   0.00      +0.044    0         0      1,860,814   r16_schedule_power
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
