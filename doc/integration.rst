@@ -10,14 +10,15 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R15 (commit 691540b) is the closing run: it
-is signed off (SIGNOFF PASS, 29 checks), and the two own targets that it
-misses are listed at the end of this note.
+name the run that made them. Run R16 (commit 165288c) is the closing run: it
+is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
+misses is listed at the end of this note. Release 1.0 is the build of run R15
+(commit 691540b), whose layout R16 keeps up to the ECO.
 
 Outline and pins
 ----------------
 
-In run R15 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
+In run R16 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
 edge. Signal routing uses Metal1 to Metal5 and the power grid TopMetal1 and
 TopMetal2.
 
@@ -36,7 +37,7 @@ north  Metal4  APB, then the test ports, ending near the north-east corner
 
 The position of every pin is in the table "Pin positions as built", which
 ``make pin-table`` generates from the final DEF. The committed table is that
-of run R15. The LEF abstract carries the antenna gate and diffusion areas of
+of run R16. The LEF abstract carries the antenna gate and diffusion areas of
 each pin.
 
 Supply and power grid
@@ -60,7 +61,7 @@ must not route other TopMetal2 over it.
 
 Static IR drop is held to 2% of the supply inside the block, with each supply
 fed over its TopMetal2 pins. The rest of the chip's drop budget belongs to the
-top. R15's sign-off run met the 2% limit at 124.54 mW, the full-load power of
+top. R16's sign-off run met the 2% limit at 124.60 mW, the full-load power of
 the workload at the typical corner. The drop figure itself is not recorded.
 
 Clocks and the skew schedule
@@ -88,10 +89,10 @@ each corner. To line the block's registers up with its own, the top's tree
 reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
 less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
 against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
-skew schedule). In run R15 the mean latency at the slow corner, midway between
-early and late arrival, is 2.694 ns for ``clk_core``, 1.912 ns for ``rx_clk``
-and 0.782 ns for ``pclk``, and the latest sink is at 3.035 ns, so R15 misses
-that aim and the limit by 35 ps (see the open items below).
+skew schedule). In run R16 the mean latency at the slow corner, midway between
+early and late arrival, is 2.692 ns for ``clk_core``, 1.911 ns for ``rx_clk``
+and 0.782 ns for ``pclk``, and the latest sink is at 2.985 ns, so R16 meets
+the limit with 15 ps to spare but misses the aim (see the open items below).
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -205,7 +206,7 @@ place; an order by clock arrival was tried and taken out again (run S1). Hold
 in shift is met at every corner by the ECO's scan-shift repair. The number of
 latches and the chain lengths are read from the scan chain report of the run
 that is handed off, the same report from which ``make scan-sim`` checks the
-length of every chain. In run R15 the chains held 875 or 876 flops.
+length of every chain. In runs R15 and R16 the chains held 875 or 876 flops.
 
 The SRAMs have no test access from the ports. Their BIST inputs are tied off
 (``A_BIST_*`` and ``B_BIST_*`` at 0), both ``A_DLY`` and ``B_DLY`` are tied to 1
@@ -265,23 +266,24 @@ pin on the wrong edge, supply pins on the wrong layer, a Liberty pin or arc
 missing, a slow model given as the fast one, a SPEF without a net, unscaled
 or empty, a port added to the RTL, a missing LEF) failed the item that it
 breaks. ``make views`` took about 2.5 minutes at four threads. In runs R11 and
-R13, R14 and R15, at five lanes, ``make views`` and ``make check-views`` ran as
+R13, R14, R15 and R16, at five lanes, ``make views`` and ``make check-views`` ran as
 own checks of the closing run and passed; the planted faults were not run again there.
 No view was read into a top-level design.
 
 Open items and estimates
 ------------------------
 
-These are inherited by the top. The block is signed off; the first two items
-are the own targets that run R15 misses, which stand in the project's pending
+These are inherited by the top. The block is signed off; the first item is
+the own target that run R16 misses, which stands in the project's pending
 list.
 
-* The latest clock sink is 3.035 ns at the slow corner, against the 3.0 ns
-  limit (a read-capture flop of port 5 at its +0.25 ns offset). The top's
-  tree must allow for it.
-* Idle power is 15.7% of full load on the routed netlist of R15, over the 15%
-  target, an estimate at the typical corner (Idle power estimate, in the run
-  records).
+* Idle power is 15.7% of full load on the routed netlist of R16, over the 15%
+  target, an estimate at the typical corner (Idle power estimate, and R16, in
+  the run records).
+* The latest clock sink is 2.985 ns at the slow corner, 15 ps inside the
+  3.0 ns limit (a read-capture flop of port 2 at its +0.25 ns offset), and
+  the mean of 2.69 ns is above the 2.3 ns aimed at. The top's tree must allow
+  for it.
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not timed.
 * The models leave out exceptions given with ``-to`` or ``-through``. The

@@ -154,6 +154,19 @@ all modules, with survivors 2 (the charge parity check, caught only by the
 SRAM upset check), 21, 26 and 30 (mutant 29 of the earlier draw), and 18 of 20
 in control logic, with survivors 97 and 109. Both bars are met.
 
+The closing run R16 (commit 165288c, the same RTL) drew the same mutants and
+gave the same figures and survivors.
+
+The clock gates on the timing copies (commit e86dc3d, reverted by 8eda7f3)
+moved the draw: with the store's latency copy rewritten, the caught mutant on
+it (``g_port[1].u_store.latency[3]`` stuck at 0) left the draw, and the one
+drawn in its place, ``result_rank_q`` of lane 3 never reset, survived, as it
+did as mutant 32 of the draw before the parity fix (reading below). The
+bar over all modules fell to 25 of 30 in two runs of ``signoff run ...
+--only mutants``, the second with ``patience`` raised from 3 to 10, which did
+not let the proof of equivalence finish. The gates stay out of the RTL, and
+idle power stays open (run record "R16").
+
 A second mutants run on commit 24c5061 gave 18 of 20 in control logic. Its
 analysis of the RAM and unused-read cases finished for mutant 107 this time,
 set it aside and drew mutant 112 (the first stage of the rx reset
@@ -511,6 +524,12 @@ the latest sink only (3.035 ns against 3.0 ns); every group sink lies within
 100 ps, the skew outside the groups is 0.483 ns and hold cells are 1.58%. Idle
 power is 15.7% of full load (94.1% of flops gated) and fails its 15% limit.
 
+On the closing run R16 (commit 165288c) the same checks pass, and the
+schedule check passes too: latest sink 2.985 ns, skew outside the groups
+0.478 ns (``rx_clk`` 0.280 ns), every group sink within 100 ps, hold cells
+1.58%. Idle power is again 15.7% of full load and fails its limit; it is the
+one own check that fails.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins
@@ -528,6 +547,12 @@ proof takes ``scan_out`` off both sides, because in the layout it carries chain
 data. Registers are not paired by name. The proof shows that every power-up
 state of the netlist acts as some state of the RTL. Only a proven equivalence
 passes. No answer, a time-out or a crash fails the target.
+
+The sign-off command's own comparison of the RTL with the final netlist (its
+``rtl`` check) passes in R15 and R16 with a note: 146 of 45,889 compare
+points, result register bits of the lanes, rest on 20,000 random cycles and
+not on a proof. The project's ``make equiv-routed`` proves the whole routed
+netlist.
 
 On the database of run R6 (commit 3c4f4e5) the routed proof passed in 34 s
 with four threads, of which the checker took 32 s and 1.9 GB. The checker
