@@ -12,8 +12,9 @@ build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
 name the run that made them. Run R16 (commit 165288c) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
-misses is listed at the end of this note. Release 1.0 is the build of run R15
-(commit 691540b), whose layout R16 keeps up to the ECO.
+misses is listed at the end of this note. Its build passed the release bars
+and is release 1.1; release 1.0 was the build of run R15 (commit 691540b),
+whose layout R16 keeps up to the ECO.
 
 Outline and pins
 ----------------

@@ -146,3 +146,15 @@ shift 0.41%). Floorplan (12 of 12), TopMetal2 spacing, scan shift through all
 16 chains, four-state outputs, views (23 of 23) pass. Idle power is 15.7% of
 full load (17.40 of 110.55 mW, typical corner, an estimate), with 94.1% of
 the flops gated, and stays in signoff/pending.
+
+Release 1.1
+-----------
+
+``signoff run signoff/tds_core.toml --release`` on R16's build, from a clean
+clone of commit d2e4b53 (R16's code with its record in runs/signoff.csv), took
+1,277 s and gave::
+
+    SIGNOFF PASS tds_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check compared the run's figures with R16's record and passed
+24 of 24.
