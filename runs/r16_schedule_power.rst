@@ -1,5 +1,5 @@
-R16: the capture branches evened in the ECO, and three attempts at idle power
-============================================================================
+R16: the capture branches evened in the ECO; attempts at the tree and at idle power
+=====================================================================================
 
 R15 signed off with two own targets open: the latest clock sink at 3.035 ns
 (limit 3.0 ns), a read-capture flop of port 5, and idle power at 15.7% of full
@@ -24,7 +24,7 @@ rx_clk buffers ahead of every gate          1.88       99
 gates (their latch runs)                    0.47       187
 registers on a free clock                   3.92       830
 everything behind a closed gate             1.02
-data logic, SRAMs, leakage                  4.3
+the rest: data logic, pclk tree, leakage    4.3
 total                                       17.40
 ==========================================  =========  =======
 
@@ -40,10 +40,11 @@ Idle power: the timing copies behind clock gates (rA, rB)
 Commit e86dc3d put the copies behind gates opened by the timer's pointer
 and latency steps; each copy equals the timer's register in every cycle, so
 a closed gate holds what the next value would load. The sign-off bench
-passed (18 runs).
+passed (18 runs). rA was built at 4 threads, rB at 8 with the offset change
+below as well.
 
 ================================  =========  =========  =========
-figure                            R15        rA (4 thr) rB
+figure                            R15        rA         rB
 ================================  =========  =========  =========
 idle, mW                          17.40      16.40      15.90
 full load, mW                     110.55     110.55     108.55
