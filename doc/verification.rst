@@ -552,7 +552,8 @@ The sign-off command's own comparison of the RTL with the final netlist (its
 ``rtl`` check) passes in R15 and R16 with a note: 146 of 45,889 compare
 points, result register bits of the lanes, rest on 20,000 random cycles and
 not on a proof. The project's ``make equiv-routed`` proves the whole routed
-netlist.
+netlist equal to the RTL; it passed, with its four fault cases, in the CI run
+of commit 1787711, whose layout is R16's.
 
 On the database of run R6 (commit 3c4f4e5) the routed proof passed in 34 s
 with four threads, of which the checker took 32 s and 1.9 GB. The checker
