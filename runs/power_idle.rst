@@ -44,3 +44,12 @@ flops behind clock gates    95.0%
 Of the 15.5 mW of idle power, 7.7 mW is clock power, mostly the trunk and the
 branches up to the root gates, which keep running while the units sleep. The
 margin to the 15% limit is small.
+
+At five lanes the share rose over the limit: 15.7% on the routed netlists of
+R15 and R16 (17.40 of 110.55 mW, 94.1% of flops gated). The run record "R16"
+splits R15's idle power by instance: 7.7 mW in the clock buffers ahead of
+every gate, 3.9 mW in the 830 registers on a free clock, of which about 280
+are the aligners' and stores' copies of the timer's pointer, tag history and
+latency. Gating those copies (commit e86dc3d) gave 14.6% and 14.8% in two
+runs, but was reverted because it moved the sign-off mutant draw below its
+bar (same record).
