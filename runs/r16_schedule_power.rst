@@ -118,8 +118,10 @@ flow final setup, ns      +0.31      −0.02      −0.01      +0.11      +0.30 
 rD, rDx and rF plan WIN_CAPTURE at +0.10 ns, R15, rG and R16 at +0.25 ns.
 The trees of the runs on new placements (rA, rB, rD, rF) all came out worse
 than R15's: the tree builder and its repair are sensitive to small changes
-of the placement, and the tree is evened out rather than designed (the
-pending row of the insertion delay says so).
+of the placement, and the tree is evened out rather than designed. R16
+meets the 3.0 ns limit by 15 ps; the aims of the specification (section Clock
+tree and skew schedule: a mean of about 2.3 ns, every sink under 2.8 ns) are
+not met.
 
 Closing run R16
 ---------------
