@@ -161,3 +161,12 @@ clone of commit d2e4b53 (R16's code with its record in runs/signoff.csv), took
 
 Its ``record`` check compared the run's figures with R16's record and passed
 24 of 24.
+
+One ``make signoff``
+--------------------
+
+``make signoff`` at 8 threads, from a clean clone of commit d226961, took
+2,022 s: it rebuilt the layout (final DEF identical byte for byte to R16's),
+ran the sign-off command (``SIGNOFF PASS tds_core: 30 passed``, its record
+check 24 of 24 against R16's figures) and the own checks (7 passed, 1 failed:
+idle power 15.7%), and so ended with a non-zero status.
