@@ -44,8 +44,10 @@ set_dont_use {
 # EXTRACTION FOR EACH CORNER
 # The platform's RC script lowers the cut resistances for its estimates, so the LEF's are set back
 # before extraction. Each corner reads the nominal SPEF with its capacitance unit scaled.
+source flow/spef_corners.tcl
+
 proc extract_corners {name} {
-  global build extraction_rules via_resistance corner_capacitance
+  global build extraction_rules via_resistance
   set tech [ord::get_db_tech]
   set estimated {}
   foreach {layer ohms} $via_resistance {
@@ -58,12 +60,6 @@ proc extract_corners {name} {
   foreach {layer ohms} $estimated {
     [$tech findLayer $layer] setResistance $ohms
   }
-  foreach corner {slow fast} {
-    set scale [dict get $corner_capacitance $corner]
-    exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $build/$name.spef >$build/${name}_$corner.spef
-    if {[exec head -20 $build/${name}_$corner.spef | grep -c "^\\*C_UNIT $scale PF\$"] != 1} {
-      error "no capacitance unit scaled in $build/${name}_$corner.spef"
-    }
-    read_spef -corner $corner $build/${name}_$corner.spef
-  }
+  write_corner_spefs $build/$name.spef
+  read_corner_spefs $build/$name
 }
