@@ -14,7 +14,10 @@ name the run that made them. Run R16 (commit 165288c) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
 misses is listed at the end of this note. Its build passed the release bars
 and is release 1.1; release 1.0 was the build of run R15 (commit 691540b),
-whose layout R16 keeps up to the ECO.
+whose layout R16 keeps up to the ECO. Run R17 (commit 8c659f1) builds R16's
+layout byte for byte and takes the final parasitics, and so the views' SPEFs,
+from the extraction that sign-off runs; its clock figures below come from
+that extraction.
 
 Outline and pins
 ----------------
@@ -90,10 +93,12 @@ each corner. To line the block's registers up with its own, the top's tree
 reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
 less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
 against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
-skew schedule). In run R16 the mean latency at the slow corner, midway between
-early and late arrival, is 2.692 ns for ``clk_core``, 1.911 ns for ``rx_clk``
-and 0.782 ns for ``pclk``, and the latest sink is at 2.985 ns, so R16 meets
-the limit with 15 ps to spare but misses the aim (see the open items below).
+skew schedule). In run R17 the mean latency at the slow corner, midway between
+early and late arrival, is 2.668 ns for ``clk_core``, 1.895 ns for ``rx_clk``
+and 0.775 ns for ``pclk``, and the latest sink is at 2.958 ns, so the block
+meets the limit with 42 ps to spare but misses the aim (see the open items
+below). On the router's own extraction, which reads more capacitance, R16's
+table gave 2.692 ns and 2.985 ns.
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -237,9 +242,11 @@ view                                        use
 ``tds_core_scan_shift.sdc``                 scan-shift constraints as timed after the tree
 ==========================================  ===========================================================
 
-The typical SPEF is the nominal extraction with the kit's rules. The slow one
-scales resistance, ground and coupling capacitance by 1.12 and the fast one by
-0.88, the factors that the flow settings name for the final report too. The
+The typical SPEF is the nominal extraction with the kit's rules, by the same
+extraction that sign-off runs (OpenROAD's, from run R17 on). The slow one
+scales ground and coupling capacitance by 1.12 and the fast one by 0.88, by
+the SPEF's capacitance unit, and keeps the nominal resistance, as sign-off
+does; the flow's final report and the schedule table read the same files. The
 mode SDCs are written at the slow corner, so their reference pins are the
 mean-arrival registers of that corner.
 
@@ -278,13 +285,13 @@ These are inherited by the top. The block is signed off; the first item is
 the own target that run R16 misses, which stands in the project's pending
 list.
 
-* Idle power is 15.7% of full load on the routed netlist of R16, over the 15%
-  target, an estimate at the typical corner (Idle power estimate, and R16, in
-  the run records).
-* The latest clock sink is 2.985 ns at the slow corner, 15 ps inside the
-  3.0 ns limit (a read-capture flop of port 2 at its +0.25 ns offset), and
-  the mean of 2.69 ns is above the 2.3 ns aimed at. The top's tree must allow
-  for it.
+* Idle power is 15.7% of full load on the routed netlists of R16 and R17,
+  over the 15% target, an estimate at the typical corner (Idle power
+  estimate, R16 and R17, in the run records).
+* The latest clock sink is 2.958 ns at the slow corner in R17, 42 ps inside
+  the 3.0 ns limit (a read-capture flop of port 2 at its +0.25 ns offset),
+  and the mean of 2.67 ns is above the 2.3 ns aimed at. The top's tree must
+  allow for it.
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not timed.
 * The models leave out exceptions given with ``-to`` or ``-through``. The
@@ -294,7 +301,7 @@ list.
 * The models carry no derate. Models written with and without the SDC's
   derates were equal on R6's database at the slow corner, so the top's
   ``set_timing_derate`` must cover the block too.
-* On R6's database the typical SPEF of the views has 1291.0 pF of net
-  capacitance in all, 3.3% below the 1334.5 pF of the flow's own extraction,
-  which the flow's final report and the schedule table use. Sign-off extracts
-  afresh.
+* The views' SPEFs come from the extraction that sign-off runs: 1,330.4 pF of
+  net capacitance in all at the typical corner in R17. The ECO rounds inside
+  the flow still repair on the router's own extraction, which read 3.7% more
+  on the same layout (run record "R17"). Sign-off extracts afresh.

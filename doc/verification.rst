@@ -530,6 +530,13 @@ schedule check passes too: latest sink 2.985 ns, skew outside the groups
 1.58%. Idle power is again 15.7% of full load and fails its limit; it is the
 one own check that fails.
 
+Run R17 (commit 8c659f1) builds R16's layout byte for byte and reads it on
+the extraction that sign-off runs. One ``make signoff`` from a clean clone
+gave SIGNOFF PASS (30 checks, the same draw of mutants and the same
+survivors) and the same own checks: seven pass, the schedule check with the
+latest sink at 2.958 ns and the skew outside the groups at 0.479 ns
+(``rx_clk`` 0.281 ns), and idle power fails at 15.7%.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins

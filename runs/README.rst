@@ -6,9 +6,9 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15 and R16 rows give the figures of their whole sign-off runs,
-with hold over both modes, and runs/signoff.csv holds the recorded figures of
-the last whole run, R16. rA was built at 4 threads. rB carries the RTL of
+R11, R13, R14, R15, R16 and R17 rows give the figures of their whole sign-off
+runs, with hold over both modes, and runs/signoff.csv holds the recorded
+figures of R16, whose layout R17 repeats byte for byte. rA was built at 4 threads. rB carries the RTL of
 e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
 and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
 database through that ECO (run record "R16"). The rL row, built at 4 and 8 threads, gives the sign-off
@@ -46,4 +46,5 @@ rDx    8eda7f3  routed, ECO  −0.01    −0.01     +0.05     0         0      1
 rF     d3e2d6e  routed, ECO  +0.11    0.00      +0.05     0         0      1,851,927   r16_schedule_power
 rG     165288c  routed, ECO  +0.30    0.00      +0.05     0         0      1,860,814   r16_schedule_power
 R16    165288c  routed, ECO  +0.363   0.00      +0.044    0         0      1,860,814   r16_schedule_power
+R17    8c659f1  routed, ECO  +0.363   0.00      +0.044    0         0      1,860,814   r17_final_extraction
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

@@ -53,3 +53,11 @@ are the aligners' and stores' copies of the timer's pointer, tag history and
 latency. Gating those copies (commit e86dc3d) gave 14.6% and 14.8% in two
 runs, but was reverted because it moved the sign-off mutant draw below its
 bar (same record).
+
+R17 reads the same layout on the extraction that sign-off runs: 17.20 of
+109.55 mW, 15.7%. Its run record gives the third attempt: clock gates from
+synthesis on the 224 free-running registers that have an enable (0.785 mW of
+R15's idle power). Synthesis put in none, because those registers' clocks pass
+the scan clock multiplexers at the root, and at best they would have given
+about 14.9% to 15.2% (an estimate from R15's figures). The limit stays open in
+signoff/pending; only the timing copies (1.5 mW) are large enough to meet it.
