@@ -59,5 +59,8 @@ R17 reads the same layout on the extraction that sign-off runs: 17.20 of
 synthesis on the 224 free-running registers that have an enable (0.785 mW of
 R15's idle power). Synthesis put in none, because those registers' clocks pass
 the scan clock multiplexers at the root, and at best they would have given
-about 14.9% to 15.2% (an estimate from R15's figures). The limit stays open in
-signoff/pending; only the timing copies (1.5 mW) are large enough to meet it.
+about 14.9% to 15.2% (an estimate from R15's figures). A fourth attempt put
+clock gates at the heads of the tree's branches that lead to gates alone
+(runs rH1 and rH2): 14.7% and 15.1%, but each gate lengthened its branch, and
+the latest clock sink went to 3.263 and 3.106 ns against the 3.0 ns limit.
+The limit stays open in signoff/pending.

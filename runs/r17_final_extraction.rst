@@ -98,13 +98,63 @@ written into the RTL were not built, because each RTL change draws the sign-off
 mutants again (run record "R16") and this one would not have met the limit
 with a margin.
 
-So three attempts at idle power are recorded: the receivers' gates (commit
+The attempts at idle power recorded so far: the receivers' gates (commit
 82004cc, run record "Idle power estimate"), which met the limit at four lanes;
 the timing copies behind gates (commit e86dc3d, run record "R16"), which met
-it at five lanes but failed the mutant bar and were reverted; and synthesis
-clock gating, which put in no gate. The limit stays listed in signoff/pending
-with R17's figure. The timing copies (318 registers, 1.5 mW of idle power in
-R15) remain the only part large enough to bring the share under 15%.
+it at five lanes but failed the mutant bar and were reverted; synthesis
+clock gating, which put in no gate; and the gates at the branch heads below.
+The limit stays listed in signoff/pending with R17's figure.
+
+Idle power: clock gates at the branch heads (rH1, rH2)
+------------------------------------------------------
+
+The issue behind this work asks for gates at the branch points, so that less
+of the tree keeps running. In R15's idle window the free ``clk_core`` and
+``rx_clk`` buffers whose branches lead to clock gates alone, with no
+register, took 0.97 and 0.49 mW (114 buffers); those that also feed
+free-running registers took the other 6.2 mW. A step after the tree
+(``flow/gate_hoist.tcl``, commits 0cf49e8 and 3a799df) put a clock gate at
+the head of each such branch, opened by the OR of the gates' enables behind
+it and by ``scan_en``. Every register keeps its own gate and enable, so it is
+clocked in the same cycles as before. The stores' branches were left to the
+skew schedule. Both runs are whole flows at 8 threads, with the own power and
+schedule checks:
+
+====================================  ============  ============  ============
+figure                                R17           rH1           rH2
+====================================  ============  ============  ============
+gates put in (over gates)             none          46 (125)      62 (123)
+idle, mW                              17.20         16.00         16.80
+full load, mW                         109.55        108.55        111.55
+idle against full load                15.7%         14.7%         15.1%
+``clk_core`` mean latency, ns         2.668         2.947         2.746
+latest sink, ns (limit 3.0)           2.958         3.263         3.106
+skew ``clk_core``, ns                 0.479         0.482         0.562
+skew ``rx_clk``, ns (limit 0.6)       0.281         0.318         0.681
+hold cells (limit 2%)                 1.58%         2.01%         2.02%
+setup, slow, ns (flow)                +0.373        +0.163        +0.245
+hold, functional, ns (flow)           +0.044        +0.040        +0.035
+====================================  ============  ============  ============
+
+rH1 put each gate in front of the highest buffer of its branch, before the
+router evens out the tree. The gates met idle power, but each lengthened its
+branch by its own delay, the tree was evened out behind them, and the whole
+``clk_core`` tree came out 0.28 ns later: the latest sink (a read-capture flop
+of port 5) at 3.263 ns, and more hold cells. rH2 put a gate in place of each
+buffer that drives gates alone, after the tree is evened out, so that no
+other branch waits for them; it saved less (15.1%) and still made those
+branches late (the latest sink an aligner line register at 3.106 ns, and
+``rx_clk`` skew 0.681 ns over its 0.6 ns limit). A gate adds no latency only
+where its branch is early: at the tree stage, on estimated wires, the latest
+register behind each such branch sits 0.16 ns before to 0.21 ns after its
+clock's mean, while the gate takes some 0.25 ns, so none qualified once that
+was asked (``hoist_lead``). Commit d239368 takes the step out again, and the
+flow is R17's.
+
+This is a fourth attempt at idle power: gates at the branch points can meet
+the limit without a change of the RTL, but only with a tree whose mean
+latency is lower by about 0.3 ns than R17's, which is the tree aim (2.3 ns)
+that three earlier attempts missed.
 
 One ``make signoff``
 --------------------
