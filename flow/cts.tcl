@@ -17,9 +17,6 @@ clock_tree_synthesis -sink_clustering_size $cts_fanout \
   -buf_list $cts_buffers {*}$::env(CTS_TOOL_ARGS)
 set_max_fanout 8 [current_design]
 hold_in_channels
-if {$gate_hoist eq "branch"} {
-  source flow/gate_hoist.tcl
-}
 estimate_parasitics -placement
 
 # TREE HOOK
@@ -27,10 +24,6 @@ estimate_parasitics -placement
 if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   source $::env(CTS_TREE_HOOK)
   hold_in_channels
-  estimate_parasitics -placement
-}
-if {$gate_hoist in {leaf raised}} {
-  source flow/gate_hoist.tcl
   estimate_parasitics -placement
 }
 source flow/skew_build.tcl

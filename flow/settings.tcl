@@ -50,8 +50,6 @@ set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sy
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set gate_hoist raised               ;# clock gates at the heads of branches to gates alone: off, branch, leaf or raised
-set hoist_lead -10.0                ;# ns ahead of its clock's mean that such a branch's latest register must be
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
 set schedule_corner slow
