@@ -11,8 +11,9 @@ runs, with hold over both modes, and runs/signoff.csv holds the recorded
 figures of R16, whose layout R17 repeats byte for byte. rA was built at 4 threads. rB carries the RTL of
 e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
 and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
-database through that ECO (run record "R16"). rH1 and rH2 put clock gates at
-the heads of the tree's branches to gates alone (run record "R17"). The rL row, built at 4 and 8 threads, gives the sign-off
+database through that ECO (run record "R16"). rH1, rH2 and rH3 put clock gates at
+the heads of the tree's branches to gates alone (run record "R17"); rH3 was
+stopped after the tree stage, and its row gives that stage's report. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
 check alone, with hold over both modes, on the five-lane design. The other routed rows give
 the flow's own report after extraction, functional mode only.
@@ -50,4 +51,5 @@ R16    165288c  routed, ECO  +0.363   0.00      +0.044    0         0      1,860
 R17    8c659f1  routed, ECO  +0.363   0.00      +0.044    0         0      1,860,814   r17_final_extraction
 rH1    0cf49e8  routed, ECO  +0.16    0.00      +0.04     0         0      1,848,453   r17_final_extraction
 rH2    3a799df  routed, ECO  +0.25    0.00      +0.04     0         0      1,890,300   r17_final_extraction
+rH3    795e51a  tree         −0.72    −1.57     −0.02     n/a       n/a    1,824,474   r17_final_extraction
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

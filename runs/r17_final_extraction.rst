@@ -151,6 +151,18 @@ clock's mean, while the gate takes some 0.25 ns, so none qualified once that
 was asked (``hoist_lead``). Commit d239368 takes the step out again, and the
 flow is R17's.
 
+rH3 (commit 795e51a) tried to give the branches their time back: each gate
+went in front of its branch head after the tree was evened out, as in rH1,
+and then moved up to an earlier net of the tree by the delay that it had
+added, as the schedule moves the SRAM and capture gates. All 46 moved, but
+at the tree stage the mean ``clk_core`` arrival rose from 3.095 to 4.767 ns
+on estimated wires: a moved gate stays beside its branch, so each hung a
+wire of several hundred micrometres on a trunk net (``hoist_0_gate``, for
+example, 640 µm from the driver of the net it joined, which then had nine
+pins). The run was stopped there and commit 6426eb5 takes it out. Moving the
+gates to the trunk as well would put the long wire behind the gate, but the
+slow gate would then drive it; that was not tried.
+
 This is a fourth attempt at idle power: gates at the branch points can meet
 the limit without a change of the RTL, but only with a tree whose mean
 latency is lower by about 0.3 ns than R17's, which is the tree aim (2.3 ns)
