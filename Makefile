@@ -26,6 +26,9 @@ REPORT_DIR = $(BUILD)/reports
 export TOP BUILD THREADS RTL_FILES PLATFORM_DIR SRAM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB
 export MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS SDC_HELPER_DIR SYNTH_SDC STAGES_DIR REPORT_DIR
 
+# Extraction as sign-off runs it, by OpenROAD, for the ECO rounds and the final stage
+export SIGNOFF_EXTRACT = openroad -threads $(THREADS) -no_init -no_splash -exit flow/signoff_extract.tcl
+
 include tools/tools.mk
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 include $(wildcard mk/*.mk)
@@ -85,7 +88,7 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 # CLOCK TREE, SKEW SCHEDULE AND REPAIR
 cts: $(BUILD)/4_cts.odb
 
-LAYOUT_SCRIPTS := flow/corners.tcl flow/spef_corners.tcl flow/settings.tcl flow/channels.tcl flow/report_stage.tcl tools/tools.mk
+LAYOUT_SCRIPTS := flow/corners.tcl flow/spef_corners.tcl flow/signoff_extract.tcl flow/settings.tcl flow/channels.tcl flow/report_stage.tcl tools/tools.mk
 CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/skew_build.tcl flow/branch_delay.tcl flow/scan_balance.tcl constraints/scan_shift.sdc $(CTS_TREE_HOOK)
 
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS) FORCE
@@ -135,8 +138,7 @@ $(BUILD)/5_eco_hold.odb: $(BUILD)/eco_hold.sum
 # The DEF is written before extraction, and the GDS is merged from it with the kit's cell and SRAM views.
 final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 
-FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) flow/final.tcl flow/final_extract.tcl \
-	flow/final_report.tcl constraints/scan_shift.sdc
+FINAL_SCRIPTS := $(LAYOUT_SCRIPTS) flow/final.tcl flow/final_report.tcl constraints/scan_shift.sdc
 
 $(BUILD)/final.sum: $(BUILD)/5_eco_hold.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/5_eco_hold.odb $(SYNTH_SDC) $(FINAL_SCRIPTS))
@@ -145,8 +147,8 @@ $(BUILD)/final.sum: $(BUILD)/5_eco_hold.odb $(SYNTH_SDC) $(FINAL_SCRIPTS) FORCE
 # more capacitance on R16's layout), then the reports on it.
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef &: $(BUILD)/final.sum
 	$(PNR_RUN) -log $(BUILD)/logs/6_final.log flow/final.tcl >/dev/null
-	DEF=$(BUILD)/6_final.def SPEF=$(BUILD)/6_final.spef openroad -threads $(THREADS) -no_init -no_splash -exit \
-		flow/final_extract.tcl >$(BUILD)/logs/6_final_extract.log 2>&1 || { tail -20 $(BUILD)/logs/6_final_extract.log; exit 1; }
+	DEF=$(BUILD)/6_final.def SPEF=$(BUILD)/6_final.spef $(SIGNOFF_EXTRACT) \
+		>$(BUILD)/logs/6_final_extract.log 2>&1 || { tail -20 $(BUILD)/logs/6_final_extract.log; exit 1; }
 	$(PNR_RUN) -log $(BUILD)/logs/6_final_report.log flow/final_report.tcl >/dev/null
 
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds

@@ -3,8 +3,6 @@ source flow/channels.tcl
 set stage_start [clock seconds]
 
 read_db $build/5_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SYNTH_SDC)
 set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -12,7 +10,11 @@ set reports $build/reports
 source flow/eco_route.tcl
 
 # EXTRACTED TIMING
-extract_corners 5_eco_before
+# Extracted as sign-off extracts. The SDC is read after the parasitics, so that each port budget
+# counts from the mean clock arrival on the routed wires.
+extract_signoff 5_eco_before
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
 set stage 5_eco_before
 source flow/report_stage.tcl
 

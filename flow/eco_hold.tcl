@@ -12,8 +12,9 @@ set ::clock_tree_built 1
 
 # SECOND ROUND OF THE ECO
 # The first round repaired hold and limits with its new cells on estimated wires, and then routed
-# them. This round reads the new routes and mends what they left, in the same order of causes.
-extract_corners 5_eco_hold_before
+# them. This round reads the new routes, extracted as sign-off extracts, and mends what they left, in
+# the same order of causes.
+extract_signoff 5_eco_hold_before
 read_sdc $::env(SYNTH_SDC)
 set stage 5_eco_hold_before
 source flow/report_stage.tcl

@@ -11,7 +11,7 @@ global_connect
 check_placement
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches. The
-# extraction and the final reports follow in steps of their own (flow/final_extract.tcl and
+# extraction and the final reports follow in steps of their own (flow/signoff_extract.tcl and
 # flow/final_report.tcl).
 write_db $build/6_final.odb
 write_def $build/6_final.def

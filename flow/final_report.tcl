@@ -5,7 +5,7 @@ read_db $build/6_final.odb
 set block [ord::get_db_block]
 
 # PARASITICS
-# The final SPEF of each corner, from the extraction that sign-off runs (flow/final_extract.tcl). The
+# The final SPEF of each corner, from the extraction that sign-off runs (flow/signoff_extract.tcl). The
 # SDC is read after it, so that each port budget counts from the mean clock arrival on the final
 # wires, as in sign-off; read before, the budget of R16's request ports counted from a sink 73 ps later.
 read_corner_spefs $build/6_final

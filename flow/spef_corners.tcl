@@ -18,3 +18,20 @@ proc read_corner_spefs {stem} {
     read_spef -corner $corner ${stem}_$corner.spef
   }
 }
+
+# Extraction as sign-off runs it (flow/signoff_extract.tcl, command in SIGNOFF_EXTRACT), on a DEF of
+# the database as it stands, read back for each corner
+proc extract_signoff {name} {
+  global build
+  write_def $build/$name.def
+  set ::env(DEF) $build/$name.def
+  set ::env(SPEF) $build/$name.spef
+  file delete -force $build/$name.spef
+  if {[catch {exec {*}$::env(SIGNOFF_EXTRACT) >& $build/logs/${name}_extract.log}]} {
+    error "extraction of $name failed, see $build/logs/${name}_extract.log"
+  }
+  if {![file exists $build/$name.spef]} {
+    error "extraction of $name wrote no SPEF, see $build/logs/${name}_extract.log"
+  }
+  read_corner_spefs $build/$name
+}
