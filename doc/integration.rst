@@ -10,19 +10,19 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R16 (commit 165288c) is the closing run: it
+name the run that made them. Run R18 (commit a4f1057) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
 misses is listed at the end of this note. Its build passed the release bars
-and is release 1.1; release 1.0 was the build of run R15 (commit 691540b),
-whose layout R16 keeps up to the ECO. Run R17 (commit 8c659f1) builds R16's
-layout byte for byte and takes the final parasitics, and so the views' SPEFs,
-from the extraction that sign-off runs; its clock figures below come from
-that extraction.
+and is release 1.2. Release 1.1 was
+the build of run R16 (commit 165288c) and release 1.0 that of run R15
+(commit 691540b). R18 keeps R16's layout up to routing; from run R17 on, the
+final parasitics, and so the views' SPEFs, come from the extraction that
+sign-off runs, and from R18 on the ECO repairs on it too.
 
 Outline and pins
 ----------------
 
-In run R16 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
+In run R18 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
 edge. Signal routing uses Metal1 to Metal5 and the power grid TopMetal1 and
 TopMetal2.
 
@@ -41,7 +41,7 @@ north  Metal4  APB, then the test ports, ending near the north-east corner
 
 The position of every pin is in the table "Pin positions as built", which
 ``make pin-table`` generates from the final DEF. The committed table is that
-of run R16. The LEF abstract carries the antenna gate and diffusion areas of
+of run R16; generated again from R18's DEF it is unchanged. The LEF abstract carries the antenna gate and diffusion areas of
 each pin.
 
 Supply and power grid
@@ -65,7 +65,7 @@ must not route other TopMetal2 over it.
 
 Static IR drop is held to 2% of the supply inside the block, with each supply
 fed over its TopMetal2 pins. The rest of the chip's drop budget belongs to the
-top. R16's sign-off run met the 2% limit at 124.60 mW, the full-load power of
+top. R18's sign-off run met the 2% limit at 124.69 mW, the full-load power of
 the workload at the typical corner. The drop figure itself is not recorded.
 
 Clocks and the skew schedule
@@ -93,10 +93,10 @@ each corner. To line the block's registers up with its own, the top's tree
 reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
 less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
 against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
-skew schedule). In run R17 the mean latency at the slow corner, midway between
-early and late arrival, is 2.668 ns for ``clk_core``, 1.895 ns for ``rx_clk``
-and 0.775 ns for ``pclk``, and the latest sink is at 2.958 ns, so the block
-meets the limit with 42 ps to spare but misses the aim (see the open items
+skew schedule). In run R18 the mean latency at the slow corner, midway between
+early and late arrival, is 2.668 ns for ``clk_core``, 1.908 ns for ``rx_clk``
+and 0.774 ns for ``pclk``, and the latest sink is at 2.956 ns, so the block
+meets the limit with 44 ps to spare but misses the aim (see the open items
 below). On the router's own extraction, which reads more capacitance, R16's
 table gave 2.692 ns and 2.985 ns.
 
@@ -212,7 +212,7 @@ place; an order by clock arrival was tried and taken out again (run S1). Hold
 in shift is met at every corner by the ECO's scan-shift repair. The number of
 latches and the chain lengths are read from the scan chain report of the run
 that is handed off, the same report from which ``make scan-sim`` checks the
-length of every chain. In runs R15 and R16 the chains held 875 or 876 flops.
+length of every chain. In runs R15 to R18 the chains held 875 or 876 flops.
 
 The SRAMs have no test access from the ports. Their BIST inputs are tied off
 (``A_BIST_*`` and ``B_BIST_*`` at 0), both ``A_DLY`` and ``B_DLY`` are tied to 1
@@ -282,14 +282,14 @@ Open items and estimates
 ------------------------
 
 These are inherited by the top. The block is signed off; the first item is
-the own target that run R16 misses, which stands in the project's pending
+the own target that run R18 misses, which stands in the project's pending
 list.
 
-* Idle power is 15.7% of full load on the routed netlists of R16 and R17,
-  over the 15% target, an estimate at the typical corner (Idle power
-  estimate, R16 and R17, in the run records).
-* The latest clock sink is 2.958 ns at the slow corner in R17, 42 ps inside
-  the 3.0 ns limit (a read-capture flop of port 2 at its +0.25 ns offset),
+* Idle power is 15.8% of full load on the routed netlist of R18 (15.7% in
+  R16 and R17), over the 15% target, an estimate at the typical corner (Idle
+  power estimate, R16, R17 and R18, in the run records).
+* The latest clock sink is 2.956 ns at the slow corner in R18, 44 ps inside
+  the 3.0 ns limit (a read-capture flop of port 4 at its +0.25 ns offset),
   and the mean of 2.67 ns is above the 2.3 ns aimed at. The top's tree must
   allow for it.
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
@@ -301,7 +301,7 @@ list.
 * The models carry no derate. Models written with and without the SDC's
   derates were equal on R6's database at the slow corner, so the top's
   ``set_timing_derate`` must cover the block too.
-* The views' SPEFs come from the extraction that sign-off runs: 1,330.4 pF of
-  net capacitance in all at the typical corner in R17. The ECO rounds inside
-  the flow still repair on the router's own extraction, which read 3.7% more
-  on the same layout (run record "R17"). Sign-off extracts afresh.
+* The views' SPEFs come from the extraction that sign-off runs, on which the
+  ECO rounds also repair from R18 on (run records "R17" and "R18"). The
+  router's own extraction read 3.7% more net capacitance on R16's layout.
+  Sign-off extracts afresh.

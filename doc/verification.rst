@@ -537,6 +537,12 @@ survivors) and the same own checks: seven pass, the schedule check with the
 latest sink at 2.958 ns and the skew outside the groups at 0.479 ns
 (``rx_clk`` 0.281 ns), and idle power fails at 15.7%.
 
+The closing run R18 (commit a4f1057), whose ECO repairs on that extraction
+too, gave SIGNOFF PASS (29 checks, the same draw of mutants and the same
+survivors) and the same own checks: seven pass, the schedule check with the
+latest sink at 2.956 ns, the skew outside the groups at 0.480 ns (``rx_clk``
+0.282 ns) and hold cells at 1.63%, and idle power fails at 15.8%.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins

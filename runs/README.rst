@@ -6,9 +6,10 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16 and R17 rows give the figures of their whole sign-off
-runs, with hold over both modes, and runs/signoff.csv holds the recorded
-figures of R16, whose layout R17 repeats byte for byte. rA was built at 4 threads. rB carries the RTL of
+R11, R13, R14, R15, R16, R17 and R18 rows give the figures of their whole
+sign-off runs, with hold over both modes, and runs/signoff.csv holds the
+recorded figures of the closing run R18. R17 repeats R16's layout byte for
+byte. rA was built at 4 threads. rB carries the RTL of
 e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
 and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
 database through that ECO (run record "R16"). rH1, rH2 and rH3 put clock gates at
@@ -52,4 +53,5 @@ R17    8c659f1  routed, ECO  +0.363   0.00      +0.044    0         0      1,860
 rH1    0cf49e8  routed, ECO  +0.16    0.00      +0.04     0         0      1,848,453   r17_final_extraction
 rH2    3a799df  routed, ECO  +0.25    0.00      +0.04     0         0      1,890,300   r17_final_extraction
 rH3    795e51a  tree         −0.72    −1.57     −0.02     n/a       n/a    1,824,474   r17_final_extraction
+R18    a4f1057  routed, ECO  +0.048   0.00      +0.050    0         0      1,861,462   r18_eco_parasitics
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

@@ -64,3 +64,6 @@ clock gates at the heads of the tree's branches that lead to gates alone
 (runs rH1 and rH2): 14.7% and 15.1%, but each gate lengthened its branch, and
 the latest clock sink went to 3.263 and 3.106 ns against the 3.0 ns limit.
 The limit stays open in signoff/pending.
+
+R18, whose ECO repairs on the extraction that sign-off runs, gives 17.30 of
+109.55 mW, 15.8% (run record "R18").
