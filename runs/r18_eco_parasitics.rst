@@ -90,3 +90,18 @@ The schedule table, the clock picture and the layout picture in ``doc/`` come
 from R18's build (``make schedule``, ``make clock-picture`` and ``make image``
 after the record was committed); the pin table generated from R18's DEF is
 unchanged from R16's.
+
+One ``make signoff`` and CI
+---------------------------
+
+``make signoff`` at 8 threads, from a clean clone of commit 1509a03 (R18's
+code with its record and documents), took 1,874 s. It rebuilt R18's final
+DEF byte for byte, and the sign-off command gave::
+
+    SIGNOFF PASS tds_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check at 24 of 24. Seven of the eight own checks passed;
+idle power failed at 15.8%, so the command ended with a non-zero status.
+
+``.ci/run`` from a clean clone of commit 1509a03 with an empty environment,
+beside that run, passed all ten steps in 1,466 s.
