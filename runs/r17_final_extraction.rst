@@ -108,8 +108,8 @@ The limit stays listed in signoff/pending with R17's figure.
 Idle power: clock gates at the branch heads (rH1, rH2)
 ------------------------------------------------------
 
-The issue behind this work asks for gates at the branch points, so that less
-of the tree keeps running. In R15's idle window the free ``clk_core`` and
+Gates at the branch points of the tree would shorten what keeps running
+while the units sleep. In R15's idle window the free ``clk_core`` and
 ``rx_clk`` buffers whose branches lead to clock gates alone, with no
 register, took 0.97 and 0.49 mW (114 buffers); those that also feed
 free-running registers took the other 6.2 mW. A step after the tree
