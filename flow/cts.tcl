@@ -19,6 +19,9 @@ set_max_fanout 8 [current_design]
 hold_in_channels
 estimate_parasitics -placement
 
+# BUFFER SIZES
+source flow/tree_sizing.tcl
+
 # TREE HOOK
 # The tools may even out the stock tree before the schedule is built on it.
 if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {

@@ -56,7 +56,8 @@ estimate_parasitics -placement
 
 # GATES UP THE TREE
 # A gate joins the latest net of its branch that is early enough by the given shift and has a free
-# load, and its own subtree moves with it.
+# load, and its own subtree moves with it. It never joins the clock multiplexer's output, whose cell
+# is too weak to drive a far gate.
 proc raise_gate {gate shift} {
   set clock_pin [$gate findITerm CLK]
   set net [$clock_pin getNet]
@@ -69,7 +70,7 @@ proc raise_gate {gate shift} {
     }
     set net [[lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
     set up_driver [driver_of $net]
-    if {$up_driver eq "NULL"} {
+    if {$up_driver eq "NULL" || ![string match sg13g2_buf_* [[[$up_driver getInst] getMaster] getName]]} {
       break
     }
     set up_arrival [arrival [get_pins [$up_driver getName]]]
