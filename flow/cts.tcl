@@ -19,11 +19,6 @@ set_max_fanout 8 [current_design]
 hold_in_channels
 estimate_parasitics -placement
 
-# DESIGNED TREE
-if {$tree_build eq "designed"} {
-  source flow/clock_tree_build.tcl
-}
-
 # BUFFER SIZES
 source flow/tree_sizing.tcl
 
