@@ -157,3 +157,72 @@ proc even_branch {gate pins masters} {
   utl::info FLW 122 [format "%s: spread of its sinks %.3f to %.3f ns" [get_full_name $gate] $start $spread]
   return $spread
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sink_count {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+# GATES UP THE TREE
+# A gate joins the latest net of its branch that is early enough by the given shift and has a free
+# load, and its own subtree moves with it. With a tap, the gate takes its clock through a buffer of its
+# own beside that net's driver, so that the wire to the gate hangs on the tap and the branches under
+# that net keep their delay; the gain asked of the net then includes the tap's delay.
+set tap_count 0
+proc raise_gate {gate shift {tap 0}} {
+  global schedule_tap schedule_tap_delay block
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set gate_arrival [arrival [get_pins [$clock_pin getName]]]
+  set need [expr {$tap ? $shift + $schedule_tap_delay : $shift}]
+  set chosen NULL
+  set chosen_driver NULL
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set up_driver [driver_of $net]
+    if {$up_driver eq "NULL" || ![string match sg13g2_buf_* [[[$up_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set up_arrival [arrival [get_pins [$up_driver getName]]]
+    if {[sink_count $net] < 8} {
+      set chosen $net
+      set chosen_driver $up_driver
+      if {$gate_arrival - $up_arrival >= $need} {
+        break
+      }
+    }
+  }
+  if {$chosen eq "NULL"} {
+    utl::warn FLW 71 "no earlier net with a free load for [$gate getName]"
+    return
+  }
+  $clock_pin disconnect
+  if {$tap} {
+    incr ::tap_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $schedule_tap] gate_tap_$::tap_count]
+    set tap_net [odb::dbNet_create $block gate_tap_clock_$::tap_count]
+    $tap_net setSigType CLOCK
+    lassign [[$chosen_driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm X] connect $tap_net
+    $clock_pin connect $tap_net
+  } else {
+    $clock_pin connect $chosen
+  }
+  utl::info FLW 72 [format "%s moved to %s%s, %.3f ns to gain" [$gate getName] [expr {$tap ? "a tap on " : ""}] \
+    [$chosen getName] $shift]
+}
