@@ -29,11 +29,6 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   hold_in_channels
   estimate_parasitics -placement
 }
-if {$gate_hoist eq "raised"} {
-  source flow/branch_delay.tcl
-  source flow/gate_hoist.tcl
-  estimate_parasitics -placement
-}
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl

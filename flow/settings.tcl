@@ -51,8 +51,6 @@ set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sy
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_size_steps {0.06 sg13g2_buf_16 0.02 sg13g2_buf_8}  ;# pF of load from which a clock buffer takes a size
-set gate_hoist raised               ;# clock gates at the heads of branches to gates alone: off or raised
-set hoist_lead -10.0                ;# ns ahead of its clock's mean that such a branch's latest register must be
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
 set schedule_corner slow
@@ -68,8 +66,6 @@ set schedule_raise_margin 0.10      ;# a raised gate lands this far under its of
 set schedule_aim {SRAM_CLK -0.10 WIN_CAPTURE 0.0}
 set early_window 0.25               ;# ns before the mean on estimated wires, about 0.22 ns extracted
 set schedule_driver sg13g2_buf_4
-set schedule_tap sg13g2_buf_8        ;# own buffer of a moved branch gate, beside the net that it taps
-set schedule_tap_delay 0.15          ;# ns that the tap adds, counted into the gain asked of a net
 set sram_clock_driver sg13g2_buf_8
 set schedule_delays {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set hold_margin 0.10                ;# SRAM data inputs need it at the fast corner

@@ -13,6 +13,19 @@ proc group_pins {patterns} {
   return $pins
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sink_count {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
 # Unscheduled clk_core registers
 set scheduled {}
 foreach {group offset patterns} $skew_groups {
@@ -40,6 +53,42 @@ foreach gate [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+
+# GATES UP THE TREE
+# A gate joins the latest net of its branch that is early enough by the given shift and has a free
+# load, and its own subtree moves with it. It never joins the clock multiplexer's output, whose cell
+# is too weak to drive a far gate.
+proc raise_gate {gate shift} {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  set gate_arrival [arrival [get_pins [$clock_pin getName]]]
+  set chosen NULL
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[lindex [lmap iterm [[$driver getInst] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    set up_driver [driver_of $net]
+    if {$up_driver eq "NULL" || ![string match sg13g2_buf_* [[[$up_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set up_arrival [arrival [get_pins [$up_driver getName]]]
+    if {[sink_count $net] < 8} {
+      set chosen $net
+      if {$gate_arrival - $up_arrival >= $shift} {
+        break
+      }
+    }
+  }
+  if {$chosen eq "NULL"} {
+    utl::warn FLW 71 "no earlier net with a free load for [$gate getName]"
+    return
+  }
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  utl::info FLW 72 [format "%s moved to %s, %.3f ns to gain" [$gate getName] [$chosen getName] $shift]
+}
 
 # Clock pins that a gate reaches through the buffers and delay cells of its own subtree
 proc gate_sinks {gate} {
