@@ -1,11 +1,20 @@
 # LATE BRANCHES SIZED AGAIN
 # After the tree is evened out, a clock buffer whose every register lies later than the mean of its
 # clock by tree_late_margin takes the size that its load asks for again, so that the late end of the
-# tree comes in without making its early end earlier.
+# tree comes in without making its early end earlier. Branches that hold a scheduled group's sink keep
+# their sizes, since their offsets are built on purpose.
 estimate_parasitics -placement
 set block [ord::get_db_block]
+set late_scheduled {}
+foreach {group offset patterns} $skew_groups {
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet -hierarchical $pattern] {
+      dict set late_scheduled [get_full_name $pin] 1
+    }
+  }
+}
 proc late_min_below {inst} {
-  global late_memo
+  global late_memo late_scheduled
   set name [$inst getName]
   if {[dict exists $late_memo $name]} {
     return [dict get $late_memo $name]
@@ -23,6 +32,8 @@ proc late_min_below {inst} {
       set master [[$cell getMaster] getName]
       if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [string match *lgcp* $master]} {
         set least [expr {min($least, [late_min_below $cell])}]
+      } elseif {[dict exists $late_scheduled [get_full_name [get_pins [$load getName]]]]} {
+        set least -1e9
       } else {
         set least [expr {min($least, [get_property [get_pins [$load getName]] arrival_max_rise])}]
       }
@@ -36,7 +47,7 @@ foreach clock {clk_core rx_clk} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    if {[get_property [get_cells -of_objects $pin] is_macro] || [dict exists $late_scheduled [get_full_name $pin]]} {
       continue
     }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
