@@ -29,7 +29,6 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   hold_in_channels
   estimate_parasitics -placement
 }
-source flow/tree_late_sizing.tcl
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl
