@@ -543,6 +543,13 @@ survivors) and the same own checks: seven pass, the schedule check with the
 latest sink at 2.956 ns, the skew outside the groups at 0.480 ns (``rx_clk``
 0.282 ns) and hold cells at 1.63%, and idle power fails at 15.8%.
 
+The closing run R19 (commit e5afdcf), whose flow sizes the clock buffers by
+their load before the tree is evened out, gave SIGNOFF PASS (29 checks, the
+same draw of mutants and the same survivors) and the same own checks: seven
+pass, the schedule check with the latest sink at 2.824 ns, the skew outside
+the groups at 0.452 ns (``rx_clk`` 0.275 ns) and hold cells at 1.51%, and
+idle power fails at 15.7%.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins

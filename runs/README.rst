@@ -6,15 +6,21 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16, R17 and R18 rows give the figures of their whole
+R11, R13, R14, R15, R16, R17, R18 and R19 rows give the figures of their whole
 sign-off runs, with hold over both modes, and runs/signoff.csv holds the
-recorded figures of the closing run R18. R17 repeats R16's layout byte for
+recorded figures of the closing run R19. R17 repeats R16's layout byte for
 byte. rA was built at 4 threads. rB carries the RTL of
 e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
 and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
 database through that ECO (run record "R16"). rH1, rH2 and rH3 put clock gates at
 the heads of the tree's branches to gates alone (run record "R17"); rH3 was
-stopped after the tree stage, and its row gives that stage's report. The rL row, built at 4 and 8 threads, gives the sign-off
+stopped after the tree stage, and its row gives that stage's report. The rT runs try the clock
+tree on R18's placement (run record "R19"): rT1 runs commit 63708b0 without the
+evening of the tree (``CTS_TREE_HOOK`` empty), rT2 with ``-tree_buf
+sg13g2_buf_16`` added to the tree builder's options, rT5 and rT6 commit 0f1b1fc
+with the buffer sizes taken from lower loads or taken again after the evening.
+rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
+designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
 check alone, with hold over both modes, on the five-lane design. The other routed rows give
 the flow's own report after extraction, functional mode only.
@@ -54,4 +60,14 @@ rH1    0cf49e8  routed, ECO  +0.16    0.00      +0.04     0         0      1,848
 rH2    3a799df  routed, ECO  +0.25    0.00      +0.04     0         0      1,890,300   r17_final_extraction
 rH3    795e51a  tree         −0.72    −1.57     −0.02     n/a       n/a    1,824,474   r17_final_extraction
 R18    a4f1057  routed, ECO  +0.048   0.00      +0.050    0         0      1,861,462   r18_eco_parasitics
+rT1    63708b0  routed, ECO  +0.12    0.00      +0.04     0         0      1,888,567   r19_tree_sizing
+rT2    63708b0  routed, ECO  +0.26    0.00      +0.05     0         0      1,878,321   r19_tree_sizing
+rT3    0f1b1fc  routed, ECO  +0.29    0.00      +0.04     0         0      1,870,338   r19_tree_sizing
+rT4    435dd39  routed, ECO  +0.13    0.00      +0.04     0         0      1,889,774   r19_tree_sizing
+rT5    0f1b1fc  routed, ECO  +0.13    0.00      +0.05     0         0      1,880,702   r19_tree_sizing
+rT6    0f1b1fc  routed, ECO  +0.24    0.00      +0.05     0         0      1,895,063   r19_tree_sizing
+rT7    fd68e87  routed, ECO  +0.10    0.00      +0.05     0         0      1,900,675   r19_tree_sizing
+rT8    acbab41  routed, ECO  +0.07    0.00      +0.05     0         0      1,890,449   r19_tree_sizing
+R19    e5afdcf  routed, ECO  +0.293   0.00      +0.043    0         0      1,870,338   r19_tree_sizing
+B3     70a6b55  tree         +0.02    0.00      −0.21     n/a       n/a    1,912,526   r19_tree_sizing
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
