@@ -167,3 +167,16 @@ spacing, scan shift through all 16 chains, four-state outputs and views (23
 of 23) pass. Idle power is 15.7% of full load (17.50 of 111.55 mW, typical
 corner, an estimate), with 94.1% of the flops gated, and stays in
 signoff/pending.
+
+Release 1.3
+-----------
+
+``signoff run signoff/tds_core.toml --release`` on R19's build, from a clean
+clone of commit 24ccb6a (R19's code with its record in runs/signoff.csv),
+took 1,346 s, with a CI dry run beside it, and gave::
+
+    SIGNOFF PASS tds_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check compared the run's figures with R19's record and passed
+24 of 24. The CI dry run (``env -i PATH=$PATH CI=true bash .ci/run`` from a
+clean clone of commit 3419955, R19's code) passed all ten steps in 1,879 s.
