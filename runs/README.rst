@@ -18,7 +18,9 @@ stopped after the tree stage, and its row gives that stage's report. The rT runs
 tree on R18's placement (run record "R19"): rT1 runs commit 63708b0 without the
 evening of the tree (``CTS_TREE_HOOK`` empty), rT2 with ``-tree_buf
 sg13g2_buf_16`` added to the tree builder's options, rT5 and rT6 commit 0f1b1fc
-with the buffer sizes taken from lower loads or taken again after the evening.
+with the buffer sizes taken from lower loads or taken again after the evening,
+and rT9 commit 5ee3bc9 with ``-apply_ndr full`` added to the tree builder's
+options.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -69,5 +71,6 @@ rT6    0f1b1fc  routed, ECO  +0.24    0.00      +0.05     0         0      1,895
 rT7    fd68e87  routed, ECO  +0.10    0.00      +0.05     0         0      1,900,675   r19_tree_sizing
 rT8    acbab41  routed, ECO  +0.07    0.00      +0.05     0         0      1,890,449   r19_tree_sizing
 R19    e5afdcf  routed, ECO  +0.293   0.00      +0.043    0         0      1,870,338   r19_tree_sizing
+rT9    5ee3bc9  routed, ECO  +0.23    0.00      +0.03     0         0      1,840,567   r19_tree_sizing
 B3     70a6b55  tree         +0.02    0.00      −0.21     n/a       n/a    1,912,526   r19_tree_sizing
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

@@ -44,6 +44,7 @@ rT5    rT3, sizes from 0.04 and 0.015 pF                      2.619   0.556   0.
 rT6    rT3, sizes taken again after the evening               2.453   0.593   0.506   2.844   1.47%   +0.24
 rT7    rT3, late branches sized again (fd68e87)               2.431   0.576   0.261   2.803   1.48%   +0.10
 rT8    rT7, scheduled branches left alone (acbab41)           2.470   0.665   0.301   2.929   1.58%   +0.07
+rT9    R19, wide spacing on all clock nets above the leaves   2.552   0.567   0.285   2.915   1.64%   +0.23
 =====  =====================================================  ======  ======  ======  ======  ======  ======
 
 "Mean" and "skew" are the unscheduled ``clk_core`` registers' mean latency
@@ -77,6 +78,11 @@ register of port 4) stayed at 2.803 ns, so the skew rose, and the capture
 branches, late on purpose, were sized too, which put one capture flop 101 ps
 before its offset. rT8 (commit acbab41) left the scheduled branches alone
 and came out with a skew of 0.665 ns. Commit 3419955 takes that step out.
+rT9 (commit 5ee3bc9, R19's flow, with ``-apply_ndr full`` added to the tree
+builder's options) gave the non-default rule of double spacing to 1,539
+clock nets instead of R19's 72, to take coupling capacitance off the tree:
+the clock took 0.1 mW less in the idle window (17.20 of 109.55 mW, still
+15.7%), but the tree came out less even, with the latest sink at 2.915 ns.
 rT3 was kept.
 
 rT3's idle power (own check, typical corner, an estimate) is 17.50 of
