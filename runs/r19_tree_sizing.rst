@@ -186,3 +186,17 @@ took 1,346 s, with a CI dry run beside it, and gave::
 Its ``record`` check compared the run's figures with R19's record and passed
 24 of 24. The CI dry run (``env -i PATH=$PATH CI=true bash .ci/run`` from a
 clean clone of commit 3419955, R19's code) passed all ten steps in 1,879 s.
+
+One ``make signoff``
+--------------------
+
+``make signoff`` at 8 threads, from a clean clone of commit b22e2ca (R19's
+code with its record and this record), took 2,062 s. It built the layout
+(final DEF identical byte for byte to R19's), ran the sign-off command and
+the own checks::
+
+    SIGNOFF PASS tds_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed 24 of 24 against R19's figures. Seven of the eight
+own checks passed; idle power failed at 15.7%, so the command ended with a
+non-zero status.
