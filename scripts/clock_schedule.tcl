@@ -149,6 +149,77 @@ foreach inst [$block getInsts] {
 }
 set hold_area [tcl::mathop::+ {*}[dict values $hold_areas]]
 set hold_share [expr {$hold_area / $cell_area}]
+
+# HOLD CELLS BY ENDPOINT CLASS
+# Each hold cell is followed through the hold cells after it to the pins that it pads: a flop's scan
+# data pin (a shift step), a flop's functional data pin, an SRAM pin, an output port, or another pin. A cell that pads
+# pins of several classes is counted once, as "several".
+proc hold_cell_class {inst} {
+  set classes {}
+  set pending [list $inst]
+  set seen {}
+  while {[llength $pending]} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        dict set classes port 1
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+          continue
+        }
+        set next [$load getInst]
+        set name [$next getName]
+        if {[string match $::hold_cell_pattern $name] || [string match $::scan_hold_cell_pattern $name]} {
+          if {![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend pending $next
+          }
+          continue
+        }
+        set master [$next getMaster]
+        set pin [[$load getMTerm] getName]
+        if {[$master isBlock]} {
+          dict set classes sram 1
+        } elseif {[$master getName] eq $::scan_flop && $pin eq "SCD"} {
+          dict set classes scan_data 1
+        } elseif {[$master getName] eq $::scan_flop && $pin eq "D"} {
+          dict set classes flop_data 1
+        } else {
+          dict set classes other 1
+        }
+      }
+    }
+  }
+  if {[dict size $classes] == 0} {
+    return none
+  }
+  if {[dict size $classes] > 1} {
+    return several
+  }
+  lindex [dict keys $classes] 0
+}
+set class_labels {scan_data "flop scan data (SCD)" flop_data "flop data (D)" sram "SRAM pins" port "output ports" \
+  other "other pins" \
+  several "several classes" none "no load"}
+set class_cells {}
+foreach class [dict keys $class_labels] {
+  foreach cause {functional scan_shift} {
+    dict set class_cells $class $cause 0
+  }
+}
+foreach inst [$block getInsts] {
+  foreach {cause pattern} [list functional $hold_cell_pattern scan_shift $scan_hold_cell_pattern] {
+    if {[string match $pattern [$inst getName]]} {
+      set class [hold_cell_class $inst]
+      dict set class_cells $class $cause [expr {[dict get $class_cells $class $cause] + 1}]
+    }
+  }
+}
 if {$hold_share > $hold_area_limit} {
   lappend failures [format "hold cells %.2f%% of cell area, limit %.0f%%" [expr {100 * $hold_share}] [expr {100 * $hold_area_limit}]]
 }
@@ -222,6 +293,19 @@ puts $out [row $widths [list total [tcl::mathop::+ {*}[dict values $hold_cells]]
 puts $out [rule $widths]
 puts $out ""
 puts $out [format "The share is of %.0f um2 of cell area (fill and antenna diodes aside), limit %.0f%%." $cell_area [expr {100 * $hold_area_limit}]]
+puts $out ""
+puts $out "Hold cells by the class of the pins that they pad, through the hold cells after them:"
+puts $out ""
+set widths {22 10 10 7}
+puts $out [rule $widths]
+puts $out [row $widths {"endpoint class" functional "scan shift" total}]
+puts $out [rule $widths]
+dict for {class label} $class_labels {
+  set functional [dict get $class_cells $class functional]
+  set shift [dict get $class_cells $class scan_shift]
+  puts $out [row $widths [list $label $functional $shift [expr {$functional + $shift}]]]
+}
+puts $out [rule $widths]
 if {[llength $failures]} {
   puts $out ""
   puts $out "Outside the limits:"
