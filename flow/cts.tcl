@@ -41,6 +41,10 @@ read_sdc $::env(SYNTH_SDC)
 set_max_fanout 8 [current_design]
 estimate_parasitics -placement
 
+# SCAN ORDER
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # The tree and the schedule cells are kept out of repair, so that the offsets stay as built.
 set clock_nets {}
 foreach net [$block getNets] {

@@ -1,0 +1,278 @@
+# SCAN ORDER BY CLOCK ARRIVAL
+# The chains were stitched by location before the tree was built, so a shift step often ran into a
+# flop clocked later than the one before it, and hold repair padded the step. With the tree built,
+# each run of a chain inside one clock domain and one skew group is put in order of falling clock
+# arrival, in steps of scan_order_step, and by its old place in the chain inside a step. A shift step
+# then goes to an earlier-clocked flop, or to one inside the same step, which leaves the shift paths
+# almost no hold to repair.
+#
+# What stays as stitched: the members of each chain and of each run, the lockup latches between
+# domains and at group entries, and the last flop of each run, which feeds the next latch, run or
+# scan_out port and is never a synchronizer's first stage. Only SCD pins are connected again.
+# Buffers and inverters that placement repair had put on the old shift nets, and that drive nothing
+# afterwards, are removed.
+#
+# Arrivals are read at the slow corner on placement wires, each sink midway between its early and
+# late rising arrival, with the SDC read for the built tree.
+
+proc scan_order_latency {inst} {
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {[llength $pin] != 1} {
+    return ""
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc scan_order_group {inst} {
+  set name [$inst getName]
+  foreach {group pattern} $::scan_groups {
+    if {[string match $pattern $name]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+proc scan_order_q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_Q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_order_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc scan_order_pass_through {master} {
+  foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The scan predecessor of a flop: {flop INST inversions}, {boundary SOURCE 0} for a latch or port.
+proc scan_order_source {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [scan_order_driver $net]
+    if {$driver eq "NULL"} {
+      return [list boundary $net 0]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {$master eq $::scan_flop} {
+      return [list flop $cell $inversions]
+    }
+    if {![scan_order_pass_through $master]} {
+      return [list boundary $net 0]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return [list boundary NULL 0]
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set scan_master [$db findMaster $scan_flop]
+set order_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $scan_master} {
+    lappend order_flops $inst
+  }
+}
+
+# CHAINS AS RUNS
+set next_flop {}
+set run_heads {}
+set odd_steps 0
+foreach inst $order_flops {
+  lassign [scan_order_source $inst] kind source inversions
+  if {$kind eq "flop"} {
+    dict set next_flop $source $inst
+    if {$inversions % 2} {
+      incr odd_steps
+    }
+  } else {
+    lappend run_heads $inst
+  }
+}
+if {$odd_steps} {
+  utl::error FLW 70 "$odd_steps shift steps pass an odd number of inverters; the scan order keeps no polarity"
+}
+
+set runs {}
+foreach head $run_heads {
+  set run [list $head]
+  set inst $head
+  while {[dict exists $next_flop $inst]} {
+    set following [dict get $next_flop $inst]
+    if {[scan_order_group $following] ne [scan_order_group $inst]} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $following
+    set inst $following
+  }
+  lappend runs $run
+}
+set ordered 0
+foreach run $runs {
+  incr ordered [llength $run]
+}
+if {$ordered != [llength $order_flops]} {
+  utl::error FLW 71 "scan order: [llength $order_flops] scan flops, but the chains hold $ordered"
+}
+
+# ORDER
+proc scan_order_steps {run latency} {
+  foreach inst $run {
+    if {![dict exists $latency $inst]} {
+      return {0 0}
+    }
+  }
+  set late 0
+  set length 0
+  foreach a [lrange $run 0 end-1] b [lrange $run 1 end] {
+    if {[dict get $latency $b] - [dict get $latency $a] > $::scan_order_step} {
+      incr late
+    }
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    incr length [expr {abs($ax - $bx) + abs($ay - $by)}]
+  }
+  list $late $length
+}
+
+set latency {}
+set unknown 0
+foreach inst $order_flops {
+  set value [scan_order_latency $inst]
+  if {$value eq ""} {
+    incr unknown
+  } else {
+    dict set latency $inst $value
+  }
+}
+# A run with a flop of unknown arrival is left as stitched; the report counts those flops.
+set before_late 0
+set before_length 0
+set after_late 0
+set after_length 0
+set connected 0
+set old_nets {}
+foreach run $runs {
+  lassign [scan_order_steps $run $latency] late length
+  incr before_late $late
+  incr before_length $length
+  set known 1
+  foreach inst $run {
+    if {![dict exists $latency $inst]} {
+      set known 0
+    }
+  }
+  if {[llength $run] < 3 || !$known} {
+    incr after_late $late
+    incr after_length $length
+    continue
+  }
+  set keyed {}
+  set position 0
+  foreach inst [lrange $run 0 end-1] {
+    set step [expr {int(floor([dict get $latency $inst] / $scan_order_step))}]
+    lappend keyed [list [expr {-$step}] $position $inst]
+    incr position
+  }
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  lappend order [lindex $run end]
+  lassign [scan_order_steps $order $latency] late length
+  incr after_late $late
+  incr after_length $length
+
+  # The run's source net (scan_in, a latch or the flop before a group) feeds the new first flop.
+  set source [[[lindex $run 0] findITerm SCD] getNet]
+  foreach inst $run {
+    set iterm [$inst findITerm SCD]
+    set net [$iterm getNet]
+    if {$net ne $source} {
+      dict set old_nets $net 1
+    }
+    $iterm disconnect
+  }
+  set previous ""
+  foreach inst $order {
+    if {$previous eq ""} {
+      set net $source
+    } else {
+      set net [scan_order_q_net $previous]
+    }
+    [$inst findITerm SCD] connect $net
+    incr connected
+    set previous $inst
+  }
+}
+
+# Cells that drove only old shift steps go, back to the first net that still has a load.
+set removed 0
+set pending [dict keys $old_nets]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver [scan_order_driver $net]
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set cell [$driver getInst]
+  if {![scan_order_pass_through [[$cell getMaster] getName]]} {
+    continue
+  }
+  set upstream [[$cell findITerm A] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  incr removed
+  if {$upstream ne "NULL"} {
+    lappend pending $upstream
+  }
+}
+
+set order_report [open $build/reports/scan_order.txt w]
+puts $order_report [format "runs %d, flops %d, SCD pins connected %d, cells removed %d, flops of unknown arrival %d" \
+  [llength $runs] $ordered $connected $removed $unknown]
+puts $order_report [format "steps to a flop clocked over %.3f ns later: %d before, %d after" $scan_order_step \
+  $before_late $after_late]
+puts $order_report [format "shift step length, Manhattan: %.0f um before, %.0f um after" \
+  [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
+close $order_report
+utl::info FLW 72 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed" \
+  [llength $runs] $before_late $after_late [expr {double($before_length) / $dbu}] \
+  [expr {double($after_length) / $dbu}] $removed]
