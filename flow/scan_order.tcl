@@ -2,7 +2,7 @@
 # The chains were stitched by location before the tree was built, so a shift step often ran into a
 # flop clocked later than the one before it, and hold repair padded the step. With the tree built,
 # each run of a chain inside one clock domain and one skew group is put in order of falling clock
-# arrival, in steps of scan_order_step, and by its old place in the chain inside a step. A shift step
+# arrival, in steps of scan_order_step, and by nearest neighbour inside a step. A shift step
 # then goes to an earlier-clocked flop, or to one inside the same step, which leaves the shift paths
 # almost no hold to repair.
 #
@@ -118,7 +118,7 @@ foreach inst $order_flops {
   }
 }
 if {$odd_steps} {
-  utl::error FLW 70 "$odd_steps shift steps pass an odd number of inverters; the scan order keeps no polarity"
+  utl::error FLW 140 "$odd_steps shift steps pass an odd number of inverters; the scan order keeps no polarity"
 }
 
 set runs {}
@@ -141,10 +141,37 @@ foreach run $runs {
   incr ordered [llength $run]
 }
 if {$ordered != [llength $order_flops]} {
-  utl::error FLW 71 "scan order: [llength $order_flops] scan flops, but the chains hold $ordered"
+  utl::error FLW 141 "scan order: [llength $order_flops] scan flops, but the chains hold $ordered"
 }
 
 # ORDER
+# Inside one step of arrival, the flops follow each other by nearest neighbour, from the end of the
+# step before (or the run's old first flop, which lies by its scan_in port or latch), so that the
+# chain does not sweep its whole region once for every step.
+proc scan_order_nearest {insts x y} {
+  set left $insts
+  set path {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend path $inst
+    lassign [$inst getLocation] x y
+  }
+  return $path
+}
+
 proc scan_order_steps {run latency} {
   foreach inst $run {
     if {![dict exists $latency $inst]} {
@@ -196,14 +223,17 @@ foreach run $runs {
     incr after_length $length
     continue
   }
-  set keyed {}
-  set position 0
+  set steps {}
   foreach inst [lrange $run 0 end-1] {
-    set step [expr {int(floor([dict get $latency $inst] / $scan_order_step))}]
-    lappend keyed [list [expr {-$step}] $position $inst]
-    incr position
+    dict lappend steps [expr {int(floor([dict get $latency $inst] / $scan_order_step))}] $inst
   }
-  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  set order {}
+  lassign [[lindex $run 0] getLocation] x y
+  foreach step [lsort -integer -decreasing [dict keys $steps]] {
+    set path [scan_order_nearest [dict get $steps $step] $x $y]
+    lappend order {*}$path
+    lassign [[lindex $path end] getLocation] x y
+  }
   lappend order [lindex $run end]
   lassign [scan_order_steps $order $latency] late length
   incr after_late $late
@@ -273,6 +303,6 @@ puts $order_report [format "steps to a flop clocked over %.3f ns later: %d befor
 puts $order_report [format "shift step length, Manhattan: %.0f um before, %.0f um after" \
   [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
 close $order_report
-utl::info FLW 72 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed" \
+utl::info FLW 142 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed" \
   [llength $runs] $before_late $after_late [expr {double($before_length) / $dbu}] \
   [expr {double($after_length) / $dbu}] $removed]

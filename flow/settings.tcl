@@ -45,7 +45,7 @@ set scan_flop sg13g2_sdfrbp_1
 set lockup_latch sg13g2_dllrq_1
 set scan_chains 16
 set scan_groups {WIN_CAPTURE *u_store.capture_q*}
-set scan_order_step 0.03             ;# ns of clock arrival that the scan order takes as equal
+set scan_order_step 0.04             ;# ns of clock arrival that the scan order takes as equal
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
 # CLOCK TREE
