@@ -33,21 +33,6 @@ source flow/skew_build.tcl
 
 source flow/scan_balance.tcl
 
-# TRUNK WIRES
-# The tree's upper nets run up to 2 mm at the least width of Metal4 and Metal5, and their resistance
-# sets most of their delay: in R19 1.0 to 1.8 kOhm lay between one trunk buffer and the next, about
-# 0.3 to 0.5 ns a level at the slow corner, and a route of the same tree beside other shift nets
-# (run so2) took a quarter more. The nets that the tree builder gives its spacing rule are routed at
-# a wider width, with the same spacing.
-create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-utl::info FLW 143 "$trunk_nets clock trunk nets routed at width $trunk_width and spacing $trunk_spacing"
 
 # TIMING WITH THE TREE
 # The SDC is read again with the tree built, so that the port budgets count from its mean arrival.

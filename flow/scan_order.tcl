@@ -2,9 +2,9 @@
 # The chains were stitched by location before the tree was built, so a shift step often ran into a
 # flop clocked later than the one before it, and hold repair padded the step. With the tree built,
 # each run of a chain inside one clock domain and one skew group is put in order of falling clock
-# arrival, in steps of scan_order_step, and by nearest neighbour inside a step. A shift step
-# then goes to an earlier-clocked flop, or to one inside the same step, which leaves the shift paths
-# almost no hold to repair.
+# arrival inside squares of the die, in steps of scan_order_step. A shift step then goes to an
+# earlier-clocked flop, or to one inside the same step, except where the chain passes from one
+# square to the next, and the shift paths leave less hold to repair.
 #
 # What stays as stitched: the members of each chain and of each run, the lockup latches between
 # domains and at group entries, and the last flop of each run, which feeds the next latch, run or
@@ -145,9 +145,11 @@ if {$ordered != [llength $order_flops]} {
 }
 
 # ORDER
-# Inside one step of arrival, the flops follow each other by nearest neighbour, from the end of the
-# step before (or the run's old first flop, which lies by its scan_in port or latch), so that the
-# chain does not sweep its whole region once for every step.
+# A run is cut into squares of scan_order_tile, taken in the order in which the stitch reached them,
+# so that the chain keeps about the wire of the stitch by location: ordered over a whole run, the
+# chain swept its region once for every step of arrival, and its long shift nets doubled. Inside a
+# square the flops go by falling step of arrival, and inside a step by nearest neighbour, from the end
+# of the step before (or the run's old first flop, which lies by its scan_in port or latch).
 proc scan_order_nearest {insts x y} {
   set left $insts
   set path {}
@@ -191,6 +193,7 @@ proc scan_order_steps {run latency} {
   list $late $length
 }
 
+set tile [expr {int($scan_order_tile * $dbu)}]
 set latency {}
 set unknown 0
 foreach inst $order_flops {
@@ -223,16 +226,23 @@ foreach run $runs {
     incr after_length $length
     continue
   }
-  set steps {}
+  set tiles {}
   foreach inst [lrange $run 0 end-1] {
-    dict lappend steps [expr {int(floor([dict get $latency $inst] / $scan_order_step))}] $inst
+    lassign [$inst getLocation] x y
+    dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $inst
   }
   set order {}
   lassign [[lindex $run 0] getLocation] x y
-  foreach step [lsort -integer -decreasing [dict keys $steps]] {
-    set path [scan_order_nearest [dict get $steps $step] $x $y]
-    lappend order {*}$path
-    lassign [[lindex $path end] getLocation] x y
+  foreach members [dict values $tiles] {
+    set steps {}
+    foreach inst $members {
+      dict lappend steps [expr {int(floor([dict get $latency $inst] / $scan_order_step))}] $inst
+    }
+    foreach step [lsort -integer -decreasing [dict keys $steps]] {
+      set path [scan_order_nearest [dict get $steps $step] $x $y]
+      lappend order {*}$path
+      lassign [[lindex $path end] getLocation] x y
+    }
   }
   lappend order [lindex $run end]
   lassign [scan_order_steps $order $latency] late length

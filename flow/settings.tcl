@@ -46,13 +46,12 @@ set lockup_latch sg13g2_dllrq_1
 set scan_chains 16
 set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set scan_order_step 0.04             ;# ns of clock arrival that the scan order takes as equal
+set scan_order_tile 150.0           ;# um, the squares inside which the scan order runs by clock arrival
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set trunk_width *2                   ;# of each layer's least width, on the nets that the tree builder spaces
-set trunk_spacing *2                 ;# of each layer's least spacing, as the tree builder's own rule
 set tree_size_steps {0.06 sg13g2_buf_16 0.02 sg13g2_buf_8}  ;# pF of load from which a clock buffer takes a size
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
