@@ -294,8 +294,7 @@ foreach run $runs {
       lassign [$previous getLocation] px py
       lassign [$inst getLocation] nx ny
       set step_length [expr {double(abs($px - $nx) + abs($py - $ny)) / $dbu}]
-      if {$step_length > $scan_order_buffer_length ||
-          ($step_length > $scan_order_block_length && [scan_order_drives_block $net])} {
+      if {$step_length > $scan_order_block_length && [scan_order_drives_block $net]} {
         set net [scan_order_buffer $previous $net]
         incr step_buffers
       }
