@@ -174,10 +174,12 @@ proc scan_order_nearest {insts x y} {
   return $path
 }
 
-# A long shift step hangs on a buffer beside its flop rather than on the flop's own output net.
-# Left on the net, its wire went to repair, which buffered it at the far end: the 160 um to that
-# buffer then stayed on a read address register whose net also runs 300 um to an SRAM pin, and that
-# pin's slew stayed at 1.3 ns through every later repair (run so4).
+# Where a flop also drives a macro pin, a shift step of more than scan_order_block_length hangs on a
+# buffer beside the flop rather than on the flop's own output net. Left on the net, the step's wire
+# went to repair, which buffered it at the far end: the 160 um to that buffer then stayed on a read
+# address register whose net also runs 300 um to an SRAM pin, and the pin's slew stayed at 1.3 ns
+# through every later repair (run so4). The buffer is kept from repair, which otherwise took it out
+# again and buffered the far end once more (run so5); repair may still pad the step after it.
 proc scan_order_drives_block {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
@@ -196,6 +198,7 @@ proc scan_order_buffer {flop net} {
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block $name]
   [$buffer findITerm X] connect $output
+  set_dont_touch [get_cells $name]
   return $output
 }
 
