@@ -174,16 +174,29 @@ proc scan_order_nearest {insts x y} {
   return $path
 }
 
-# Where a flop also drives a macro pin, a shift step of more than scan_order_block_length hangs on a
-# buffer beside the flop rather than on the flop's own output net. Left on the net, the step's wire
-# went to repair, which buffered it at the far end: the 160 um to that buffer then stayed on a read
-# address register whose net also runs 300 um to an SRAM pin, and the pin's slew stayed at 1.3 ns
-# through every later repair (run so4). The buffer is kept from repair, which otherwise took it out
-# again and buffered the far end once more (run so5); repair may still pad the step after it.
-proc scan_order_drives_block {net} {
+# A shift step longer than scan_order_buffer_length, or than scan_order_block_length from a flop
+# that drives a macro pin directly or through up to three buffers, hangs on a buffer beside the flop
+# rather than on the flop's own output net. Left on the net, the step's wire went to repair, which
+# buffered it at the far end: the 160 um to that buffer then stayed on a read address register whose
+# net also runs 300 um to an SRAM pin, and the pin's slew stayed at 1.3 ns through every later repair
+# (run so4). The buffer is kept from repair, which otherwise took it out again and buffered the far
+# end once more (runs so5 and so6); repair may still pad the step after it.
+proc scan_order_drives_block {net depth} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set cell [$iterm getInst]
+    if {[[$cell getMaster] isBlock]} {
       return 1
+    }
+    if {$depth > 0 && [scan_order_pass_through [[$cell getMaster] getName]]} {
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+            [scan_order_drives_block [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
     }
   }
   return 0
@@ -297,7 +310,8 @@ foreach run $runs {
       lassign [$previous getLocation] px py
       lassign [$inst getLocation] nx ny
       set step_length [expr {double(abs($px - $nx) + abs($py - $ny)) / $dbu}]
-      if {$step_length > $scan_order_block_length && [scan_order_drives_block $net]} {
+      if {$step_length > $scan_order_buffer_length ||
+          ($step_length > $scan_order_block_length && [scan_order_drives_block $net 3])} {
         set net [scan_order_buffer $previous $net]
         incr step_buffers
       }

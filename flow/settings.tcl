@@ -48,7 +48,8 @@ set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set scan_order_step 0.04             ;# ns of clock arrival that the scan order takes as equal
 set scan_order_tile 150.0           ;# um, the squares inside which the scan order runs by clock arrival
 set scan_order_buffer_cell sg13g2_buf_1
-set scan_order_block_length 30.0    ;# um, longer shift steps from a flop that drives a macro pin hang on a buffer
+set scan_order_buffer_length 100.0  ;# um, longer shift steps hang on a buffer beside their flop
+set scan_order_block_length 30.0    ;# um, the same for a flop that drives a macro pin
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
 # CLOCK TREE
