@@ -179,8 +179,11 @@ proc scan_order_nearest {insts x y} {
 # rather than on the flop's own output net. Left on the net, the step's wire went to repair, which
 # buffered it at the far end: the 160 um to that buffer then stayed on a read address register whose
 # net also runs 300 um to an SRAM pin, and the pin's slew stayed at 1.3 ns through every later repair
-# (run so4). The buffer is kept from repair, which otherwise took it out again and buffered the far
-# end once more (runs so5 and so6); repair may still pad the step after it.
+# (run so4). The step's net is kept from repair, which otherwise took the buffer out again and
+# buffered the far end once more (runs so5 and so6); the buffer itself stays free to repair, since a
+# buffer kept from repair also barred repair from the flop's functional net (runs so7 and so8, setup
+# -1.49 ns at the tree stage). A kept net takes no hold cell: the buffer and the long wire are the
+# step's delay.
 proc scan_order_drives_block {net depth} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -211,7 +214,7 @@ proc scan_order_buffer {flop net} {
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block $name]
   [$buffer findITerm X] connect $output
-  set_dont_touch [get_cells $name]
+  lappend ::scan_order_step_nets $name
   return $output
 }
 
@@ -252,6 +255,7 @@ set after_late 0
 set after_length 0
 set connected 0
 set step_buffers 0
+set scan_order_step_nets {}
 set old_nets {}
 foreach run $runs {
   lassign [scan_order_steps $run $latency] late length
@@ -357,6 +361,9 @@ while {[llength $pending]} {
 
 # The new buffers join the supply nets like every other cell.
 global_connect
+if {[llength $scan_order_step_nets]} {
+  set_dont_touch [get_nets $scan_order_step_nets]
+}
 
 set order_report [open $build/reports/scan_order.txt w]
 puts $order_report [format "runs %d, flops %d, SCD pins connected %d, cells removed %d, step buffers %d, flops of unknown arrival %d" \
