@@ -100,5 +100,29 @@ foreach {group offset patterns} $skew_groups {
 }
 
 set scan_holds [repair_holds $eco_hold_margin $eco_scan_hold_margin]
+
+# MACRO PIN SLEW
+# Repair can leave a macro input over its slew limit where the driver's net also runs far the other
+# way: it buffers the far loads at their end and leaves their wire on the driver (run so4: an SRAM read
+# address pin at 1.29 ns against 0.60 ns, through every repair). Each such pin gets a buffer of its own
+# beside its driver, and the buffer's net is kept from later repair.
+with_output_to_variable slews { report_check_types -max_slew -violators -digits 3 }
+set macro_pins {}
+foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $slews] {
+  set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $cell] == 1 && [[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+    lappend macro_pins $pin
+  }
+}
+foreach pin [lsort -unique $macro_pins] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  lassign [$driver_inst getLocation] x y
+  set name "macro_slew_[llength [get_cells -quiet macro_slew_*]]"
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $eco_macro_slew_buffer -buffer_name $name -net_name $name \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set_dont_touch [get_nets $name]
+  utl::info FLW 144 "$pin over its slew limit: $name beside [get_full_name $driver]"
+}
 finish_round $before 5_eco
 source flow/report_stage.tcl

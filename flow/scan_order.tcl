@@ -174,50 +174,6 @@ proc scan_order_nearest {insts x y} {
   return $path
 }
 
-# A shift step longer than scan_order_buffer_length, or than scan_order_block_length from a flop
-# that drives a macro pin directly or through up to three buffers, hangs on a buffer beside the flop
-# rather than on the flop's own output net. Left on the net, the step's wire went to repair, which
-# buffered it at the far end: the 160 um to that buffer then stayed on a read address register whose
-# net also runs 300 um to an SRAM pin, and the pin's slew stayed at 1.3 ns through every later repair
-# (run so4). The step's net is kept from repair, which otherwise took the buffer out again and
-# buffered the far end once more (runs so5 and so6); the buffer itself stays free to repair, since a
-# buffer kept from repair also barred repair from the flop's functional net (runs so7 and so8, setup
-# -1.49 ns at the tree stage). A kept net takes no hold cell: the buffer and the long wire are the
-# step's delay.
-proc scan_order_drives_block {net depth} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set cell [$iterm getInst]
-    if {[[$cell getMaster] isBlock]} {
-      return 1
-    }
-    if {$depth > 0 && [scan_order_pass_through [[$cell getMaster] getName]]} {
-      foreach output [$cell getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
-            [scan_order_drives_block [$output getNet] [expr {$depth - 1}]]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-proc scan_order_buffer {flop net} {
-  set block [ord::get_db_block]
-  set name "scan_order_buf_[$flop getId]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_order_buffer_cell] $name]
-  $buffer setLocation {*}[$flop getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
-  [$buffer findITerm X] connect $output
-  lappend ::scan_order_step_nets $name
-  return $output
-}
-
 proc scan_order_steps {run latency} {
   foreach inst $run {
     if {![dict exists $latency $inst]} {
@@ -254,8 +210,6 @@ set before_length 0
 set after_late 0
 set after_length 0
 set connected 0
-set step_buffers 0
-set scan_order_step_nets {}
 set old_nets {}
 foreach run $runs {
   lassign [scan_order_steps $run $latency] late length
@@ -311,14 +265,6 @@ foreach run $runs {
       set net $source
     } else {
       set net [scan_order_q_net $previous]
-      lassign [$previous getLocation] px py
-      lassign [$inst getLocation] nx ny
-      set step_length [expr {double(abs($px - $nx) + abs($py - $ny)) / $dbu}]
-      if {$step_length > $scan_order_buffer_length ||
-          ($step_length > $scan_order_block_length && [scan_order_drives_block $net 3])} {
-        set net [scan_order_buffer $previous $net]
-        incr step_buffers
-      }
     }
     [$inst findITerm SCD] connect $net
     incr connected
@@ -359,20 +305,14 @@ while {[llength $pending]} {
   }
 }
 
-# The new buffers join the supply nets like every other cell.
-global_connect
-if {[llength $scan_order_step_nets]} {
-  set_dont_touch [get_nets $scan_order_step_nets]
-}
-
 set order_report [open $build/reports/scan_order.txt w]
-puts $order_report [format "runs %d, flops %d, SCD pins connected %d, cells removed %d, step buffers %d, flops of unknown arrival %d" \
-  [llength $runs] $ordered $connected $removed $step_buffers $unknown]
+puts $order_report [format "runs %d, flops %d, SCD pins connected %d, cells removed %d, flops of unknown arrival %d" \
+  [llength $runs] $ordered $connected $removed $unknown]
 puts $order_report [format "steps to a flop clocked over %.3f ns later: %d before, %d after" $scan_order_step \
   $before_late $after_late]
 puts $order_report [format "shift step length, Manhattan: %.0f um before, %.0f um after" \
   [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
 close $order_report
-utl::info FLW 142 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed, %d step buffers" \
+utl::info FLW 142 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed" \
   [llength $runs] $before_late $after_late [expr {double($before_length) / $dbu}] \
-  [expr {double($after_length) / $dbu}] $removed $step_buffers]
+  [expr {double($after_length) / $dbu}] $removed]

@@ -47,9 +47,6 @@ set scan_chains 16
 set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set scan_order_step 0.04             ;# ns of clock arrival that the scan order takes as equal
 set scan_order_tile 150.0           ;# um, the squares inside which the scan order runs by clock arrival
-set scan_order_buffer_cell sg13g2_buf_1
-set scan_order_buffer_length 100.0  ;# um, longer shift steps hang on a buffer beside their flop
-set scan_order_block_length 30.0    ;# um, the same for a flop that drives a macro pin
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
 # CLOCK TREE
@@ -124,4 +121,5 @@ set eco_mend_setup_margin 0.05      ;# ns, in the second round, at the slow corn
 set eco_slew_margin 10              ;# percent of the slew and load limits
 set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
 set eco_clock_delay sg13g2_buf_4
+set eco_macro_slew_buffer sg13g2_buf_4
 set eco_schedule_tolerance 0.03    ;# ns, each branch mean against its offset on extracted wires
