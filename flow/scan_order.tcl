@@ -12,8 +12,9 @@
 # Buffers and inverters that placement repair had put on the old shift nets, and that drive nothing
 # afterwards, are removed.
 #
-# Arrivals are read at the slow corner on placement wires, each sink midway between its early and
-# late rising arrival, with the SDC read for the built tree.
+# Arrivals are read on placement wires with the SDC read for the built tree. A sink's arrival is the
+# midpoint of its earliest and latest rising arrival over the flow's two corners, that is of the fast
+# corner's earliest and the slow corner's latest; the steps of scan_order_step count in that measure.
 
 proc scan_order_latency {inst} {
   set pin [get_pins -quiet "[$inst getName]/CLK"]
