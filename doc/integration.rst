@@ -207,9 +207,12 @@ Chains are stitched by location after global placement and end on no
 synchronizer's first stage. A lockup latch (``sg13g2_dllrq_1``, named
 ``scan_lockup_*``) stands wherever a chain passes from one clock domain to
 another, since the domains keep their own trees in shift too. In R6 one more
-stood where a chain enters the WIN_CAPTURE group. The chains are stitched by
-place; an order by clock arrival was tried and taken out again (run S1). Hold
-in shift is met at every corner by the ECO's scan-shift repair. The number of
+stood where a chain enters the WIN_CAPTURE group. Once the clock tree is
+built, the flops of each run between latches are put in order of falling
+clock arrival inside squares of 150 µm (run record "R20"), so that most shift
+steps go to a flop clocked earlier; the order of the flops in a chain is
+therefore that of the final netlist, not of placement. Hold in shift is met
+at every corner by the ECO's scan-shift repair. The number of
 latches and the chain lengths are read from the scan chain report of the run
 that is handed off, the same report from which ``make scan-sim`` checks the
 length of every chain. In runs R15 to R19 the chains held 875 or 876 flops.

@@ -351,7 +351,14 @@ length, stitched by location after global placement. A chain stays in one clock
 domain, or crosses once through a lockup latch (sg13g2_dllrq_1). Each skew group
 forms whole chain segments, entered and left through a lockup latch where its
 offset exceeds the hold margin. No chain ends on the first stage of a
-synchronizer. The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+synchronizer. Once the clock tree is built, each run of a chain inside one
+domain and one group is put in order of falling clock arrival inside squares
+of 150 µm, in steps of 40 ps (of the midpoint between the fast corner's
+earliest and the slow corner's latest arrival) and by nearest neighbour inside
+a step, so that a
+shift step goes to a flop clocked earlier or at about the same time except
+where the chain passes to the next square. The members of each chain, its
+lockup latches and the last flop of each run stay as stitched. The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 ``scan_en`` on the test enable. The SRAMs are disabled while ``scan_en`` is 1.
 
 Power
