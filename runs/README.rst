@@ -6,9 +6,9 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16, R17, R18 and R19 rows give the figures of their whole
-sign-off runs, with hold over both modes, and runs/signoff.csv holds the
-recorded figures of the closing run R19. R17 repeats R16's layout byte for
+R11, R13, R14, R15, R16, R17, R18, R19 and R20 rows give the figures of their
+whole sign-off runs, with hold over both modes, and runs/signoff.csv holds the
+recorded figures of the closing run R20. R17 repeats R16's layout byte for
 byte. rA was built at 4 threads. rB carries the RTL of
 e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
 and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
@@ -21,6 +21,10 @@ sg13g2_buf_16`` added to the tree builder's options, rT5 and rT6 commit 0f1b1fc
 with the buffer sizes taken from lower loads or taken again after the evening,
 and rT9 commit 5ee3bc9 with ``-apply_ndr full`` added to the tree builder's
 options.
+The so runs put the scan chains in order of clock arrival after the tree
+(run record "R20"); so6 was built at 4 threads, so8 was stopped in the second
+ECO round and so9 in routing, and their rows give the last stage reached
+(ECO 1 is the first ECO round).
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -73,4 +77,15 @@ rT8    acbab41  routed, ECO  +0.07    0.00      +0.05     0         0      1,890
 R19    e5afdcf  routed, ECO  +0.293   0.00      +0.043    0         0      1,870,338   r19_tree_sizing
 rT9    5ee3bc9  routed, ECO  +0.23    0.00      +0.03     0         0      1,840,567   r19_tree_sizing
 B3     70a6b55  tree         +0.02    0.00      −0.21     n/a       n/a    1,912,526   r19_tree_sizing
+so1    19ca676  routed, ECO  +0.18    0.00      +0.05     0         0      1,844,251   r20_scan_order
+so2    fa7bfbf  routed, ECO  +0.24    0.00      +0.04     0         0      1,845,118   r20_scan_order
+so3    6f2bbd1  routed, ECO  +0.14    0.00      +0.05     0         0      1,861,337   r20_scan_order
+so4    6f385fe  routed, ECO  +0.25    0.00      +0.04     0         0      1,846,745   r20_scan_order
+so5    9f84d57  routed, ECO  +0.09    0.00      +0.03     0         0      1,879,397   r20_scan_order
+so6    1f38180  routed, ECO  +0.07    0.00      +0.04     0         0      1,866,640   r20_scan_order
+so7    aa9d26d  routed, ECO  −0.17    −0.17     +0.05     0         0      1,855,788   r20_scan_order
+so8    d6dcd78  ECO 1        −0.18    −0.36     +0.04     n/a       0      1,868,750   r20_scan_order
+so9    ff9ae07  tree         −0.50    −4.94     0.00      n/a       n/a    1,792,633   r20_scan_order
+so10   93732fe  routed, ECO  +0.25    0.00      +0.04     0         0      1,846,734   r20_scan_order
+R20    93732fe  routed, ECO  +0.247   0.00      +0.041    0         0      1,846,734   r20_scan_order
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
