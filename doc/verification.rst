@@ -550,6 +550,15 @@ pass, the schedule check with the latest sink at 2.824 ns, the skew outside
 the groups at 0.452 ns (``rx_clk`` 0.275 ns) and hold cells at 1.51%, and
 idle power fails at 15.7%.
 
+The closing run R20 (commit 93732fe), whose flow puts the scan chains in
+order of clock arrival after the tree, gave SIGNOFF PASS (29 checks, the same
+draw of mutants and the same survivors) and the same own checks: seven pass,
+the schedule check with the latest sink at 2.862 ns, the skew outside the
+groups at 0.476 ns (``rx_clk`` 0.270 ns) and hold cells at 1.34%, the scan
+shift simulation through all 16 chains in their new order, and idle power
+fails at 15.6%. The schedule table now also counts the hold cells by the
+class of the pins that they pad; that table is a report, not a check.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins
