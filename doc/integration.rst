@@ -12,8 +12,8 @@ build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
 name the run that made them. Run R20 (commit 93732fe) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
-misses is listed at the end of this note. Release 1.3 was the build of run
-R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
+misses is listed at the end of this note. Its build passed the release bars
+and is release 1.4. Release 1.3 was the build of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
 1.1 that of run R16 (commit 165288c) and release 1.0 that of run R15 (commit
 691540b). R20 keeps R19's placement and tree and puts the scan chains in
 order of clock arrival once the tree is built; R19 sized the clock buffers

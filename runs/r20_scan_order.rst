@@ -152,3 +152,18 @@ Against R19 the order brings the hold cells under the 1.5% aim and puts most
 shift steps from a later-clocked flop to an earlier one, at the cost of
 26 ps on the mean latency, 38 ps at the latest sink and 24 ps of skew, within
 the spread that re-routing the same tree showed in so1 to so7.
+
+Release 1.4, one ``make signoff`` and the CI dry run
+----------------------------------------------------
+
+* The release bars (``signoff run signoff/tds_core.toml --release``) on R20's
+  build, from a clean clone of commit cbc7b9d (R20's code with its record):
+  ``SIGNOFF PASS tds_core: 30 passed``, record check 24 of 24, 1,270 s. This
+  is release 1.4.
+* One ``make signoff`` from a clean clone of commit 0d49154 rebuilt R20's
+  final DEF byte for byte and gave ``SIGNOFF PASS tds_core: 30 passed``, with
+  the record check at 24 of 24, and 7 of the 8 own checks: idle power failed
+  at 15.6%, so the command ended with a non-zero status (2,148 s).
+* The CI dry run (``env -i PATH=$PATH CI=true bash .ci/run``) on a clean
+  clone of commit 0d49154, beside that ``make signoff``: 10 of 10 steps
+  passed in 1,681 s.
