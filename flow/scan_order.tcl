@@ -306,6 +306,271 @@ while {[llength $pending]} {
   }
 }
 
+# LATCHES
+# Each chain gets a latch at its head that is transparent while the clock is high. It stands by the
+# scan_in port, right after the port's input buffer, so that scan_in has half a cycle to reach it, and
+# it is clocked from a leaf net there of the head flop's domain: of the nearest scan_head_candidates
+# flops of that domain whose leaf net has room, the one clocked latest. The latch's output changes
+# only after its own clock edge and then runs the wire to the head flop with a whole cycle to spare,
+# so the bit from scan_in is held until the head flop's edge, and scan_in need not arrive after the
+# head flop's late clock.
+# A shift step to a flop clocked later than its source by more than scan_lockup_margin gets a lockup
+# latch transparent while the source's clock is low, so that the step's data moves half a cycle after
+# the source's edge. A source that is a synchronizer's first stage gets none, since that stage must
+# feed its second stage alone.
+# A latch joins a leaf net only where the net stays within the Liberty fanout limit. Where the source's
+# own leaf net is full, a lockup latch takes the leaf net of the nearest flop of the same run that is
+# clocked no later than the source, so that it still closes before the source's next bit arrives. A
+# latch left without a leaf net is counted, and hold repair pads its step.
+set head_master [$db findMaster $scan_head_latch]
+set lockup_master [$db findMaster $lockup_latch]
+set tie_master [$db findMaster sg13g2_tiehi]
+
+proc scan_order_clock_room {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  expr {$loads < $::scan_latch_fanout}
+}
+
+# A latch between the net at a flop's SCD pin and that pin, clocked from the given clock net.
+proc scan_order_latch {flop master name enable clock near} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block $master $name]
+  lassign [$near getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set scd [$flop findITerm SCD]
+  set source [$scd getNet]
+  $scd disconnect
+  [$latch findITerm D] connect $source
+  set output [odb::dbNet_create $block "${name}_Q"]
+  [$latch findITerm Q] connect $output
+  $scd connect $output
+  set kept [$clock isDoNotTouch]
+  $clock setDoNotTouch 0
+  [$latch findITerm $enable] connect $clock
+  $clock setDoNotTouch $kept
+  if {[$latch findITerm RESET_B] ne "NULL"} {
+    set tie [odb::dbInst_create $block $::tie_master "${name}_tie"]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set high [odb::dbNet_create $block "${name}_tie_H"]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+  }
+  return $latch
+}
+
+set run_of {}
+set index 0
+foreach run $runs {
+  foreach inst $run {
+    dict set run_of $inst $index
+  }
+  incr index
+}
+
+# The leaf net for a lockup latch beside a flop: its own if there is room, else that of the nearest
+# flop of its run clocked no later, or NULL.
+proc scan_order_latch_clock {flop} {
+  set own [[$flop findITerm CLK] getNet]
+  if {$own ne "NULL" && [scan_order_clock_room $own]} {
+    return $own
+  }
+  if {![dict exists $::latency $flop] || ![dict exists $::run_of $flop]} {
+    return "NULL"
+  }
+  set arrival [dict get $::latency $flop]
+  lassign [$flop getLocation] x y
+  set best "NULL"
+  set best_distance ""
+  foreach other [lindex $::runs [dict get $::run_of $flop]] {
+    if {![dict exists $::latency $other]} {
+      continue
+    }
+    set difference [expr {[dict get $::latency $other] - $arrival}]
+    if {$difference > 0.0} {
+      continue
+    }
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL" || ![scan_order_clock_room $net]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set flop_domain {}
+foreach clock {clk_core rx_clk pclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![dict exists $flop_domain $inst]} {
+      dict set flop_domain $inst $clock
+    }
+  }
+}
+
+proc scan_order_port_location {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+
+# The head latch of the chain that scan_in port bterm starts, whose head flop is head. Returns the
+# latch's distance from the port in database units and its clock arrival less the head flop's, or
+# an empty list where no leaf net of the head's domain has room.
+proc scan_order_head_latch {bterm head} {
+  set block [ord::get_db_block]
+  set location [scan_order_port_location $bterm]
+  if {$location eq "" || ![dict exists $::flop_domain $head] || ![dict exists $::latency $head]} {
+    return ""
+  }
+  lassign $location px py
+  set domain [dict get $::flop_domain $head]
+  set near {}
+  foreach inst $::order_flops {
+    if {![dict exists $::flop_domain $inst] || [dict get $::flop_domain $inst] ne $domain
+        || ![dict exists $::latency $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![scan_order_clock_room $net]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend near [list [expr {abs($x - $px) + abs($y - $py)}] $inst]
+  }
+  if {![llength $near]} {
+    return ""
+  }
+  set chosen ""
+  foreach entry [lrange [lsort -integer -index 0 $near] 0 [expr {$::scan_head_candidates - 1}]] {
+    lassign $entry distance inst
+    if {$chosen eq "" || [dict get $::latency $inst] > [dict get $::latency $chosen]} {
+      set chosen $inst
+      set chosen_distance $distance
+    }
+  }
+
+  # The latch takes the port's net after its input buffer, and drives all that the net drove.
+  set feed [$bterm getNet]
+  set loads {}
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      set output [$buffer findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set feed [$output getNet]
+      }
+    }
+  }
+  regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+  set name "scan_lockup_head_$chain"
+  set latch [odb::dbInst_create $block $::head_master $name]
+  lassign [$chosen getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set moved {}
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend moved $iterm
+    }
+  }
+  set output [odb::dbNet_create $block "${name}_Q"]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$latch findITerm D] connect $feed
+  [$latch findITerm Q] connect $output
+  set clock [[$chosen findITerm CLK] getNet]
+  set kept [$clock isDoNotTouch]
+  $clock setDoNotTouch 0
+  [$latch findITerm GATE] connect $clock
+  $clock setDoNotTouch $kept
+  list $chosen_distance [expr {[dict get $::latency $chosen] - [dict get $::latency $head]}]
+}
+
+set head_latches 0
+set head_rows {}
+set borrowed 0
+set sync_sources 0
+set late_latches 0
+set no_room 0
+set head_no_room 0
+foreach inst $order_flops {
+  lassign [scan_order_source $inst] kind source inversions
+  if {$kind eq "boundary"} {
+    set port "NULL"
+    if {$source ne "NULL"} {
+      foreach bterm [$source getBTerms] {
+        if {[string match "scan_in*" [$bterm getName]]} {
+          set port $bterm
+        }
+      }
+    }
+    if {$port eq "NULL"} {
+      continue
+    }
+    set placed [scan_order_head_latch $port $inst]
+    if {$placed eq ""} {
+      incr head_no_room
+      continue
+    }
+    lassign $placed distance skew
+    lappend head_rows [format "head latch %-12s %5.0f um from the port, clocked %+.3f ns from the head flop" \
+      [$port getName] [expr {double($distance) / $dbu}] $skew]
+    incr head_latches
+    continue
+  }
+  set sync 0
+  foreach pattern $sync_first_stage {
+    if {[string match $pattern [$source getName]]} {
+      set sync 1
+    }
+  }
+  if {![dict exists $latency $inst] || ![dict exists $latency $source]} {
+    continue
+  }
+  if {[dict get $latency $inst] - [dict get $latency $source] <= $scan_lockup_margin} {
+    continue
+  }
+  if {$sync} {
+    incr sync_sources
+    continue
+  }
+  set source_clock [scan_order_latch_clock $source]
+  if {$source_clock eq "NULL"} {
+    incr no_room
+    continue
+  }
+  if {$source_clock ne [[$source findITerm CLK] getNet]} {
+    incr borrowed
+  }
+  scan_order_latch $inst $lockup_master "scan_lockup_late_[$inst getId]" GATE_N $source_clock $source
+  incr late_latches
+}
+# The latches and their ties join the supply nets like every other cell.
+global_connect
+
 set order_report [open $build/reports/scan_order.txt w]
 puts $order_report [format "runs %d, flops %d, SCD pins connected %d, cells removed %d, flops of unknown arrival %d" \
   [llength $runs] $ordered $connected $removed $unknown]
@@ -313,7 +578,14 @@ puts $order_report [format "steps to a flop clocked over %.3f ns later: %d befor
   $before_late $after_late]
 puts $order_report [format "shift step length, Manhattan: %.0f um before, %.0f um after" \
   [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
+puts $order_report [format "head latches %d (%d heads left without); lockup latches at steps over %.3f ns later: %d (%d steps left without a leaf net, %d from a synchronizer's first stage); %d lockup latches on a neighbour's leaf net" \
+  $head_latches $head_no_room $scan_lockup_margin $late_latches $no_room $sync_sources $borrowed]
+foreach row [lsort $head_rows] {
+  puts $order_report $row
+}
 close $order_report
 utl::info FLW 142 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed" \
   [llength $runs] $before_late $after_late [expr {double($before_length) / $dbu}] \
   [expr {double($after_length) / $dbu}] $removed]
+utl::info FLW 145 [format "scan latches: %d at chain heads, %d at late steps, %d on a neighbour's leaf net; %d heads and %d late steps left without, %d late steps from a synchronizer's first stage" \
+  $head_latches $late_latches $borrowed $head_no_room $no_room $sync_sources]

@@ -73,7 +73,7 @@ load_ff = 20
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain enters or leaves a skew group"
+reason = "scan latches: a lockup latch where a chain crosses a clock domain, enters a skew group or steps to a later clock, and a latch at each chain head that holds the bit from scan_in until the head flop's edge"
 
 [[allow]]
 what = "unread_input"

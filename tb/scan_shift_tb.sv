@@ -92,12 +92,17 @@ module scan_shift_tb;
   endtask
 
   // SHIFT CYCLE
-  // Outputs are sampled and inputs driven at the falling edge, so each value has half a period on
-  // either side of the rising edge that shifts it.
+  // Inputs are driven a quarter period after a rising edge, inside the window that the scan-shift
+  // constraints give scan_in (0 to 8 ns after the edge), and outputs are sampled at the falling edge
+  // after it. The rising edge that follows shifts the new bit in. Each chain head has a latch that is
+  // transparent while the head flop's clock is high: a bit driven at the falling edge, outside that
+  // window, would race the latch's closing in a simulation without delays.
   task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
+    @(posedge scan_clk);
+    #(SCAN_PERIOD / 4.0);
+    scan_in = bits;
     @(negedge scan_clk);
     seen = scan_out;
-    scan_in = bits;
   endtask
 
   // FLUSH
