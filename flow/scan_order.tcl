@@ -374,19 +374,20 @@ foreach run $runs {
   incr index
 }
 
-# The leaf net for a lockup latch beside a flop: its own if there is room, else that of the nearest
-# flop of its run clocked no later, or NULL.
+# The leaf net for a lockup latch and the flop beside which the latch goes: the source flop's own net
+# if there is room, else that of the nearest flop of its run clocked no later, or NULL. The latch
+# stands by the flop whose net it joins, so that the leaf net keeps its span.
 proc scan_order_latch_clock {flop} {
   set own [[$flop findITerm CLK] getNet]
   if {$own ne "NULL" && [scan_order_clock_room $own]} {
-    return $own
+    return [list $own $flop]
   }
   if {![dict exists $::latency $flop] || ![dict exists $::run_of $flop]} {
-    return "NULL"
+    return [list NULL NULL]
   }
   set arrival [dict get $::latency $flop]
   lassign [$flop getLocation] x y
-  set best "NULL"
+  set best [list NULL NULL]
   set best_distance ""
   foreach other [lindex $::runs [dict get $::run_of $flop]] {
     if {![dict exists $::latency $other]} {
@@ -403,7 +404,7 @@ proc scan_order_latch_clock {flop} {
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $net
+      set best [list $net $other]
       set best_distance $distance
     }
   }
@@ -557,7 +558,7 @@ foreach inst $order_flops {
     incr sync_sources
     continue
   }
-  set source_clock [scan_order_latch_clock $source]
+  lassign [scan_order_latch_clock $source] source_clock donor
   if {$source_clock eq "NULL"} {
     incr no_room
     continue
@@ -565,7 +566,7 @@ foreach inst $order_flops {
   if {$source_clock ne [[$source findITerm CLK] getNet]} {
     incr borrowed
   }
-  scan_order_latch $inst $lockup_master "scan_lockup_late_[$inst getId]" GATE_N $source_clock $source
+  scan_order_latch $inst $lockup_master "scan_lockup_late_[$inst getId]" GATE_N $source_clock $donor
   incr late_latches
 }
 # The latches and their ties join the supply nets like every other cell.
