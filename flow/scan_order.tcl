@@ -343,6 +343,7 @@ proc scan_order_latch {flop master name enable clock near} {
   lassign [$near getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+  lappend ::placed_latches [list $latch $x $y]
   set scd [$flop findITerm SCD]
   set source [$scd getNet]
   $scd disconnect
@@ -489,6 +490,7 @@ proc scan_order_head_latch {bterm head} {
   lassign [$chosen getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
+  lappend ::placed_latches [list $latch $x $y]
   set moved {}
   foreach iterm [$feed getITerms] {
     if {[$iterm isInputSignal]} {
@@ -510,6 +512,7 @@ proc scan_order_head_latch {bterm head} {
   list $chosen_distance [expr {[dict get $::latency $chosen] - [dict get $::latency $head]}]
 }
 
+set placed_latches {}
 set head_latches 0
 set head_rows {}
 set borrowed 0
@@ -572,6 +575,62 @@ foreach inst $order_flops {
 # The latches and their ties join the supply nets like every other cell.
 global_connect
 
+# Legalized where the rows are full, a latch can land far from its leaf net (up to 384 um in the first
+# run of this step), which stretches that net and breaks the clock slew limit. A latch that legalizing
+# moves more than scan_latch_reach from its place is taken out again, and its step is padded by hold
+# repair.
+proc scan_order_unlatch {latch} {
+  set block [ord::get_db_block]
+  set output [[$latch findITerm Q] getNet]
+  set input [[$latch findITerm D] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  set reset [$latch findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    set high [$reset getNet]
+    foreach iterm [$high getITerms] {
+      if {[$iterm isOutputSignal]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $latch
+    odb::dbNet_destroy $high
+  } else {
+    odb::dbInst_destroy $latch
+  }
+  odb::dbNet_destroy $output
+}
+
+detailed_placement
+set reach [expr {int($scan_latch_reach * $dbu)}]
+set moved_heads 0
+set moved_late 0
+foreach entry $placed_latches {
+  lassign $entry latch x y
+  lassign [$latch getLocation] lx ly
+  if {abs($lx - $x) + abs($ly - $y) <= $reach} {
+    continue
+  }
+  if {[string match scan_lockup_head_* [$latch getName]]} {
+    incr moved_heads
+    incr head_latches -1
+    set chain [string range [$latch getName] [string length scan_lockup_head_] end]
+    set head_rows [lsearch -all -inline -not $head_rows "head latch scan_in\\\[$chain\\\] *"]
+  } else {
+    incr moved_late
+    incr late_latches -1
+  }
+  scan_order_unlatch $latch
+}
+
 set order_report [open $build/reports/scan_order.txt w]
 puts $order_report [format "runs %d, flops %d, SCD pins connected %d, cells removed %d, flops of unknown arrival %d" \
   [llength $runs] $ordered $connected $removed $unknown]
@@ -579,8 +638,8 @@ puts $order_report [format "steps to a flop clocked over %.3f ns later: %d befor
   $before_late $after_late]
 puts $order_report [format "shift step length, Manhattan: %.0f um before, %.0f um after" \
   [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}]]
-puts $order_report [format "head latches %d (%d heads left without); lockup latches at steps over %.3f ns later: %d (%d steps left without a leaf net, %d from a synchronizer's first stage); %d lockup latches on a neighbour's leaf net" \
-  $head_latches $head_no_room $scan_lockup_margin $late_latches $no_room $sync_sources $borrowed]
+puts $order_report [format "head latches %d (%d heads left without a leaf net, %d taken out after legalizing); lockup latches at steps over %.3f ns later: %d (%d steps left without a leaf net, %d from a synchronizer's first stage, %d taken out after legalizing); %d lockup latches on a neighbour's leaf net" \
+  $head_latches $head_no_room $moved_heads $scan_lockup_margin $late_latches $no_room $sync_sources $moved_late $borrowed]
 foreach row [lsort $head_rows] {
   puts $order_report $row
 }
@@ -588,5 +647,5 @@ close $order_report
 utl::info FLW 142 [format "scan order: %d runs, late steps %d to %d, step length %.0f to %.0f um, %d cells removed" \
   [llength $runs] $before_late $after_late [expr {double($before_length) / $dbu}] \
   [expr {double($after_length) / $dbu}] $removed]
-utl::info FLW 145 [format "scan latches: %d at chain heads, %d at late steps, %d on a neighbour's leaf net; %d heads and %d late steps left without, %d late steps from a synchronizer's first stage" \
-  $head_latches $late_latches $borrowed $head_no_room $no_room $sync_sources]
+utl::info FLW 145 [format "scan latches: %d at chain heads, %d at late steps, %d on a neighbour's leaf net; left without: %d heads and %d late steps (no leaf net), %d late steps from a synchronizer's first stage, %d heads and %d late steps moved too far by legalizing" \
+  $head_latches $late_latches $borrowed $head_no_room $no_room $sync_sources $moved_heads $moved_late]

@@ -51,6 +51,7 @@ set scan_head_latch sg13g2_dlhq_1    ;# at each chain head, by the scan_in port,
 set scan_head_candidates 16          ;# flops nearest the port among whose leaf nets the head latch takes the latest
 set scan_lockup_margin 0.10          ;# ns of later clock arrival from which a shift step takes a lockup latch
 set scan_latch_fanout 8              ;# Liberty fanout limit of a leaf net that a latch may join
+set scan_latch_reach 40.0            ;# um that legalizing may move a scan latch before it is taken out again
 set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sync
 
 # CLOCK TREE
