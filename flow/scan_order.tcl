@@ -308,12 +308,13 @@ while {[llength $pending]} {
 
 # LATCHES
 # Each chain gets a latch at its head that is transparent while the clock is high. It stands by the
-# scan_in port, right after the port's input buffer, so that scan_in has half a cycle to reach it, and
-# it is clocked from a leaf net there of the head flop's domain: of the nearest scan_head_candidates
-# flops of that domain whose leaf net has room, the one clocked latest. The latch's output changes
-# only after its own clock edge and then runs the wire to the head flop with a whole cycle to spare,
-# so the bit from scan_in is held until the head flop's edge, and scan_in need not arrive after the
-# head flop's late clock.
+# scan_in port, after the port's input buffer and a gate that passes scan_in only while scan_en is 1,
+# so that scan_in has half a cycle to reach it and reaches nothing in functional operation. It is
+# clocked from a leaf net there of the head flop's domain: of the nearest scan_head_candidates flops
+# of that domain whose leaf net has room, the one clocked latest. The latch's output changes only
+# after its own clock edge and then runs the wire to the head flop with a whole cycle to spare, so the
+# bit from scan_in is held until the head flop's edge, and scan_in need not arrive after the head
+# flop's late clock.
 # A shift step to a flop clocked later than its source by more than scan_lockup_margin gets a lockup
 # latch transparent while the source's clock is low, so that the step's data moves half a cycle after
 # the source's edge. A source that is a synchronizer's first stage gets none, since that stage must
@@ -323,6 +324,7 @@ while {[llength $pending]} {
 # clocked no later than the source, so that it still closes before the source's next bit arrives. A
 # latch left without a leaf net is counted, and hold repair pads its step.
 set head_master [$db findMaster $scan_head_latch]
+set head_enable_master [$db findMaster $scan_head_enable]
 set lockup_master [$db findMaster $lockup_latch]
 set tie_master [$db findMaster sg13g2_tiehi]
 
@@ -502,7 +504,16 @@ proc scan_order_head_latch {bterm head} {
     $iterm disconnect
     $iterm connect $output
   }
-  [$latch findITerm D] connect $feed
+  # The latch takes scan_in only while scan_en is 1, through a gate on the scan enable of the flop
+  # whose leaf net it joins, so that in functional operation it holds and scan_in reaches nothing.
+  set enable [odb::dbInst_create $block $::head_enable_master "${name}_enable"]
+  $enable setLocation $x $y
+  $enable setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block "${name}_D"]
+  [$enable findITerm A] connect $feed
+  [$enable findITerm B] connect [[$chosen findITerm SCE] getNet]
+  [$enable findITerm X] connect $gated
+  [$latch findITerm D] connect $gated
   [$latch findITerm Q] connect $output
   set clock [[$chosen findITerm CLK] getNet]
   set kept [$clock isDoNotTouch]
@@ -583,6 +594,17 @@ proc scan_order_unlatch {latch} {
   set block [ord::get_db_block]
   set output [[$latch findITerm Q] getNet]
   set input [[$latch findITerm D] getNet]
+  set enable "NULL"
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match scan_lockup_head_*_enable [[$iterm getInst] getName]]} {
+      set enable [$iterm getInst]
+    }
+  }
+  if {$enable ne "NULL"} {
+    set gated $input
+    set input [[$enable findITerm A] getNet]
+    odb::dbInst_destroy $enable
+  }
   set loads {}
   foreach iterm [$output getITerms] {
     if {[$iterm isInputSignal]} {
@@ -607,6 +629,9 @@ proc scan_order_unlatch {latch} {
     odb::dbInst_destroy $latch
   }
   odb::dbNet_destroy $output
+  if {$enable ne "NULL"} {
+    odb::dbNet_destroy $gated
+  }
 }
 
 detailed_placement

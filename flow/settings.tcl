@@ -48,6 +48,7 @@ set scan_groups {WIN_CAPTURE *u_store.capture_q*}
 set scan_order_step 0.04             ;# ns of clock arrival that the scan order takes as equal
 set scan_order_tile 150.0           ;# um, the squares inside which the scan order runs by clock arrival
 set scan_head_latch sg13g2_dlhq_1    ;# at each chain head, by the scan_in port, transparent while the clock is high
+set scan_head_enable sg13g2_and2_1    ;# passes scan_in to the head latch while scan_en is 1
 set scan_head_candidates 16          ;# flops nearest the port among whose leaf nets the head latch takes the latest
 set scan_lockup_margin 0.10          ;# ns of later clock arrival from which a shift step takes a lockup latch
 set scan_latch_fanout 8              ;# Liberty fanout limit of a leaf net that a latch may join

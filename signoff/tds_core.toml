@@ -128,13 +128,6 @@ reason = "APB response held stable with the acknowledge, taken when the synchron
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in*"]
-to = ["scan_lockup_head_*"]
-modes = ["func"]
-reason = "each chain's head latch takes scan_in in every mode, but passes it only to the scan data input of the chain's first flop, which scan_en holds closed in functional operation"
-
-[[crossing]]
-scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
