@@ -87,6 +87,7 @@ VIEW_FAULTS := \
 	views_spef_unscaled:spef_scale \
 	views_spef_empty:spef_nets \
 	views_rtl_port_added:lef_pins \
+	views_head_gate_open:liberty_arcs \
 	views_file_missing:lef_size
 
 check-views-faults: views

@@ -496,7 +496,7 @@ def option(words, flag):
 
 
 def read_sdc(path):
-    constraints = {"clocks": {}, "case": set(), "inputs": defaultdict(set), "outputs": defaultdict(set),
+    constraints = {"clocks": {}, "case": set(), "case_values": {}, "inputs": defaultdict(set), "outputs": defaultdict(set),
                    "hold_free_from": set(), "hold_free_to": set(), "bound_from": set(), "bound_to": set(),
                    "named": set()}
     for line in sdc_commands(path):
@@ -509,6 +509,9 @@ def read_sdc(path):
                 constraints["clocks"][name or port] = port
         elif command == "set_case_analysis":
             constraints["case"].update(port_names(words[-1]))
+            if words[1] in ("0", "1"):
+                for port in port_names(words[-1]):
+                    constraints["case_values"][port] = int(words[1])
         elif command in ("set_input_delay", "set_output_delay"):
             kind = "inputs" if command == "set_input_delay" else "outputs"
             for port in port_names(words[-1]):
@@ -551,7 +554,83 @@ def read_netlist(path, top):
                 read.add(unescape(name))
     for _, source in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
         read.add(unescape(source))
-    return {"ports": ports, "read": read}
+    cells = []
+    for cell, connections in re.findall(r"^\s*(sg13g2_\w+)\s+\S+\s*\((.*?)\);", body, re.M | re.S):
+        pins = {pin: unescape(net.strip()) for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections)}
+        cells.append((cell, pins))
+    return {"ports": ports, "read": read, "cells": cells}
+
+
+# Cells whose output the constant propagation follows: buffers, inverters and two-input ANDs.
+def cell_kind(cell):
+    for prefix, kind in (("sg13g2_buf_", "buf"), ("sg13g2_inv_", "inv"), ("sg13g2_and2_", "and2")):
+        if cell.startswith(prefix):
+            return kind
+    return None
+
+
+def constant_nets(netlist, case_values):
+    constant = dict(case_values)
+    changed = True
+    while changed:
+        changed = False
+        for cell, pins in netlist["cells"]:
+            kind = cell_kind(cell)
+            if kind is None:
+                continue
+            output = pins.get("Y" if kind == "inv" else "X")
+            if output is None or output in constant:
+                continue
+            if kind == "buf" and pins.get("A") in constant:
+                constant[output] = constant[pins["A"]]
+            elif kind == "inv" and pins.get("A") in constant:
+                constant[output] = 1 - constant[pins["A"]]
+            elif kind == "and2":
+                values = [constant.get(pins.get(pin)) for pin in ("A", "B")]
+                if 0 in values:
+                    constant[output] = 0
+                elif values == [1, 1]:
+                    constant[output] = 1
+                else:
+                    continue
+            else:
+                continue
+            changed = True
+    return constant
+
+
+# Inputs that reach no cell but gates whose output the mode's case analysis holds constant, through
+# buffers and inverters. Such an input has no arc in the mode's timing model, and needs none.
+def held_inputs(netlist, case_values):
+    constant = constant_nets(netlist, case_values)
+    loads = defaultdict(list)
+    for cell, pins in netlist["cells"]:
+        kind = cell_kind(cell)
+        for pin, net in pins.items():
+            if pin not in ("X", "Y"):
+                loads[net].append((cell, kind, pins))
+    held = set()
+    for port, direction in netlist["ports"].items():
+        if direction != "input" or port in constant:
+            continue
+        queue, seen, read = [port], set(), False
+        while queue and not read:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, kind, pins in loads[net]:
+                output = pins.get("Y" if kind == "inv" else "X")
+                if kind is not None and output in constant:
+                    continue
+                if kind in ("buf", "inv") and output is not None:
+                    queue.append(output)
+                    continue
+                read = True
+                break
+        if not read and seen and any(loads[net] for net in seen):
+            held.add(port)
+    return held
 
 
 # CHECKS
@@ -686,6 +765,7 @@ def check_liberty_arcs(views, design, corner, mode):
     failures = []
     notes = defaultdict(list)
     timed = 0
+    held = held_inputs(netlist, constraints["case_values"])
     for name, direction in sorted(ports.items()):
         pin = liberty["pins"].get(name)
         if pin is None:
@@ -709,6 +789,9 @@ def check_liberty_arcs(views, design, corner, mode):
             hold = {clock for clock, kind in arcs if kind in HOLD_TYPES and clock in allowed}
             if not arcs and name not in netlist["read"]:
                 notes["input read by no cell, no arc"].append(name)
+                continue
+            if not arcs and name in held:
+                notes["read only by gates that the case analysis holds constant, no arc"].append(name)
                 continue
             if not setup:
                 failures.append(f"{name}: no setup arc to {'/'.join(sorted(allowed))}")

@@ -144,6 +144,16 @@ def rtl_port_added(rtl, folder, top):
         handle.writelines(lines)
 
 
+def head_gate_open(views, folder, top):
+    # Each gate in front of a scan head latch takes its first input twice, so that scan_en no longer
+    # holds it, and scan_in reaches the latches in the functional mode without a Liberty arc.
+    text = read(views, f"{top}.v")
+    text, count = re.subn(r"(sg13g2_and2_\d+\s+scan_lockup_head_\d+_enable\s*\(\.A\(([^()]*)\),\s*\.B\()[^()]*\)",
+                          lambda match: f"{match.group(1)}{match.group(2)})", text)
+    assert count > 0, "no gate in front of a scan head latch"
+    replace(folder, f"{top}.v", text)
+
+
 def file_missing(views, folder, top):
     os.remove(os.path.join(folder, f"{top}.lef"))
 
@@ -170,6 +180,7 @@ def main():
         "views_spef_unscaled": lambda folder: spef_unscaled(views, folder, top, slow, typical),
         "views_spef_empty": lambda folder: spef_empty(views, folder, top, typical),
         "views_rtl_port_added": lambda folder: rtl_port_added(args.rtl, folder, top),
+        "views_head_gate_open": lambda folder: head_gate_open(views, folder, top),
         "views_file_missing": lambda folder: file_missing(views, folder, top),
     }
     for name, plant in faults.items():
