@@ -6,9 +6,11 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16, R17, R18, R19 and R20 rows give the figures of their
-whole sign-off runs, with hold over both modes, and runs/signoff.csv holds the
-recorded figures of the closing run R20. R17 repeats R16's layout byte for
+R11, R13, R14, R15, R16, R17, R18, R19, R20 and R21 rows give the figures of
+their whole sign-off runs, with hold over both modes, and runs/signoff.csv
+holds the recorded figures of the closing run R21. From R21 on, setup in the
+sign-off rows is the functional mode's: in scan shift the chain head latches
+borrow time, and sign-off reports them at zero slack (run record "R21"). R17 repeats R16's layout byte for
 byte. rA was built at 4 threads. rB carries the RTL of
 e86dc3d with WIN_CAPTURE at +0.10 ns, rD the RTL of 8eda7f3 with that offset,
 and rDx is rD's routed database through the ECO of 165288c; rG is R15's routed
@@ -24,7 +26,9 @@ options.
 The so runs put the scan chains in order of clock arrival after the tree
 (run record "R20"); so6 was built at 4 threads, so8 was stopped in the second
 ECO round and so9 in routing, and their rows give the last stage reached
-(ECO 1 is the first ECO round).
+(ECO 1 is the first ECO round). The sl runs build the latches at the chain
+heads and at late shift steps (run record "R21"); each row gives the flow's
+own final report.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -88,4 +92,8 @@ so8    d6dcd78  ECO 1        −0.18    −0.36     +0.04     n/a       0      1
 so9    ff9ae07  tree         −0.50    −4.94     0.00      n/a       n/a    1,792,633   r20_scan_order
 so10   93732fe  routed, ECO  +0.25    0.00      +0.04     0         0      1,846,734   r20_scan_order
 R20    93732fe  routed, ECO  +0.247   0.00      +0.041    0         0      1,846,734   r20_scan_order
+sl1    38f9c2b  routed, ECO  +0.13    0.00      +0.04     0         0      1,882,681   r21_scan_latches
+sl2    8768286  routed, ECO  +0.11    0.00      +0.03     0         0      1,841,070   r21_scan_latches
+sl3    d6e99c2  routed, ECO  +0.18    0.00      +0.04     0         0      1,867,974   r21_scan_latches
+R21    bea84bd  routed, ECO  +0.290   0.00      +0.044    0         0      1,864,659   r21_scan_latches
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
