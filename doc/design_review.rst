@@ -215,7 +215,7 @@ state of the four-lane design, to a reviewer who had no part in it.
      - A latch at a chain head that is transparent while the head flop's clock is low only moves the hold check from ``scan_in`` to its own input, and ordering chains from late to early clocks makes that worse.
      - medium
      - The head latch is transparent while the head flop's clock is high, so it holds the bit from ``scan_in`` until that flop's next edge.
-     - sign-off hold in ``scan_shift`` at every corner, scan shift simulation of the routed netlist
+     - built from run R21 on (run record "R21"), by the ``scan_in`` port, after a gate that passes ``scan_in`` only while ``scan_en`` is 1; sign-off hold and setup in ``scan_shift`` at every corner, scan shift simulation of the routed netlist
    * - V3
      - A 2.2 ns mean latency had been assumed without derivation. At the measured 2.51 ns of the four-lane tree, a +0.40 ns capture group with 100 ps of tolerance reaches 3.01 ns.
      - medium

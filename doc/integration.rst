@@ -10,12 +10,13 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R20 (commit 93732fe) is the closing run: it
+name the run that made them. Run R21 (commit bea84bd) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
-misses is listed at the end of this note. Its build passed the release bars
-and is release 1.4. Release 1.3 was the build of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
+misses is listed at the end of this note. Release 1.4 was the build of run
+R20 (commit 93732fe), release 1.3 that of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
 1.1 that of run R16 (commit 165288c) and release 1.0 that of run R15 (commit
-691540b). R20 keeps R19's placement and tree and puts the scan chains in
+691540b). R21 keeps R20's placement and adds the scan latches at the chain
+heads and at late shift steps; R20 put the scan chains in
 order of clock arrival once the tree is built; R19 sized the clock buffers
 by their load before the tree is evened out; from run R17 on, the final
 parasitics, and so the views' SPEFs, come from the extraction that sign-off
@@ -24,7 +25,7 @@ runs, and from R18 on the ECO repairs on it too.
 Outline and pins
 ----------------
 
-In run R20 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
+In run R21 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
 edge. Signal routing uses Metal1 to Metal5 and the power grid TopMetal1 and
 TopMetal2.
 
@@ -67,7 +68,7 @@ must not route other TopMetal2 over it.
 
 Static IR drop is held to 2% of the supply inside the block, with each supply
 fed over its TopMetal2 pins. The rest of the chip's drop budget belongs to the
-top. R20's sign-off run met the 2% limit at 125.40 mW, the full-load power of
+top. R21's sign-off run met the 2% limit at 126.30 mW, the full-load power of
 the workload at the typical corner. The drop figure itself is not recorded.
 
 Clocks and the skew schedule
@@ -95,11 +96,11 @@ each corner. To line the block's registers up with its own, the top's tree
 reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
 less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
 against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
-skew schedule). In run R20 the mean latency at the slow corner, midway between
-early and late arrival, is 2.574 ns for ``clk_core``, 1.971 ns for ``rx_clk``
-and 0.769 ns for ``pclk``, and the latest sink is at 2.862 ns, so the block
-meets the limit with 138 ps to spare but misses the aim by 0.27 ns at the
-mean and 62 ps at the latest sink (see the open items below).
+skew schedule). In run R21 the mean latency at the slow corner, midway between
+early and late arrival, is 2.580 ns for ``clk_core``, 1.967 ns for ``rx_clk``
+and 0.778 ns for ``pclk``, and the latest sink is at 2.881 ns, so the block
+meets the limit with 119 ps to spare but misses the aim by 0.28 ns at the
+mean and 81 ps at the latest sink (see the open items below).
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -201,8 +202,14 @@ port            use
 ==============  ===========================================================
 
 In scan shift every data port, scan ports included, has a budget of 8.0 ns
-outside and 0 inside against the ``scan_clk`` mean arrival. In functional
-operation ``scan_out`` carries no defined value.
+outside and 0 inside against the ``scan_clk`` mean arrival. Each ``scan_in``
+goes through its input buffer to a latch near the port
+(``scan_lockup_head_<i>``) that is transparent while its clock is high, so
+a bit must settle before that latch closes at the falling edge, and may
+change again right after the rising edge. In functional operation
+``scan_out`` carries no defined value, and the head latches follow
+``scan_in`` without effect, since ``scan_en`` at 0 closes the scan data input
+of every flop.
 
 Chains are stitched by location after global placement and end on no
 synchronizer's first stage. A lockup latch (``sg13g2_dllrq_1``, named
@@ -212,11 +219,16 @@ stood where a chain enters the WIN_CAPTURE group. Once the clock tree is
 built, the flops of each run between latches are put in order of falling
 clock arrival inside squares of 150 µm (run record "R20"), so that most shift
 steps go to a flop clocked earlier; the order of the flops in a chain is
-therefore that of the final netlist, not of placement. Hold in shift is met
-at every corner by the ECO's scan-shift repair. The number of
+therefore that of the final netlist, not of placement. Then each chain gets
+its head latch, and each step that still goes to a flop clocked over 0.10 ns
+later gets a lockup latch (``scan_lockup_late_<n>``, run record "R21"). No
+latch adds a bit to a chain. Hold in shift is met at every corner by the
+ECO's scan-shift repair. The number of
 latches and the chain lengths are read from the scan chain report of the run
 that is handed off, the same report from which ``make scan-sim`` checks the
-length of every chain. In runs R15 to R20 the chains held 875 or 876 flops.
+length of every chain. In runs R15 to R21 the chains held 875 or 876 flops.
+In R21, 16 head latches and 61 lockup latches at late steps stand in the
+chains, besides the three where chains cross a domain or enter a group.
 
 The SRAMs have no test access from the ports. Their BIST inputs are tied off
 (``A_BIST_*`` and ``B_BIST_*`` at 0), both ``A_DLY`` and ``B_DLY`` are tied to 1
@@ -286,16 +298,20 @@ Open items and estimates
 ------------------------
 
 These are inherited by the top. The block is signed off; the first item is
-the own target that run R20 misses, which stands in the project's pending
+the own target that run R21 misses, which stands in the project's pending
 list.
 
-* Idle power is 15.6% of full load on the routed netlist of R20 (15.7% in
-  R19), over the 15% target, an estimate at the typical corner (Idle power
-  estimate, R16 to R20, in the run records).
-* The latest clock sink is 2.862 ns at the slow corner in R20, 138 ps inside
-  the 3.0 ns limit (a read-capture flop of port 1 at its +0.25 ns offset),
-  and the mean of 2.57 ns is above the 2.3 ns aimed at. The top's tree must
+* Idle power is 15.8% of full load on the routed netlist of R21 (15.6% in
+  R20), over the 15% target, an estimate at the typical corner (Idle power
+  estimate, R16 to R21, in the run records).
+* The latest clock sink is 2.881 ns at the slow corner in R21, 119 ps inside
+  the 3.0 ns limit (``g_port[2].u_store.latency[2]``, a store register), and
+  the mean of 2.58 ns is above the 2.3 ns aimed at. The top's tree must
   allow for it.
+* In scan shift, sign-off's setup figure is 0: each head latch takes
+  ``scan_in`` while it is open and borrows time, which the timer reports as
+  met with zero slack. The latches' margin to their closing edge was 0.77 to
+  1.51 ns at the slow corner in run sl2 (run record "R21").
 * No capture-mode constraints exist. Capture with ``test_mode`` at 1 and
   ``scan_en`` at 0 is not timed.
 * The models leave out exceptions given with ``-to`` or ``-through``. The

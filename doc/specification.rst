@@ -358,7 +358,26 @@ earliest and the slow corner's latest arrival) and by nearest neighbour inside
 a step, so that a
 shift step goes to a flop clocked earlier or at about the same time except
 where the chain passes to the next square. The members of each chain, its
-lockup latches and the last flop of each run stay as stitched. The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
+lockup latches and the last flop of each run stay as stitched.
+
+Each chain then gets a head latch (sg13g2_dlhq_1, ``scan_lockup_head_<i>``)
+by its ``scan_in`` port, right after the port's input buffer. It is
+transparent while its clock is high and is clocked from a leaf net of the
+head flop's domain near the port (of the 16 nearest flops of that domain
+whose leaf net has room, the one clocked latest). Its output changes only
+after its own rising edge and then has a whole period to reach the head
+flop, so it holds the bit from ``scan_in`` until the head flop's edge, and
+``scan_in`` needs no hold margin against that flop's late clock. A shift step
+to a flop clocked more than 0.10 ns later than its source, in the same
+measure of arrival, gets a lockup latch (sg13g2_dllrq_1,
+``scan_lockup_late_<n>``) transparent while the source's clock is low, except
+after a synchronizer's first stage, which must feed its second stage alone.
+A latch joins a leaf net only while the net stays within the Liberty fanout
+limit of 8; where the source's own leaf net is full, the lockup latch stands
+by the nearest flop of the same run that is clocked no later and joins its
+leaf net. None of these latches adds a bit to a chain.
+
+The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 ``scan_en`` on the test enable. The SRAMs are disabled while ``scan_en`` is 1.
 
 Power

@@ -473,7 +473,9 @@ make target             what it checks
 ``xprop``               no control output unknown after reset, four-state, on the RTL
                         and the netlists
 ``scan-sim``            a pattern through every scan chain of the stitched netlist,
-                        each chain's length checked
+                        each chain's length checked; ``scan_in`` driven 5 ns after
+                        the rising edge, inside its 0 to 8 ns window, since the
+                        head latches close at the falling edge
 ``power-idle``          idle standard-cell power against full load, flops behind
                         clock gates
 ``check-floorplan``     utilization, outline, SRAM pairs, keep-outs, pin sides, scan
@@ -558,6 +560,20 @@ groups at 0.476 ns (``rx_clk`` 0.270 ns) and hold cells at 1.34%, the scan
 shift simulation through all 16 chains in their new order, and idle power
 fails at 15.6%. The schedule table now also counts the hold cells by the
 class of the pins that they pad; that table is a report, not a check.
+
+The closing run R21 (commit bea84bd), whose flow adds the scan latches at the
+chain heads and at late shift steps, gave SIGNOFF PASS (29 checks, the same
+draw of mutants and the same survivors) with functional setup at +0.290 ns
+and scan-shift setup at 0, the zero slack that the timer gives a latch input
+that borrows time (run record "R21"). Its own checks at that commit: six
+pass, the schedule check with the latest sink at 2.881 ns, the skew outside
+the groups at 0.503 ns (``rx_clk`` 0.246 ns) and hold cells at 1.31%, the
+scan shift simulation through all 16 chains with their latches; idle power
+fails at 15.8%, and the view check failed on the ``scan_in`` pins, which
+reach only the head latches' gates and so have no arc in the functional
+timing model. Commit 863c6a6 lets the view check pass such an input when the
+mode's case analysis holds every gate that it reaches constant, and adds a
+twelfth fault case that opens those gates and must fail it.
 
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
@@ -648,7 +664,8 @@ the passing proof. Also tried, outside the target:
 
 The last case is the weakness of the proof. It holds ``scan_en`` and
 ``test_mode`` low, so nothing that acts only in scan or test mode is proved.
-That covers the scan data inputs, the three lockup latches, ``scan_out``, the
+That covers the scan data inputs, the lockup and head latches of the chains
+and the gates in front of the head latches, ``scan_out``, the
 test side of the clock multiplexers and the test enables of the clock gates.
 The scan shift simulation (``scan-sim``) runs through these paths on the same
 netlist. Pulses on clocks and resets and the clock-domain crossings are not
