@@ -292,6 +292,12 @@ or empty, a port added to the RTL, a missing LEF) failed the item that it
 breaks. ``make views`` took about 2.5 minutes at four threads. In runs R11 and
 R13, R14, R15 and R16, at five lanes, ``make views`` and ``make check-views`` ran as
 own checks of the closing run and passed; the planted faults were not run again there.
+On R21's build, with the view check of commit 863c6a6, ``make check-views``
+passed and ``make check-views-faults`` gave 12 of 12: the eleven faults above
+and a twelfth that opens the gates in front of the head latches, so that
+``scan_in`` reaches them in the functional mode without an arc, each failed the
+item that it breaks. In the functional models the ``scan_in`` pins carry no
+arc, since ``scan_en`` at 0 closes those gates.
 No view was read into a top-level design.
 
 Open items and estimates
