@@ -12,7 +12,8 @@ build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
 name the run that made them. Run R21 (commit bea84bd) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks), and the one own target that it
-misses is listed at the end of this note. Release 1.4 was the build of run
+misses is listed at the end of this note. Its build passed the release bars
+and is release 1.5. Release 1.4 was the build of run
 R20 (commit 93732fe), release 1.3 that of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
 1.1 that of run R16 (commit 165288c) and release 1.0 that of run R15 (commit
 691540b). R21 keeps R20's placement and adds the scan latches at the chain

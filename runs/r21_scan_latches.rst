@@ -165,3 +165,12 @@ idle power fails at 15.8% (17.60 of 111.55 mW, 94.1% of flops gated), and the
 view check failed on the ``scan_in`` arcs, which commit 863c6a6 answers (see
 sl4 above). On R21's build with that commit, the view check and its fault
 cases were run again; the README gives the result.
+
+The release bars (``signoff run signoff/tds_core.toml --release``), run on
+R21's build from a clean clone of commit 24f3203 (R21's code with its
+record), gave SIGNOFF PASS with 30 checks, the record check at 24 of 24
+(1,372 s): release 1.5. One ``make signoff`` from a clean clone of commit
+436d3fe, built from an empty build folder, wrote R21's final DEF byte for
+byte, gave SIGNOFF PASS with 30 checks and 7 of the 8 own checks (idle power
+fails at 15.8%), in 2,035 s. The CI dry run of commit 2e02ad3 passed its ten
+steps in 1,913 s beside those runs.
