@@ -3,7 +3,7 @@
 # trees are far shorter than the clk_core tree, and shift paths between the domains then miss hold.
 # Delay cells on the scan_clk branch into each short domain's mux bring its registers to the
 # clk_core mean at the slow corner. The functional clocks never pass them.
-set scan_mux_pins {rx_clk u_rx_clock_mux.u_test/A pclk u_apb_clock_mux.u_test/A}
+set scan_mux_pins {rx_clk u_rx_clock_mux.u_cell/A1 pclk u_apb_clock_mux.u_cell/A1}
 
 set ::clock_tree_built 1
 read_sdc $::env(SYNTH_SDC)
