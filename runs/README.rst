@@ -28,7 +28,8 @@ The so runs put the scan chains in order of clock arrival after the tree
 ECO round and so9 in routing, and their rows give the last stage reached
 (ECO 1 is the first ECO round). The sl runs build the latches at the chain
 heads and at late shift steps (run record "R21"); each row gives the flow's
-own final report.
+own final report. mx1 tries root multiplexers of NAND gates on R21's code
+(same record).
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -96,4 +97,5 @@ sl1    38f9c2b  routed, ECO  +0.13    0.00      +0.04     0         0      1,882
 sl2    8768286  routed, ECO  +0.11    0.00      +0.03     0         0      1,841,070   r21_scan_latches
 sl3    d6e99c2  routed, ECO  +0.18    0.00      +0.04     0         0      1,867,974   r21_scan_latches
 R21    bea84bd  routed, ECO  +0.290   0.00      +0.044    0         0      1,864,659   r21_scan_latches
+mx1    8be5843  routed, ECO  +0.08    0.00      +0.05     0         0      1,878,154   r21_scan_latches
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

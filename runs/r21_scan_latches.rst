@@ -174,3 +174,22 @@ record), gave SIGNOFF PASS with 30 checks, the record check at 24 of 24
 byte, gave SIGNOFF PASS with 30 checks and 7 of the 8 own checks (idle power
 fails at 15.8%), in 2,035 s. The CI dry run of commit 2e02ad3 passed its ten
 steps in 1,913 s beside those runs.
+
+An attempt at the tree's latency: NAND root multiplexers (mx1)
+--------------------------------------------------------------
+
+R21's ``clk_core`` reaches the output of its root multiplexer
+(``u_core_clock_mux.u_cell``, the kit's ``sg13g2_mux2_2``) 0.503 ns after the
+port at the slow corner, 0.32 ns of it in the multiplexer (session script on
+R21's extracted database). Commit 8be5843 built each root multiplexer of an
+inverter and three ``sg13g2_nand2_2`` gates instead, and ran the whole flow on
+R21's code from synthesis (run mx1, 8 threads). The ``clk_core`` root then
+came at 0.462 ns (−41 ps), ``rx_clk``'s at 0.349 ns (−42 ps) and ``pclk``'s at
+0.306 ns (+31 ps). The new placement gave a different tree, which the gain
+did not carry: mean ``clk_core`` latency 2.560 ns (R21 2.580), skew 0.769 ns
+(limit 0.6) and the latest sink at 3.146 ns (limit 3.0 ns), a store write
+register of port 4. The schedule check failed, sign-off was not run, and
+commit 4ae21b2 reverts the change. A root faster by 41 ps does not reach the
+aims of about 2.3 ns at the mean and 2.8 ns at the latest sink; the tree
+below the root, with two or three clock gates on most branches, holds most
+of the latency.
