@@ -4,7 +4,7 @@ set stage_start [clock seconds]
 
 read_db $build/3_place.odb
 read_sdc $::env(SYNTH_SDC)
-set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 estimate_parasitics -placement
