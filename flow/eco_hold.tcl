@@ -4,7 +4,7 @@ source flow/eco_route.tcl
 set stage_start [clock seconds]
 
 read_db $build/5_eco.odb
-set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports

@@ -5,7 +5,7 @@ set stage_start [clock seconds]
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SYNTH_SDC)
-set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_routing_layers -signal $signal_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports

@@ -32,9 +32,6 @@ set channel_density 70              ;# percent, in the SRAM channels
 set channel_logic_levels 1          ;# store logic gathered into the channels, back from the registers
 set setup_margin 0.05
 set signal_layers Metal2-Metal5
-# The clock trunks, the tree's nets that reach only its own buffers and gates, run on the two thick top
-# metals between the grid's straps: about 0.013 and 0.007 ohm/um against 0.5 ohm/um on Metal2 to Metal5.
-set clock_trunk_layers TopMetal1-TopMetal2
 set capture_pattern {*u_store.capture_q*}
 set reset_tree_loads 16             ;# reset nets with more loads are built as trees; the rx reset has 48
 set reset_tree_fanout 7
