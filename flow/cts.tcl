@@ -29,17 +29,6 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   hold_in_channels
   estimate_parasitics -placement
 }
-# WIDE TRUNK
-# The nets that the tree builder gave its own spacing rule take a rule that is wide as well.
-create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-utl::info FLW 150 "$trunk_nets clock nets drawn wide"
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl

@@ -58,10 +58,6 @@ set sync_first_stage {*.stage_q*}         ;# first flop of sync_2ff and reset_sy
 # CLOCK TREE
 set cts_fanout 7                    ;# one below the Liberty limit, to leave a slot for the SRAM gates
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# The tree's upper nets, those the tree builder gives its spacing rule, are drawn wide on the upper
-# metals: 1.0 um against 0.2 um, a fifth of the resistance for about a tenth more capacitance.
-set trunk_width {Metal3:Metal5 1.0}
-set trunk_spacing {Metal2:Metal5 0.5}
 set tree_size_steps {0.06 sg13g2_buf_16 0.02 sg13g2_buf_8}  ;# pF of load from which a clock buffer takes a size
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
