@@ -29,6 +29,11 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   hold_in_channels
   estimate_parasitics -placement
 }
+
+# GATES AT THE BRANCH POINTS
+source flow/gate_hoist.tcl
+hold_in_channels
+estimate_parasitics -placement
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl
