@@ -3,8 +3,7 @@
 # nothing else, a gate is put at the head of that branch, opened when any gate behind it is open (the
 # OR of their enables) and by scan_en like every gate. Each gate behind it keeps its own enable, so
 # every register is clocked in the same cycles as before; while the branch's gates are all closed, its
-# buffers and wires stop too. Branches that lead to the SRAM or capture gates are left to the skew
-# schedule.
+# buffers and wires stop too. Branches that lead to a store's gates are left to the skew schedule.
 #
 # The step runs after the tree is evened out, so a gate must not make its branch later than the
 # latest register of its clock, which the tree is balanced to. Where the branch head only pads the
@@ -79,10 +78,8 @@ proc hoist_heads {net} {
     if {$leaves ne "mixed" && [llength $leaves] > 0} {
       set excluded 0
       foreach gate $leaves {
-        foreach pattern $hoist_excluded {
-          if {[string match $pattern [$gate getName]]} {
-            set excluded 1
-          }
+        if {[string match $hoist_excluded [$gate getName]]} {
+          set excluded 1
         }
       }
       if {!$excluded} {
@@ -188,8 +185,7 @@ proc hoist_or {nets name x y} {
 }
 
 set hoist_gate_master sg13g2_slgcp_1
-# The SRAM and capture gates are left to the skew schedule, which moves them up the tree.
-set hoist_excluded [list $sram_gate_pattern $capture_gate_pattern]
+set hoist_excluded *u_store.*
 set scan_enable [$block findNet scan_en]
 set hoisted 0
 set replaced 0
