@@ -89,7 +89,7 @@ $(BUILD)/reports/3_place.png: $(BUILD)/3_place.def flow/image.tcl
 cts: $(BUILD)/4_cts.odb
 
 LAYOUT_SCRIPTS := flow/corners.tcl flow/spef_corners.tcl flow/signoff_extract.tcl flow/settings.tcl flow/channels.tcl flow/report_stage.tcl tools/tools.mk
-CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/gate_hoist.tcl flow/tree_pads.tcl flow/tree_sizing.tcl flow/skew_build.tcl flow/branch_delay.tcl flow/scan_balance.tcl flow/scan_order.tcl constraints/scan_shift.sdc $(CTS_TREE_HOOK)
+CTS_SCRIPTS := $(LAYOUT_SCRIPTS) flow/cts.tcl flow/gate_hoist.tcl flow/tree_sizing.tcl flow/skew_build.tcl flow/branch_delay.tcl flow/scan_balance.tcl flow/scan_order.tcl constraints/scan_shift.sdc $(CTS_TREE_HOOK)
 
 $(BUILD)/cts.sum: $(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/3_place.odb $(SYNTH_SDC) $(CTS_SCRIPTS))

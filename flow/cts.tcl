@@ -34,8 +34,6 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
 source flow/gate_hoist.tcl
 hold_in_channels
 estimate_parasitics -placement
-source flow/tree_pads.tcl
-estimate_parasitics -placement
 source flow/skew_build.tcl
 
 source flow/scan_balance.tcl

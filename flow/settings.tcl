@@ -61,9 +61,6 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hoist_gate_delay 0.25           ;# ns that a clock gate adds in front of a branch, slow corner, estimated wires
 set hoist_margin 0.02               ;# ns that a gated branch keeps under its clock's latest register
 set hoist_pad_reach 30.0            ;# um within which a buffer with one load only pads its branch
-set pad_reach 30.0                  ;# the same for the padding buffers that are made smaller
-set pad_tolerance 0.010             ;# ns that a smaller padding buffer may move the arrival behind it
-set pad_max_slew 0.20               ;# ns, edge at the input that a padding buffer drives
 set tree_size_steps {0.06 sg13g2_buf_16 0.02 sg13g2_buf_8}  ;# pF of load from which a clock buffer takes a size
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
