@@ -25,6 +25,17 @@ proc hoist_output_net {inst} {
   return NULL
 }
 
+# The input pins on a net
+proc hoist_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc hoist_is_buffer {inst} {
   string match sg13g2_buf_* [[$inst getMaster] getName]
 }
@@ -38,10 +49,7 @@ proc hoist_leaves {inst} {
     return mixed
   }
   set gates {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
+  foreach iterm [hoist_loads $net] {
     set load [$iterm getInst]
     set master [[$load getMaster] getName]
     if {$master eq $hoist_gate_master && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -66,10 +74,7 @@ proc hoist_leaves {inst} {
 proc hoist_heads {net} {
   global hoist_excluded
   set heads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
+  foreach iterm [hoist_loads $net] {
     set load [$iterm getInst]
     if {![hoist_is_buffer $load] && [[$load getMaster] getName] ne "sg13g2_mux2_2"} {
       continue
@@ -99,10 +104,7 @@ proc hoist_heads {net} {
 proc hoist_sinks {net} {
   global hoist_gate_master
   set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
+  foreach iterm [hoist_loads $net] {
     set load [$iterm getInst]
     set master [[$load getMaster] getName]
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || $master eq $hoist_gate_master} {
@@ -198,17 +200,12 @@ proc hoist_pad_delay {buffer} {
   if {$out eq "NULL"} {
     return ""
   }
-  set loads {}
-  foreach iterm [$out getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
+  set loads [hoist_loads $out]
   if {[llength $loads] != 1} {
     return ""
   }
   lassign [$buffer getLocation] x0 y0
-  lassign [[lindex $loads 0] getLocation] x1 y1
+  lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
   if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $hoist_pad_reach} {
     return ""
   }
@@ -232,10 +229,7 @@ proc hoist_branch {buffer gates limit} {
   }
   set placed {}
   set out [hoist_output_net $buffer]
-  foreach iterm [$out getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
+  foreach iterm [hoist_loads $out] {
     set load [$iterm getInst]
     if {[hoist_is_buffer $load]} {
       set below [hoist_leaves $load]
