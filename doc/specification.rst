@@ -380,6 +380,18 @@ leaf net. None of these latches adds a bit to a chain.
 The clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with
 ``scan_en`` on the test enable. The SRAMs are disabled while ``scan_en`` is 1.
 
+Once the tree is evened out, the layout adds gates at its branch points: each
+highest buffer of the free tree whose branch reaches clock gates and nothing
+else gets a gate of the same cell, opened by the OR of the enables of the
+gates behind it and by ``scan_en``, so that every register is clocked in the
+same cycles and the branch stops while all its gates are closed. Where that
+buffer only pads its branch (one load beside it), the gate takes its place and
+about its delay; elsewhere the gate goes in front of it only where the
+branch's latest register leaves room for the gate's delay under its clock's
+latest register, so the gates make no sink later. The branches to the stores'
+gates stay with the skew schedule. The routed netlist is proved equal to the
+RTL with these gates.
+
 Power
 -----
 
@@ -387,8 +399,8 @@ In idle running (no hits, no requests, idle frames) the lanes, dispatcher and
 configuration registers are stopped by their gates. A store, its capture
 registers and its window slots stop once the store sleeps, 256 crossings after
 its last hit. The link registers hold zero. What keeps running is the clock
-trunk to the root gates, the crossing timer, the FIFO read sides and the framer
-fill level. The idle standard-cell power must be at most 15% of full load.
+trunk to the root gates and the gates at the branch points, the crossing
+timer, the FIFO read sides and the framer fill level. The idle standard-cell power must be at most 15% of full load.
 
 Size
 ----

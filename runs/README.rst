@@ -6,9 +6,9 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16, R17, R18, R19, R20 and R21 rows give the figures of
+R11, R13, R14, R15, R16, R17, R18, R19, R20, R21 and R22 rows give the figures of
 their whole sign-off runs, with hold over both modes, and runs/signoff.csv
-holds the recorded figures of the closing run R21. From R21 on, setup in the
+holds the recorded figures of the closing run R22. From R21 on, setup in the
 sign-off rows is the functional mode's: in scan shift the chain head latches
 borrow time, and sign-off reports them at zero slack (run record "R21"). R17 repeats R16's layout byte for
 byte. rA was built at 4 threads. rB carries the RTL of
@@ -29,7 +29,12 @@ ECO round and so9 in routing, and their rows give the last stage reached
 (ECO 1 is the first ECO round). The sl runs build the latches at the chain
 heads and at late shift steps (run record "R21"); each row gives the flow's
 own final report. mx1 tries root multiplexers of NAND gates on R21's code
-(same record).
+(same record). The tk runs put the tree's upper nets on other wires, and the
+h runs put clock gates at the branch points after the tree is evened out
+(run record "R22"); each row gives the flow's own final report. The routing
+logs of tk2, h5 and h6 were overwritten by the next run in the same build
+folder, so their overflow and router columns read n/a; the final report of
+each was written after routing completed.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -98,4 +103,11 @@ sl2    8768286  routed, ECO  +0.11    0.00      +0.03     0         0      1,841
 sl3    d6e99c2  routed, ECO  +0.18    0.00      +0.04     0         0      1,867,974   r21_scan_latches
 R21    bea84bd  routed, ECO  +0.290   0.00      +0.044    0         0      1,864,659   r21_scan_latches
 mx1    8be5843  routed, ECO  +0.08    0.00      +0.05     0         0      1,878,154   r21_scan_latches
+tk1    5c6dc18  routed, ECO  +0.08    0.00      +0.03     0         0      1,848,491   r22_branch_gates
+tk2    28a0624  routed, ECO  +0.20    0.00      +0.05     n/a       n/a    1,870,984   r22_branch_gates
+tk3    1b2ac58  routed, ECO  +0.18    0.00      +0.05     0         0      1,884,904   r22_branch_gates
+h4     3eaded5  routed, ECO  +0.19    0.00      +0.05     0         0      1,852,544   r22_branch_gates
+h5     1ef6880  routed, ECO  +0.30    0.00      +0.03     n/a       n/a    1,844,305   r22_branch_gates
+h6     3a8e5af  routed, ECO  +0.27    0.00      +0.05     n/a       n/a    1,872,617   r22_branch_gates
+R22    bf0e06f  routed, ECO  +0.192   0.00      +0.049    0         0      1,852,544   r22_branch_gates
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
