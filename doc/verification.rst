@@ -575,6 +575,19 @@ timing model. Commit 863c6a6 lets the view check pass such an input when the
 mode's case analysis holds every gate that it reaches constant, and adds a
 twelfth fault case that opens those gates and must fail it.
 
+The closing run R22 (commit bf0e06f), whose flow adds clock gates at the
+branch points of the tree after it is evened out, gave SIGNOFF PASS (29
+checks, the same draw of mutants and the same survivors) with functional
+setup at +0.192 ns; sign-off's equivalence and RTL checks pass with the new
+gates, and on h4's build, whose schedule table R22 repeats to the last
+figure, ``make equiv-routed`` proved the routed netlist equal to the RTL (run
+record "R22"); the CI dry run of commit 11f2dd5 built the layout again and
+passed the routed proof with its four fault cases. Its own checks at that
+commit: seven pass, the schedule check with the latest sink at 2.819 ns, the
+skew outside the groups at 0.457 ns (``rx_clk`` 0.329 ns) and hold cells at
+1.25%, the scan shift simulation through all 16 chains, and the view check;
+idle power fails at 15.1%.
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins

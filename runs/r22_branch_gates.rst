@@ -151,3 +151,12 @@ chains, with the resets released and held), four-state, views and the view
 check pass; idle power fails at 15.1% (16.80 of 111.55 mW, 94.1% of flops
 gated). The schedule table and both pictures in ``doc/`` come from this
 build.
+
+The release bars (``signoff run signoff/tds_core.toml --release``), run on
+R22's build from a clean clone of commit 11f2dd5 (R22's code with its
+record), gave SIGNOFF PASS with 30 checks, the record check at 24 of 24
+(1,323 s): release 1.6. One ``make signoff`` from a clean clone of commit
+11f2dd5, built from an empty build folder, wrote R22's final DEF byte for
+byte, gave SIGNOFF PASS with 30 checks and 7 of the 8 own checks (idle power
+fails at 15.1%), in 2,526 s. The CI dry run of commit 11f2dd5, beside it,
+passed its ten steps in 2,308 s.
