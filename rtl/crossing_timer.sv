@@ -15,6 +15,7 @@ module crossing_timer (
   output logic [6:0]  tag_valid_next,
   output logic [7:0]  latency,
   output logic [7:0]  latency_next,
+  output logic        pointer_step,
   output logic        window_clear,
   output logic        phase_locked,
   output logic        phase_set,
@@ -154,6 +155,7 @@ module crossing_timer (
   assign phase             = phase_q;
   assign store_ptr_next    = crossing_start ? store_ptr_q + 8'd1 : store_ptr_q;
   assign latency_next      = latency_edge ? latency_cfg : latency_q;
+  assign pointer_step      = crossing_start;
   assign store_ptr         = store_ptr_q;
   assign centre_bcn        = centre_q;
   assign realign_flag      = realign_count_q != 9'd0;

@@ -7,6 +7,7 @@ module hit_aligner (
   input  logic        hit_valid,
   input  logic [15:0] hit_word,
   input  logic [1:0]  phase_next,
+  input  logic        pointer_step,
   input  logic [2:0]  store_ptr_next,
   input  logic [20:0] tag_hist_next,
   input  logic [6:0]  tag_valid_next,
@@ -23,20 +24,37 @@ module hit_aligner (
   // LOCAL TIMING COPIES
   // The line select, clear and tag match follow local copies of the phase, pointer and tag history,
   // loaded from the timer's next values, so the broadcast from the timer is a register-to-register
-  // path. The reset values are the timer's.
+  // path. The reset values are the timer's, and the copies share its reset, so each copy equals
+  // the timer's register in every cycle. The pointer, tag history and tag valid copies change only
+  // in the timer's pointer step, once a crossing, so they sit behind a clock gate that opens only
+  // then: in any other cycle the timer's next value is the value that the copy already holds. The
+  // phase changes in every cycle and stays on the free clock.
   logic [1:0]  phase;
   logic [2:0]  store_ptr;
   logic [20:0] tag_hist;
   logic [6:0]  tag_valid;
+  logic        copy_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      phase <= 2'd3;
+    else
+      phase <= phase_next;
+  end
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (pointer_step),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase     <= 2'd3;
       store_ptr <= 3'd7;
       tag_hist  <= {3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
       tag_valid <= '0;
     end else begin
-      phase     <= phase_next;
       store_ptr <= store_ptr_next;
       tag_hist  <= tag_hist_next;
       tag_valid <= tag_valid_next;

@@ -118,6 +118,7 @@ module tds_core #(
   logic [6:0]  tag_valid_next;
   logic [7:0]  latency;
   logic [7:0]  latency_next;
+  logic        pointer_step;
   logic        window_clear;
   logic        phase_locked;
   logic        phase_set;
@@ -147,6 +148,7 @@ module tds_core #(
     .tag_valid_next    (tag_valid_next),
     .latency           (latency),
     .latency_next      (latency_next),
+    .pointer_step      (pointer_step),
     .window_clear      (window_clear),
     .phase_locked      (phase_locked),
     .phase_set         (phase_set),
@@ -194,6 +196,7 @@ module tds_core #(
       .hit_valid     (pop_valid[p]),
       .hit_word      (pop_word[p]),
       .phase_next    (phase_next),
+      .pointer_step  (pointer_step),
       .store_ptr_next (store_ptr_next[2:0]),
       .tag_hist_next (tag_hist_next),
       .tag_valid_next (tag_valid_next),
