@@ -76,7 +76,8 @@ proc hoist_heads {net} {
   set heads {}
   foreach iterm [hoist_loads $net] {
     set load [$iterm getInst]
-    if {![hoist_is_buffer $load] && [[$load getMaster] getName] ne "sg13g2_mux2_2"} {
+    # The clock multiplexer at the root is passed at any drive strength: the tree's evening resizes it.
+    if {![hoist_is_buffer $load] && ![string match sg13g2_mux2_* [[$load getMaster] getName]]} {
       continue
     }
     set leaves [expr {[hoist_is_buffer $load] ? [hoist_leaves $load] : "mixed"}]
