@@ -2,6 +2,7 @@
 module crossing_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bcr_q,
   input  logic [7:0]  latency_cfg,
   input  logic [11:0] orbit_cfg,
@@ -92,7 +93,17 @@ module crossing_timer (
 
   assign realign_count_step = (realign_count_q != 9'd0) ? realign_count_q - 9'd1 : 9'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The crossing registers load only at a crossing start, so their clock is gated by it.
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (crossing_start),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_ptr_q     <= 8'd255;
       number_q        <= 12'd4095;

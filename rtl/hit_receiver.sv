@@ -260,7 +260,17 @@ module hit_receiver (
   assign read_take        = ~read_hold_q & (read_gray_q != write_gray_seen);
   assign read_binary_next = read_binary_q + 4'd1;
 
-  always_ff @(posedge clk) begin
+  // The read pointer loads only when it is cleared or takes a word, so its clock is gated by those.
+  logic read_pointer_clk;
+
+  clock_gate u_read_pointer_gate (
+    .clk         (clk),
+    .enable      (read_clear | read_take),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk) begin
     if (read_clear) begin
       read_binary_q <= '0;
       read_gray_q   <= '0;

@@ -135,6 +135,7 @@ module tds_core #(
   crossing_timer u_timer (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .bcr_q             (bcr_q),
     .latency_cfg       (latency_cfg),
     .orbit_cfg         (orbit_cfg),
