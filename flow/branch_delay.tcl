@@ -46,6 +46,54 @@ proc fit_cell {cell pins target} {
   return $best_error
 }
 
+# Takes the top cell out of a branch's chain, its loads onto the net that fed it, where the branch is
+# late by more than half the cell's own delay, so that the middle of its arrivals comes nearer the
+# target (run x3b: an SRAM branch 0.100 ns late after the trim, with one delay cell left in its chain).
+# The net that fed the cell is listed in ::rewired_nets, since it gains pins while no cell on it
+# changes.
+proc drop_chain_cell {name pins target estimate} {
+  set top {}
+  foreach cell [chain_cells $name] {
+    set input [cell_input $cell]
+    set source [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    if {![string match ${name}_delay* [get_full_name $source]]} {
+      set top $cell
+    }
+  }
+  if {$top eq ""} {
+    return 0
+  }
+  set error [expr {[branch_centre $pins] - $target}]
+  set output [get_pins -of_objects $top -filter "direction == output"]
+  set delay [expr {[arrival $output] - [arrival [cell_input $top]]}]
+  if {$error <= $delay / 2} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name $top]]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  lappend ::rewired_nets [$in_net getName]
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  utl::info FLW 147 [format "%s: %s (%.3f ns) taken out of its chain, %+.3f ns from its target" $name \
+    $inst_name $delay [expr {[branch_centre $pins] - $target}]]
+  return 1
+}
+
 # Brings the middle of the branch's arrivals to the target: a cell is added at the top of the chain
 # while the branch is early, and the chain's cells are refitted while it is late. The chain hangs in
 # front of the branch's load pin. Several loads, such as the registers of one leaf net, first get a
@@ -93,7 +141,10 @@ proc tune_branch {pins loads target name tolerance estimate} {
         fit_cell $cell $pins $target
       }
       if {abs([branch_centre $pins] - $target) >= $before - 0.001} {
-        break
+        # Refitting is done: the chain's top cell comes out where that brings the branch nearer.
+        if {![drop_chain_cell $name $pins $target $estimate]} {
+          break
+        }
       }
     }
   }

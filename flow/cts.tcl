@@ -30,6 +30,19 @@ if {[info exists ::env(CTS_TREE_HOOK)] && $::env(CTS_TREE_HOOK) ne ""} {
   estimate_parasitics -placement
 }
 
+# ROOT MULTIPLEXERS
+# The evening resizes cells by its own estimate and took the clk_core multiplexer down to
+# sg13g2_mux2_1, which added about 0.07 ns to every sink (run x3b). The wrappers' cell is put back; a
+# change at the root moves every sink of its clock alike, so the evened balance stays.
+set clock_mux_master sg13g2_mux2_2
+foreach inst [$block getInsts] {
+  if {[string match u_*_clock_mux.u_cell [$inst getName]] && [[$inst getMaster] getName] ne $clock_mux_master} {
+    utl::info FLW 146 "[$inst getName]: [[$inst getMaster] getName] put back to $clock_mux_master"
+    replace_cell [get_cells [$inst getName]] $clock_mux_master
+  }
+}
+estimate_parasitics -placement
+
 # GATES AT THE BRANCH POINTS
 source flow/gate_hoist.tcl
 hold_in_channels

@@ -67,6 +67,16 @@ proc reroute_changed {before name} {
   check_placement
 
   set touched {}
+  # Nets that gained pins while no cell on them changed, such as a branch's feed once a chain cell is out
+  if {[info exists ::rewired_nets]} {
+    foreach net_name $::rewired_nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
+    set ::rewired_nets {}
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
