@@ -270,7 +270,12 @@ Clock tree and skew schedule
 die centre. Root-level gates with test enable (one for each lane, port store,
 the window, the dispatcher, the framer and the configuration) stop idle units.
 Leaf gates cover registers that share an enable: aligner lines, FIFO entries,
-band table rows and lane registers. The target is at least 90% of the flops
+band table rows and lane registers. The timer's crossing registers (store
+pointer, crossing number, orbit, tag history, tag valid bits and realignment
+count) sit behind a gate opened at a crossing start, the only cycle in which
+they load, and each aligner's copies of the store pointer, tag history and tag
+valid bits behind a gate opened in the same cycle. Each FIFO's read pointer
+sits behind a gate opened when it is cleared or takes a word. The target is at least 90% of the flops
 behind a gate.
 
 The schedule counts from the mean arrival at the unscheduled ``clk_core``
@@ -400,7 +405,9 @@ configuration registers are stopped by their gates. A store, its capture
 registers and its window slots stop once the store sleeps, 256 crossings after
 its last hit. The link registers hold zero. What keeps running is the clock
 trunk to the root gates and the gates at the branch points, the crossing
-timer, the FIFO read sides and the framer fill level. The idle standard-cell power must be at most 15% of full load.
+phase and its copies, the stores' timing copies, the FIFOs' synchronizers and
+the framer fill level; the timer's crossing registers and the aligners' other
+timing copies are clocked once a crossing. The idle standard-cell power must be at most 15% of full load.
 
 Size
 ----
