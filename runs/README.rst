@@ -6,9 +6,9 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16, R17, R18, R19, R20, R21 and R22 rows give the figures of
+R11, R13, R14, R15, R16, R17, R18, R19, R20, R21, R22 and R23 rows give the figures of
 their whole sign-off runs, with hold over both modes, and runs/signoff.csv
-holds the recorded figures of the closing run R22. From R21 on, setup in the
+holds the recorded figures of the closing run R23. From R21 on, setup in the
 sign-off rows is the functional mode's: in scan shift the chain head latches
 borrow time, and sign-off reports them at zero slack (run record "R21"). R17 repeats R16's layout byte for
 byte. rA was built at 4 threads. rB carries the RTL of
@@ -34,7 +34,10 @@ h runs put clock gates at the branch points after the tree is evened out
 (run record "R22"); each row gives the flow's own final report. The routing
 logs of tk2, h5 and h6 were overwritten by the next run in the same build
 folder, so their overflow and router columns read n/a; the final report of
-each was written after routing completed.
+each was written after routing completed. The x3 runs put more registers
+behind clock gates in the RTL and mend two steps of the tree (run record
+"R23"); each row gives the flow's own final report, and x3c is the layout of
+R23.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -110,4 +113,8 @@ h4     3eaded5  routed, ECO  +0.19    0.00      +0.05     0         0      1,852
 h5     1ef6880  routed, ECO  +0.30    0.00      +0.03     n/a       n/a    1,844,305   r22_branch_gates
 h6     3a8e5af  routed, ECO  +0.27    0.00      +0.05     n/a       n/a    1,872,617   r22_branch_gates
 R22    bf0e06f  routed, ECO  +0.192   0.00      +0.049    0         0      1,852,544   r22_branch_gates
+x3a    0835780  routed, ECO  +0.25    0.00      +0.05     0         0      1,868,141   r23_idle_gates
+x3b    48a578c  routed, ECO  +0.22    0.00      +0.04     0         0      1,847,061   r23_idle_gates
+x3c    a8eda9a  routed, ECO  +0.24    0.00      +0.05     0         0      1,890,140   r23_idle_gates
+R23    a8eda9a  routed, ECO  +0.242   0.00      +0.047    0         0      1,890,140   r23_idle_gates
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
