@@ -588,6 +588,31 @@ skew outside the groups at 0.457 ns (``rx_clk`` 0.329 ns) and hold cells at
 1.25%, the scan shift simulation through all 16 chains, and the view check;
 idle power fails at 15.1%.
 
+Commits 59919b1 and 48a578c changed the RTL after the freeze: the timer's
+crossing registers and the aligners' copies of them run on gates opened at
+the crossing start, and each FIFO's read pointer on a gate opened when it is
+cleared or takes a word, each block keeping its own conditions (run record
+"R23"). After each change the sign-off bench check passed with its twelve runs
+(``signoff run ... --only design,bench``, 18 of 18 items),
+and ``--only mutants,coverage`` drew the same 30 and 20 mutants as R15 to
+R22, with survivors 2, 21, 26 and 30 over all modules (26 of 30) and 97, 107
+and 109 in control logic (17 of 20); the line and branch coverage bars
+passed. The draw did not move, since no expression that it holds was
+rewritten. The bench, the planted faults and the SRAM upset check were not
+run again by hand; ``make ci`` runs them.
+
+The closing run R23 (the build of commit a8eda9a, checked at 991b874) gave
+SIGNOFF PASS (29 checks, the same draw of mutants and the same survivors)
+with functional setup at +0.242 ns; sign-off's equivalence, RTL and
+gate-level checks pass with the new gates. On the same build ``make equiv``
+and ``make equiv-routed`` proved the synthesized and the routed netlist equal
+to the RTL; the fault cases of the routed proof were not run there. Its own
+checks at that commit: all eight pass, the schedule check with the latest
+sink at 2.869 ns, the skew outside the groups at 0.482 ns (``rx_clk``
+0.202 ns) and hold cells at 1.21%, the scan shift simulation through all 16
+chains, the view check, and idle power at 14.6% (16.70 of 114.55 mW, 96.2%
+of flops gated).
+
 The constraints set no slew limit on clock paths, so no own clock-slew check is
 needed; the sign-off command holds clock-pin slew to 150 ps at the typical
 corner, and R6 gave 111 ps. Run A of the new floorplan failed it at 29 pins

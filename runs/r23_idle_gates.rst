@@ -37,7 +37,7 @@ The RTL changes
   conditions. Each block keeps its text, so the registers load the same
   values in the same cycles.
 
-The sign-off bench passed its 18 runs after each change. ``signoff run
+The sign-off bench check passed after each change (18 of 18 items). ``signoff run
 signoff/tds_core.toml --only mutants,coverage`` drew the same mutants as R15
 to R22 after each, with the same survivors over all modules (2, 21, 26 and
 30, 26 of 30) and 17 of 20 in control logic (survivors 97, 107 and 109; R22's
