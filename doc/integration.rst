@@ -12,7 +12,7 @@ build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
 name the run that made them. Run R23 (commit a8eda9a) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks) and passes every own check of the
-project. Release 1.6 was the build of run R22 (commit bf0e06f), release 1.5
+project. Its build passed the release bars and is release 1.7. Release 1.6 was the build of run R22 (commit bf0e06f), release 1.5
 that of run R21 (commit bea84bd), release 1.4 that of run
 R20 (commit 93732fe), release 1.3 that of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
 1.1 that of run R16 (commit 165288c) and release 1.0 that of run R15 (commit

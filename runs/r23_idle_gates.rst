@@ -131,6 +131,23 @@ the new gates. Full-load power is 129.4 mW at sign-off's corner (R22
 the supply. The mutants are R15's to R22's draw with the same survivors over
 all modules. runs/signoff.csv holds the recorded figures.
 
+The flow's final report against sign-off, in ns (the flow times the slow
+and fast corners):
+
+==========  =======  ============  ============  ============  ============
+mode        corner   flow setup    sign-off      flow hold     sign-off
+                                   setup                       hold
+==========  =======  ============  ============  ============  ============
+func        slow     +0.240        +0.242        +0.087        +0.086
+func        typical  not timed     +1.243        not timed     +0.093
+func        fast     +1.767        +1.759        +0.047        +0.047
+scan_shift  slow     0.000         0.000         +0.228        +0.227
+scan_shift  typical  not timed     0.000         not timed     +0.153
+scan_shift  fast     0.000         0.000         +0.074        +0.073
+==========  =======  ============  ============  ============  ============
+
+They agree within 8 ps wherever both time.
+
 The own checks at 991b874 all pass, eight of eight: schedule, floorplan,
 TopMetal2, scan shift (all 16 chains, with the resets released and held),
 four-state, idle power (14.6%, 16.70 of 114.55 mW, 96.2% of flops gated),
@@ -142,3 +159,12 @@ cells at 1.21% of the cell area. The schedule table and both pictures in
 ``doc/`` come from this build. The tree's aims, a mean of about 2.3 ns and
 every sink under 2.8 ns, are still missed, by 0.29 ns and 69 ps, and stand
 in the specification's targets as aims; the limits (3.0 ns, 0.6 ns) are met.
+
+The release bars (``signoff run signoff/tds_core.toml --release``), run on
+R23's build from a clean clone of commit 6cd313a (R23's code with its
+record), gave SIGNOFF PASS with 30 checks, the record check at 24 of 24
+(1,556 s): release 1.7. One ``make signoff`` from a clean clone of commit
+6cd313a, built from an empty build folder, wrote R23's final DEF byte for
+byte, gave SIGNOFF PASS with 30 checks and all 8 own checks, in 2,723 s. The
+CI dry run of commit 6cd313a, beside it, passed its ten steps in 2,664 s,
+the routed proof's four fault cases among them.
