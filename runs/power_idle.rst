@@ -67,3 +67,12 @@ The limit stays open in signoff/pending.
 
 R18, whose ECO repairs on the extraction that sign-off runs, gives 17.30 of
 109.55 mW, 15.8% (run record "R18").
+
+R22's gates at the branch points of the tree gave 15.1% (16.80 of
+111.55 mW, run record "R22"). R23 puts the timer's crossing registers, the
+aligners' copies of the pointer, tag history and tag valid bits, and the FIFO
+read pointers behind clock gates in the RTL, each block keeping its own
+conditions, so that the sign-off mutant draw stays as it was: 14.6% (16.70 of
+114.55 mW, 96.2% of flops gated), and signoff/pending is empty (run record
+"R23"). The stores' copies stay on the free clock, on their early taps of the
+skew schedule.
