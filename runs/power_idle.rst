@@ -72,7 +72,7 @@ R22's gates at the branch points of the tree gave 15.1% (16.80 of
 111.55 mW, run record "R22"). R23 puts the timer's crossing registers, the
 aligners' copies of the pointer, tag history and tag valid bits, and the FIFO
 read pointers behind clock gates in the RTL, each block keeping its own
-conditions, so that the sign-off mutant draw stays as it was: 14.6% (16.70 of
+conditions, and the sign-off mutant draw stayed as it was: 14.6% (16.70 of
 114.55 mW, 96.2% of flops gated), and signoff/pending is empty (run record
 "R23"). The stores' copies stay on the free clock, on their early taps of the
 skew schedule.
