@@ -36,8 +36,9 @@ logs of tk2, h5 and h6 were overwritten by the next run in the same build
 folder, so their overflow and router columns read n/a; the final report of
 each was written after routing completed. The x3 runs put more registers
 behind clock gates in the RTL and mend two steps of the tree (run record
-"R23"); each row gives the flow's own final report, and x3c is the layout of
-R23.
+"R23"); each row gives the flow's own final report, but x3s's, which was
+stopped in the ECO and gives the routing stage's report; x3c is the layout
+of R23.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -113,6 +114,7 @@ h4     3eaded5  routed, ECO  +0.19    0.00      +0.05     0         0      1,852
 h5     1ef6880  routed, ECO  +0.30    0.00      +0.03     n/a       n/a    1,844,305   r22_branch_gates
 h6     3a8e5af  routed, ECO  +0.27    0.00      +0.05     n/a       n/a    1,872,617   r22_branch_gates
 R22    bf0e06f  routed, ECO  +0.192   0.00      +0.049    0         0      1,852,544   r22_branch_gates
+x3s    59919b1  routed       −0.11    −1.75     +0.08     0         0      1,846,856   r23_idle_gates
 x3a    0835780  routed, ECO  +0.25    0.00      +0.05     0         0      1,868,141   r23_idle_gates
 x3b    48a578c  routed, ECO  +0.22    0.00      +0.04     0         0      1,847,061   r23_idle_gates
 x3c    a8eda9a  routed, ECO  +0.24    0.00      +0.05     0         0      1,890,140   r23_idle_gates
