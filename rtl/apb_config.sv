@@ -88,14 +88,14 @@ module apb_config #(
   assign start        = apb_state == APB_IDLE && access_phase && !core_down;
 
   // Core reset seen from pclk
-  // No reset here: presetn must not make the core look reset, since the toggle would then be cleared
-  // while clk_core runs. At power-up pclk samples the asserted core reset and clears the toggle.
+  // The core reset asserts it at once, so that pclk never sees the core up from a stage that a
+  // stopped pclk left behind. presetn must not reach it, or the core would look reset.
   sync_2ff #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_core_reset_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
-    .d     (rst_n),
+    .rst_n (rst_n),
+    .d     (1'b1),
     .q     (core_up_seen)
   );
 
@@ -107,12 +107,12 @@ module apb_config #(
     .gated_clk   (request_clk)
   );
 
-  // presetn leaves the toggle and payload alone. Returning the toggle to a
-  // reset value while clk_core may still be answering would make an extra
-  // access or a false completion. The toggle is cleared only while the core
-  // is seen in reset, when the acknowledge is held at 0 too.
-  always_ff @(posedge pclk) begin
-    if (core_down)
+  // The core reset clears the toggle at once, with the acknowledge and the request synchronizer, and
+  // only a start moves it otherwise. A clear made by pclk after a stop would reach a running core as a
+  // new request. presetn leaves the toggle and payload alone for the same reason. The reset is
+  // released while core_down still holds start off, so the toggle then holds 0.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n)
       request_toggle <= 1'b0;
     else if (start)
       request_toggle <= ~request_toggle;
@@ -245,10 +245,9 @@ module apb_config #(
   assign waking = wake_count != 5'(WAKE_CYCLES);
 
   // The response registers keep their values through core reset. A toggle
-  // still waiting once the synchronizer has refilled is answered with PSLVERR
-  // for sixteen cycles and nothing is performed, which covers the toggle that
-  // pclk clears while it sees the core in reset. The test
-  // is an if so that unknown toggles in a four-state simulation stay waiting.
+  // change seen in the first sixteen cycles after the synchronizer has refilled
+  // is answered with PSLVERR and nothing is performed. The test is an if so
+  // that unknown toggles in a four-state simulation stay waiting.
   always_comb begin
     wake_answer = 1'b0;
     capture     = 1'b0;

@@ -18,7 +18,9 @@ module hit_receiver (
   // so neither side sees the other's pointer jump and a stopped clock keeps the
   // FIFO closed. Pointers, words and the hold flags that gate them take no
   // asynchronous reset, because its assertion could move them while the other
-  // side samples them.
+  // side samples them. Each side stops taking words as soon as a stop flag leaves
+  // its synchronizer, not a cycle later with its hold flag: a pointer that moved
+  // before a reset comes out of its synchronizer with that reset's stop flag.
 
   // RX STATE
   logic        write_stop_q;
@@ -26,6 +28,7 @@ module hit_receiver (
   logic        write_cleared_q;
   logic        write_hold_q;
   logic        write_stop_local;
+  logic        write_block;
   logic        read_stop_seen;
   logic        read_hold_seen;
   logic        read_clear_seen;
@@ -44,6 +47,7 @@ module hit_receiver (
   logic        read_cleared_q;
   logic        read_hold_q;
   logic        read_stop_local;
+  logic        read_block;
   logic        write_stop_seen;
   logic        write_hold_seen;
   logic        write_clear_seen;
@@ -106,6 +110,8 @@ module hit_receiver (
     write_hold_q <= write_stop_local | read_stop_seen;
   end
 
+  assign write_block = write_hold_q | write_stop_local | read_stop_seen;
+
   // INPUT REGISTER
   logic input_clk;
 
@@ -141,8 +147,8 @@ module hit_receiver (
   logic [15:0] drop_binary_next;
 
   assign write_full        = write_gray_q == {~read_gray_seen[3:2], read_gray_seen[1:0]};
-  assign write_take        = input_valid_q & ~write_hold_q & ~write_full;
-  assign write_drop        = input_valid_q & ~write_hold_q & write_full;
+  assign write_take        = input_valid_q & ~write_block & ~write_full;
+  assign write_drop        = input_valid_q & ~write_block & write_full;
   assign write_binary_next = write_binary_q + 4'd1;
   assign drop_binary_next  = drop_binary_q + 16'd1;
 
@@ -244,6 +250,8 @@ module hit_receiver (
     read_hold_q <= read_stop_local | write_stop_seen;
   end
 
+  assign read_block = read_hold_q | read_stop_local | write_stop_seen;
+
   // READ POINTER
   for (genvar b = 0; b < 4; b++) begin : g_write_pointer_sync
     sync_2ff u_sync (
@@ -257,7 +265,7 @@ module hit_receiver (
   logic       read_take;
   logic [3:0] read_binary_next;
 
-  assign read_take        = ~read_hold_q & (read_gray_q != write_gray_seen);
+  assign read_take        = ~read_block & (read_gray_q != write_gray_seen);
   assign read_binary_next = read_binary_q + 4'd1;
 
   // The read pointer loads only when it is cleared or takes a word, so its clock is gated by those.
