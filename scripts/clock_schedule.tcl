@@ -36,9 +36,10 @@ if {[info exists ::env(SCHEDULE_PLAN)]} {
 set table [expr {[info exists ::env(SCHEDULE_TABLE)] ? $::env(SCHEDULE_TABLE) : "doc/schedule_table.rst"}]
 
 # ARRIVALS
-# The latency of a sink is midway between its early and late rising arrival.
+# The targets are stated at the slow corner with 5% OCV, so a sink's latency is its late rising
+# arrival with the constraints' derate.
 proc latency {pin} {
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+  get_property $pin arrival_max_rise
 }
 
 proc mean {values} {
@@ -245,7 +246,7 @@ puts $out "======================"
 puts $out ""
 puts $out "This table comes from $source. Latencies are read at the slow corner (1.08 V, 125 C) on the\
   extracted parasitics that sign-off uses there (the kit's rules with the capacitance raised by 12%),\
-  each sink's latency midway between its early and late arrival."
+  each sink's latency its late rising arrival with the 5% OCV derate of the constraints."
 puts $out ""
 puts $out [format "Offsets count from the mean latency of the unscheduled clk_core registers, %.3f ns.\
   Every sink of a group must lie within %.0f ps of the group's planned offset." $reference [expr {1000 * $offset_tolerance}]]
