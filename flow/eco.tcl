@@ -93,8 +93,22 @@ foreach {group offset patterns} $skew_groups {
       # allowed). The branch's buffers are resized to narrow that before its chain is refitted.
       even_branch $gate $pins $cts_buffers
     }
+    # The capture group is the latest on purpose, and the insertion limit holds its latest sink. Its
+    # branch comes earlier, inside the group's tolerance, where the offset would put that sink over the
+    # aim.
+    set branch_target $target
+    if {$group eq "WIN_CAPTURE"} {
+      set arrivals [lmap pin $pins { arrival $pin }]
+      set half [expr {([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]) / 2}]
+      set lowest [expr {$target - $eco_offset_reach + $half}]
+      set branch_target [expr {max($lowest, min($target, $eco_insertion_aim - $eco_schedule_tolerance - $half))}]
+      if {$branch_target < $target} {
+        utl::info FLW 149 [format "%s aimed %+.3f ns from its offset to keep its latest sink under %.3f ns" \
+          $name [expr {$branch_target - $target}] $eco_insertion_aim]
+      }
+    }
     unset_dont_touch [branch_nets $name $loads]
-    tune_branch $pins $loads $target $name $eco_schedule_tolerance 0
+    tune_branch $pins $loads $branch_target $name $eco_schedule_tolerance 0
     set_dont_touch [branch_nets $name $loads]
   }
 }

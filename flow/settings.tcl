@@ -62,6 +62,7 @@ set hoist_gate_delay 0.25           ;# ns that a clock gate adds in front of a b
 set hoist_margin 0.02               ;# ns that a gated branch keeps under its clock's latest register
 set hoist_pad_reach 30.0            ;# um within which a buffer with one load only pads its branch
 set tree_size_steps {0.06 sg13g2_buf_16 0.02 sg13g2_buf_8}  ;# pF of load from which a clock buffer takes a size
+set gate_output_reach 40.0          ;# um from a clock gate beyond which its one buffer moves beside it
 set sram_gate_pattern {*u_store.u_sram_gate.u_cell}
 set capture_gate_pattern {*u_store.u_capture_gate.u_cell}
 set schedule_corner slow
@@ -132,3 +133,5 @@ set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late
 set eco_clock_delay sg13g2_buf_4
 set eco_macro_slew_buffer sg13g2_buf_4
 set eco_schedule_tolerance 0.03    ;# ns, each branch mean against its offset on extracted wires
+set eco_insertion_aim 2.97         ;# ns, late arrival at the slow corner, under the 3.0 ns insertion limit
+set eco_offset_reach 0.08          ;# ns that a branch's earliest sink may lie before its offset, of 0.1 allowed
