@@ -12,7 +12,7 @@ Ports
 ====================  =====  ========  ===========================================
 port                  dir    clock     function
 ====================  =====  ========  ===========================================
-``rx_clk``            in               receiver clock, 160.32 MHz, asynchronous
+``rx_clk``            in               receiver clock, 160.32 MHz nominal, asynchronous, may run faster or slower than ``clk_core``
 ``rx_rst_n``          in     async     receiver reset, active low
 ``hitP_valid``        in     rx_clk    hit word valid on receiver P (P = 0 to 5)
 ``hitP_word[15:0]``    in     rx_clk    hit word of receiver P
@@ -72,10 +72,12 @@ ORBIT − 1.
   included, are sampled from edge *e* + 2 on.
 * The first ``req_bcr`` sampled after core reset, at edge *b*, sets the phase.
   Edge *b* + 4 is a crossing start and crossing starts follow every four edges
-  from there. The crossing in progress at *b* lasts until *b* + 4, so it is
-  between four and seven cycles long, and edge *b* is a crossing start only if
-  it already was one. Results are undefined for requests sampled from edge
-  *b* − 11 up to the crossing start *L* + 3 crossings after *b* + 4, and for
+  from there. The crossing that starts at *b* + 4 has number 0, and this counts
+  in REALIGN when that crossing would not have had number 0 anyway. The
+  crossing in progress at *b* lasts until *b* + 4, so it is between four and
+  seven cycles long, and edge *b* is a crossing start only if it already was
+  one. Results are undefined for requests sampled from edge *b* − 11 up to, but
+  not including, the crossing start *L* + 3 crossings after *b* + 4, and for
   hits tagged for crossings before *b* + 4. The status bit PHASE_LOCKED is set.
 * A ``req_bcr`` sampled at a crossing start *S* makes the crossing that starts
   at *S* + 4 crossing number 0. Without it, each crossing number is the
@@ -104,9 +106,10 @@ crossings is late, is dropped and is counted in LATE_DROP of its port.
 In the first six crossings after core reset, a tag is resolved only against
 the crossings since the reset, and a hit whose tag names none of them is late.
 
-A hit normally reaches the aligner between 3 and 6 ``clk_core`` cycles after
-the ``rx_clk`` edge that sampled it. Late hits, fifth hits and hits of a
-disabled port do not wake a sleeping store.
+A hit reaches the aligner between 3 and 6 ``clk_core`` cycles after the
+``rx_clk`` edge that sampled it when its FIFO is open and no earlier hit waits
+in it. Late hits, fifth hits and hits of a disabled port do not wake a sleeping
+store.
 
 A hit reaches the aligner in the crossing that contains the ``clk_core`` edge at
 which the aligner registers it. Note that for a few crossings after each wrap
@@ -215,7 +218,7 @@ The frame of a request of group *g* has two flags:
 * MISMATCH is 1 when ``req_bcid`` differs from the centre number,
   (N(*g* + 1) − *L* − 2) modulo ORBIT, where N(*g* + 1) is the crossing number
   of the crossing after *g* and *L* and ORBIT are those in force at that
-  crossing. Each such request is counted in MISMATCH.
+  crossing. Each request whose frame has MISMATCH set is counted in MISMATCH.
 * REALIGNED is 1 when the crossing number was realigned at the start of a
   crossing *r* (the crossing that was given number 0) with
   *r* ≤ *g* + 1 ≤ *r* + *L* + 1, where *L* is the latency in force during
@@ -322,8 +325,8 @@ effect when:
   ignored);
 * the ``clk_core`` logic is in reset, or was reset while the transfer was under
   way and before it was answered;
-* the ``clk_core`` side has not answered within 64 ``pclk`` cycles
-  (clock stopped);
+* the ``clk_core`` side has not answered 64 ``pclk`` cycles after the edge that
+  samples the access phase (clock stopped);
 * an earlier transfer has timed out and its ``clk_core`` part has not yet
   completed, or the APB side was reset and the ``clk_core`` side has not yet
   answered the transfer that was under way then.
@@ -356,10 +359,10 @@ logic behind it is in reset.
      - the ``clk_core`` state returns to its reset values: registers and band table, counters, aligners, stores, window, lanes and framer. Links send idle frames. Requests are ignored and APB transfers end with PSLVERR. Each FIFO stops taking hits and is emptied. Hits are taken again at most 32 cycles of the slower clock after both resets have ended and both clocks run. Hits at the pins while a FIFO is closed are lost without a count. The phase runs from the reset until the next ``req_bcr`` sets it.
      - 8 ``clk_core`` cycles
    * - ``rx_rst_n``
-     - the receivers and FIFOs are emptied, and hits in them are lost. FIFO_DROP counts restart at 0. The aligners, stores, lanes and frames go on unchanged.
+     - the receivers and FIFOs are emptied, and hits in them are lost. A hit that entered its FIFO before ``rx_rst_n`` fell may still reach the aligner at one of the first three ``clk_core`` edges after the fall, where the edges of a stopped ``clk_core`` count from its restart. A hit that entered while ``clk_core`` was stopped is always lost. FIFO_DROP counts restart at 0. The aligners, stores, lanes and frames go on unchanged.
      - 8 ``rx_clk`` cycles
    * - ``presetn``
-     - the APB side of the configuration returns to idle. A transfer under way is still carried out by ``clk_core``. Registers keep their values.
+     - the APB side of the configuration returns to idle. A transfer under way, from the ``pclk`` edge that samples its access phase on, is still carried out by ``clk_core``. Registers keep their values.
      - 4 ``pclk`` cycles
 
 The FIFO of a port is cleared by a handshake between its two sides, so that a
@@ -369,15 +372,16 @@ side resumes only after it has seen the other side stopped and then running.
 If ``rx_clk`` is stopped during a core reset, the FIFO stays closed after the
 reset until ``rx_clk`` runs again, so no stale word reaches the aligner. A clock
 may be stopped during any reset; the minimum lengths count cycles of a running
-clock.
+clock. ``rx_clk`` may also stop outside a reset. A hit sampled on its last edge
+before the stop waits in the receiver until ``rx_clk`` runs again.
 
 After ``core_rst_n`` rises, an APB transfer whose request reaches ``clk_core``
 in the first 16 cycles after its reset ends is answered with PSLVERR and has
 no effect. A transfer started in the first ``pclk`` cycle after the core reset
 ends thus either completes normally or ends with PSLVERR and no effect,
 depending on the phase of the two clocks. After ``presetn`` rises, transfers end
-with PSLVERR until the APB side has seen the handshake idle, which takes at most
-four ``pclk`` cycles while ``clk_core`` runs.
+with PSLVERR and no effect until the APB side has seen the handshake idle, which
+takes at most four ``pclk`` cycles while ``clk_core`` runs.
 
 Requests and resources that meet
 --------------------------------
