@@ -63,6 +63,100 @@ dict for {net entries} $by_net {
 }
 utl::info FLW 121 [format "%d early clock leaves delayed, mean %.3f ns" $early_nets $mean]
 
+# LATE CLOCK BRANCHES
+# The evening judged the tree on estimated wires and left weak buffers on some branches that come out
+# late once extracted (run x4b: a buf_8 on 0.42 pF with a 0.33 ns edge, and the port 0 and 1 aligner
+# lines up to 0.43 ns after the mean). Each buffer on the way to a register over the late window,
+# through the gates, is sized up, leaves first, where that brings the latest of those registers earlier
+# and every register behind the buffer stays inside the early window.
+proc clock_path_buffers {pin} {
+  set cells {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]
+      continue
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    lappend cells $cell
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return $cells
+}
+
+proc clock_sinks_below {cell} {
+  set pins {}
+  set nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      set master [get_property $load ref_name]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || $master eq "sg13g2_slgcp_1"} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $load -filter "direction == output"]]
+      } else {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+set late_pins {}
+dict for {net entries} $by_net {
+  foreach entry $entries {
+    if {[lindex $entry 1] > $mean + $eco_late_window} {
+      lappend late_pins [lindex $entry 0]
+    }
+  }
+}
+set late_buffers {}
+foreach pin $late_pins {
+  set depth 0
+  foreach cell [clock_path_buffers $pin] {
+    set name [get_full_name $cell]
+    if {![dict exists $late_buffers $name] || [dict get $late_buffers $name] > $depth} {
+      dict set late_buffers $name $depth
+    }
+    incr depth
+  }
+}
+proc latest_arrival {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+set late_start [expr {[llength $late_pins] ? [latest_arrival $late_pins] : 0.0}]
+set late_latest $late_start
+set sized_late 0
+foreach name [lmap entry [lsort -integer -index 1 [lmap {name depth} $late_buffers { list $name $depth }]] { lindex $entry 0 }] {
+  set cell [get_cells $name]
+  set below [clock_sinks_below $cell]
+  set nets [get_nets -of_objects [get_pins -of_objects $cell]]
+  unset_dont_touch $nets
+  foreach master [lrange $cts_buffers [expr {[lsearch -exact $cts_buffers [get_property $cell ref_name]] + 1}] end] {
+    set previous [get_property $cell ref_name]
+    replace_cell $cell $master
+    set latest [latest_arrival $late_pins]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $below { get_property $pin arrival_max_rise }]]
+    if {$latest < $late_latest - 0.001 && $earliest >= $mean - $eco_early_window} {
+      set late_latest $latest
+      incr sized_late
+    } else {
+      replace_cell $cell $previous
+    }
+  }
+  set_dont_touch $nets
+}
+utl::info FLW 150 [format "%d late clock registers behind %d buffers, %d sizes taken, latest %.3f to %.3f ns" \
+  [llength $late_pins] [dict size $late_buffers] $sized_late $late_start $late_latest]
+
 # SCHEDULE TRIM
 # The branch delays were sized on estimated wires. Each branch is refitted on the extracted ones, so
 # that every group lies at its offset from the mean of this database.
