@@ -95,10 +95,11 @@ set apb_response [get_cells {u_config.u_ack_sync.stage_q* u_config.apb_rdata* u_
 set_max_delay 6.0 -ignore_clock_latency -from $core_response -to $apb_response
 set_false_path -hold -from $core_response -to $apb_response
 
-# The core reset state reaches the APB side through a two-flop synchronizer, so that accesses end
-# with PSLVERR while the core is in reset. It is one bit that moves only with core_rst_n.
+# The core reset state reaches the APB side through a two-flop reset synchronizer, so that accesses end
+# with PSLVERR while the core is in reset. It clears both stages at once, so a stopped pclk keeps no
+# stale state, and is released through them. It is one bit that moves only with core_rst_n.
 set core_reset_state [get_cells {u_core_reset_sync.release_q*}]
-set apb_reset_seen [get_cells {u_config.u_core_reset_sync.stage_q*}]
+set apb_reset_seen [get_cells {u_config.u_core_reset_sync.stage_q* u_config.u_core_reset_sync.sync_q*}]
 set_max_delay 6.0 -ignore_clock_latency -from $core_reset_state -to $apb_reset_seen
 set_false_path -hold -from $core_reset_state -to $apb_reset_seen
 
