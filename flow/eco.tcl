@@ -67,8 +67,9 @@ utl::info FLW 121 [format "%d early clock leaves delayed, mean %.3f ns" $early_n
 # The evening judged the tree on estimated wires and left weak buffers on some branches that come out
 # late once extracted (run x4b: a buf_8 on 0.42 pF with a 0.33 ns edge, and the port 0 and 1 aligner
 # lines up to 0.43 ns after the mean). Each buffer on the way to a register over the late window,
-# through the gates, is sized up, leaves first, where that brings the latest of those registers earlier
-# and every register behind the buffer stays inside the early window.
+# through the gates, is sized up, leaves first, where that brings the latest of those registers behind
+# it earlier, moves no other late register later, and leaves every unscheduled register behind it
+# inside the early window.
 proc clock_path_buffers {pin} {
   set cells {}
   set net [get_nets -of_objects $pin]
@@ -111,8 +112,10 @@ proc clock_sinks_below {cell} {
 }
 
 set late_pins {}
+set unscheduled_pins {}
 dict for {net entries} $by_net {
   foreach entry $entries {
+    dict set unscheduled_pins [get_full_name [lindex $entry 0]] 1
     if {[lindex $entry 1] > $mean + $eco_late_window} {
       lappend late_pins [lindex $entry 0]
     }
@@ -137,16 +140,30 @@ set late_latest $late_start
 set sized_late 0
 foreach name [lmap entry [lsort -integer -index 1 [lmap {name depth} $late_buffers { list $name $depth }]] { lindex $entry 0 }] {
   set cell [get_cells $name]
-  set below [clock_sinks_below $cell]
+  set below {}
+  set late_below {}
+  foreach pin [clock_sinks_below $cell] {
+    if {[dict exists $unscheduled_pins [get_full_name $pin]]} {
+      lappend below $pin
+      if {[get_property $pin arrival_max_rise] > $mean + $eco_late_window} {
+        lappend late_below $pin
+      }
+    }
+  }
+  if {![llength $late_below]} {
+    continue
+  }
   set nets [get_nets -of_objects [get_pins -of_objects $cell]]
   unset_dont_touch $nets
   foreach master [lrange $cts_buffers [expr {[lsearch -exact $cts_buffers [get_property $cell ref_name]] + 1}] end] {
     set previous [get_property $cell ref_name]
+    set local_latest [latest_arrival $late_below]
     replace_cell $cell $master
-    set latest [latest_arrival $late_pins]
     set earliest [tcl::mathfunc::min {*}[lmap pin $below { get_property $pin arrival_max_rise }]]
-    if {$latest < $late_latest - 0.001 && $earliest >= $mean - $eco_early_window} {
-      set late_latest $latest
+    set latest [latest_arrival $late_pins]
+    if {[latest_arrival $late_below] < $local_latest - 0.001 && $latest <= $late_latest + 0.001
+        && $earliest >= $mean - $eco_early_window} {
+      set late_latest [expr {min($late_latest, $latest)}]
       incr sized_late
     } else {
       replace_cell $cell $previous

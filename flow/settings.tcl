@@ -129,8 +129,10 @@ set eco_scan_hold_margin 0.05       ;# ns, in scan shift
 set eco_mend_hold_margin 0.02       ;# ns, in the second round, both modes
 set eco_mend_setup_margin 0.05      ;# ns, in the second round, at the slow corner
 set eco_slew_margin 10              ;# percent of the slew and load limits
-set eco_early_window 0.21           ;# ns before the mean clk_core arrival, late edge at the slow corner
-set eco_late_window 0.30            ;# ns after the mean, so that the skew outside the groups keeps 0.09 ns under its 0.6 ns limit
+# The skew outside the groups is held by both ends. On the trees of runs x4a and x4b the mean came out
+# near 2.42 ns with registers up to 0.43 ns after it, so the early end is padded from 0.15 ns before it.
+set eco_early_window 0.15           ;# ns before the mean clk_core arrival, late edge at the slow corner
+set eco_late_window 0.30            ;# ns after the mean, from which the buffers on the way are sized up
 set eco_clock_delay sg13g2_buf_4
 set eco_macro_slew_buffer sg13g2_buf_4
 set eco_schedule_tolerance 0.03    ;# ns, each branch mean against its offset on extracted wires
