@@ -126,7 +126,7 @@ $(BUILD)/5_eco.odb: $(BUILD)/eco.sum
 # they left is mended the same way.
 eco-hold: $(BUILD)/5_eco_hold.odb
 
-ECO_HOLD_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco_hold.tcl flow/eco_route.tcl constraints/scan_shift.sdc
+ECO_HOLD_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco_hold.tcl flow/eco_route.tcl flow/branch_delay.tcl constraints/scan_shift.sdc
 
 $(BUILD)/eco_hold.sum: $(BUILD)/5_eco.odb $(SYNTH_SDC) $(ECO_HOLD_SCRIPTS) FORCE
 	$(call stamp,$(BUILD)/5_eco.odb $(SYNTH_SDC) $(ECO_HOLD_SCRIPTS))

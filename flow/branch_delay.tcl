@@ -208,3 +208,55 @@ proc even_branch {gate pins masters} {
   utl::info FLW 122 [format "%s: spread of its sinks %.3f to %.3f ns" [get_full_name $gate] $start $spread]
   return $spread
 }
+
+# Nets of a branch's chain and its loads, which the trim frees from dont_touch
+proc branch_nets {name loads} {
+  set nets [get_nets -of_objects $loads]
+  foreach cell [chain_cells $name] {
+    lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell]]
+  }
+  return $nets
+}
+
+# Refits every scheduled branch to its offset from the given mean, on the parasitics that the timer
+# holds. The capture group is the latest on purpose, and the insertion limit holds its latest sink:
+# its branch comes earlier, inside the group's tolerance, where the offset would put that sink over
+# the aim.
+proc trim_schedule {mean} {
+  global skew_groups sram_gate_pattern capture_gate_pattern cts_buffers eco_schedule_tolerance
+  global eco_insertion_aim eco_offset_reach
+  foreach {group offset patterns} $skew_groups {
+    set target [expr {$mean + $offset}]
+    foreach gate [get_cells -quiet [expr {$group eq "SRAM_CLK" ? $sram_gate_pattern : $capture_gate_pattern}]] {
+      regexp {g_port\\?\[(\d)\\?\]} [get_full_name $gate] -> port
+      if {$group eq "SRAM_CLK"} {
+        set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.u_sram_*.u_macro/?_CLK"]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+        set loads [cell_input $driver]
+        set name sram_clk_p$port
+      } else {
+        set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.capture_q*/CLK"]
+        set loads [get_pins -of_objects $gate -filter "name == CLK"]
+        set name win_capture_p$port
+        # The capture flops of a port lie along both SRAMs of its pair, up to 700 um apart, and their
+        # leaves arrived up to 0.2 ns apart (run rD: the group from +0.02 to +0.22 ns, against 100 ps
+        # allowed). The branch's buffers are resized to narrow that before its chain is refitted.
+        even_branch $gate $pins $cts_buffers
+      }
+      set branch_target $target
+      if {$group eq "WIN_CAPTURE"} {
+        set arrivals [lmap pin $pins { arrival $pin }]
+        set half [expr {([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]) / 2}]
+        set lowest [expr {$target - $eco_offset_reach + $half}]
+        set branch_target [expr {max($lowest, min($target, $eco_insertion_aim - $eco_schedule_tolerance - $half))}]
+        if {$branch_target < $target} {
+          utl::info FLW 149 [format "%s aimed %+.3f ns from its offset to keep its latest sink under %.3f ns" \
+            $name [expr {$branch_target - $target}] $eco_insertion_aim]
+        }
+      }
+      unset_dont_touch [branch_nets $name $loads]
+      tune_branch $pins $loads $branch_target $name $eco_schedule_tolerance 0
+      set_dont_touch [branch_nets $name $loads]
+    }
+  }
+}

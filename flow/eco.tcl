@@ -178,51 +178,7 @@ utl::info FLW 150 [format "%d late clock registers behind %d buffers, %d sizes t
 # The branch delays were sized on estimated wires. Each branch is refitted on the extracted ones, so
 # that every group lies at its offset from the mean of this database.
 source flow/branch_delay.tcl
-proc branch_nets {name loads} {
-  set nets [get_nets -of_objects $loads]
-  foreach cell [chain_cells $name] {
-    lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell]]
-  }
-  return $nets
-}
-
-foreach {group offset patterns} $skew_groups {
-  set target [expr {$mean + $offset}]
-  foreach gate [get_cells -quiet [expr {$group eq "SRAM_CLK" ? $sram_gate_pattern : $capture_gate_pattern}]] {
-    regexp {g_port\\?\[(\d)\\?\]} [get_full_name $gate] -> port
-    if {$group eq "SRAM_CLK"} {
-      set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.u_sram_*.u_macro/?_CLK"]
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
-      set loads [cell_input $driver]
-      set name sram_clk_p$port
-    } else {
-      set pins [get_pins -hierarchical "g_port\\\[$port\\\].u_store.capture_q*/CLK"]
-      set loads [get_pins -of_objects $gate -filter "name == CLK"]
-      set name win_capture_p$port
-      # The capture flops of a port lie along both SRAMs of its pair, up to 700 um apart, and their
-      # leaves arrived up to 0.2 ns apart (run rD: the group from +0.02 to +0.22 ns, against 100 ps
-      # allowed). The branch's buffers are resized to narrow that before its chain is refitted.
-      even_branch $gate $pins $cts_buffers
-    }
-    # The capture group is the latest on purpose, and the insertion limit holds its latest sink. Its
-    # branch comes earlier, inside the group's tolerance, where the offset would put that sink over the
-    # aim.
-    set branch_target $target
-    if {$group eq "WIN_CAPTURE"} {
-      set arrivals [lmap pin $pins { arrival $pin }]
-      set half [expr {([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]) / 2}]
-      set lowest [expr {$target - $eco_offset_reach + $half}]
-      set branch_target [expr {max($lowest, min($target, $eco_insertion_aim - $eco_schedule_tolerance - $half))}]
-      if {$branch_target < $target} {
-        utl::info FLW 149 [format "%s aimed %+.3f ns from its offset to keep its latest sink under %.3f ns" \
-          $name [expr {$branch_target - $target}] $eco_insertion_aim]
-      }
-    }
-    unset_dont_touch [branch_nets $name $loads]
-    tune_branch $pins $loads $branch_target $name $eco_schedule_tolerance 0
-    set_dont_touch [branch_nets $name $loads]
-  }
-}
+trim_schedule $mean
 
 set scan_holds [repair_holds $eco_hold_margin $eco_scan_hold_margin]
 

@@ -23,6 +23,29 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
+# SCHEDULE TRIM
+# The first round's trim timed its new chain cells without wires, and their routes came out up to
+# 0.15 ns late (run x4d: the port 0 capture branch from its offset to +0.39 ns). The branches are
+# refitted once more on the routed wires, from the mean of this database.
+source flow/branch_delay.tcl
+set unscheduled {}
+foreach {group offset patterns} $skew_groups {
+  foreach pattern $patterns {
+    foreach pin [get_pins -quiet -hierarchical $pattern] {
+      dict set unscheduled [get_full_name $pin] 0
+    }
+  }
+}
+set arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {![dict exists $unscheduled [get_full_name $pin]] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+utl::info FLW 151 [format "schedule trimmed again from a mean of %.3f ns" $mean]
+trim_schedule $mean
+
 # SETUP
 # Repair buffers of the first round can lengthen a path that met before, so the few endpoints that
 # miss on the routed wires are repaired ahead of hold, which then keeps their slack.
