@@ -96,10 +96,12 @@ set_max_delay 6.0 -ignore_clock_latency -from $core_response -to $apb_response
 set_false_path -hold -from $core_response -to $apb_response
 
 # The core reset state reaches the APB side through a two-flop reset synchronizer, so that accesses end
-# with PSLVERR while the core is in reset. It clears both stages at once, so a stopped pclk keeps no
-# stale state, and is released through them. It is one bit that moves only with core_rst_n.
+# with PSLVERR while the core is in reset. It clears both stages and the request toggle at once, so a
+# stopped pclk keeps no stale state. Its release needs no timing against pclk: the synchronizer takes
+# it in two stages, and the toggle holds 0 meanwhile, since no transfer starts before the synchronizer
+# shows the core up.
 set core_reset_state [get_cells {u_core_reset_sync.release_q*}]
-set apb_reset_seen [get_cells {u_config.u_core_reset_sync.stage_q* u_config.u_core_reset_sync.sync_q*}]
+set apb_reset_seen [get_cells {u_config.u_core_reset_sync.stage_q* u_config.u_core_reset_sync.sync_q* u_config.request_toggle*}]
 set_max_delay 6.0 -ignore_clock_latency -from $core_reset_state -to $apb_reset_seen
 set_false_path -hold -from $core_reset_state -to $apb_reset_seen
 

@@ -72,7 +72,6 @@ module apb_config #(
   logic        access_phase;
   logic        core_up_seen;
   logic        core_down;
-  logic        toggle_reset_n;
   logic        start;
   logic        request_clk;
   logic        request_toggle;
@@ -108,14 +107,14 @@ module apb_config #(
     .gated_clk   (request_clk)
   );
 
-  // The core reset clears the toggle at once through that synchronizer, while it clears the acknowledge
-  // and the request synchronizer, and only a start moves the toggle otherwise. A clear made by pclk
-  // after a stop would reach a running core as a new request. presetn leaves the toggle and payload
-  // alone for the same reason. scan_en keeps the clear out of the shift.
-  assign toggle_reset_n = core_up_seen | scan_en;
-
-  always_ff @(posedge pclk or negedge toggle_reset_n) begin
-    if (!toggle_reset_n)
+  // The core reset clears the toggle at once, with the acknowledge and the request synchronizer, and
+  // only a start moves it otherwise. A clear made by pclk after a stop would reach a running core as a
+  // new request, and so would one that only follows the synchronizer above, whose stage keeps no edge
+  // of a reset asserted from power-up in a two-state simulation. presetn leaves the toggle and payload
+  // alone for the same reason. The reset is released while core_down still holds start off, so the
+  // toggle then holds 0.
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n)
       request_toggle <= 1'b0;
     else if (start)
       request_toggle <= ~request_toggle;

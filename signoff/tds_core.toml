@@ -88,6 +88,13 @@ modes = ["func"]
 reason = "each reset pin is released through its own two-stage reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.release_q"]
+to = ["u_config.request_toggle"]
+modes = ["func"]
+reason = "the core reset clears the APB request toggle at once, with the acknowledge, so that no clear reaches the toggle after the core has left reset; the toggle's input is 0 when the reset is released, because no transfer starts until the two-flop synchronizer of the core reset in pclk shows the core up"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.release_q"]
 modes = ["func"]
