@@ -85,6 +85,7 @@ module tds_core_tb;
   realtime pclk_offset;
   bit      core_run;
   bit      rx_run;
+  bit      pclk_run;
   tds_model model;
 
   int      failures;
@@ -137,6 +138,7 @@ module tds_core_tb;
     pclk = 0;
     #(pclk_offset);
     forever begin
+      while (!pclk_run) #(pclk_period / 2);
       #(pclk_period / 2) pclk = 1;
       #(pclk_period / 2) pclk = 0;
     end
@@ -1033,6 +1035,61 @@ module tds_core_tb;
     wait_crossings(10);
   endtask
 
+  task automatic check_all_registers();
+    apb_check(ADDR_ID);
+    apb_check(ADDR_CONTROL);
+    apb_check(ADDR_LATENCY);
+    apb_check(ADDR_ORBIT);
+    for (int t = 1; t < 16; t++) apb_check(ADDR_THRESHOLD + 12'(4 * t));
+    for (int b = 0; b < BANDS; b++) apb_check(ADDR_BAND + 12'(4 * b));
+    check_counters();
+  endtask
+
+  // CORE RESET WITH PCLK STOPPED
+  // Three transfers follow a core reset that pclk saw, so the last one, a write of BAND_5, leaves
+  // the APB request odd. The next core reset falls while pclk is low, pclk sees it at one rising
+  // edge and then stops until well after the reset. No transfer may be carried out when pclk runs
+  // again: band 5 stays disabled, its requests are counted in BAND_DISABLED, and every register
+  // reads its reset value.
+  task automatic core_reset_pclk_stopped();
+    quiet();
+    wait_crossings(4);
+    core_reset(8 + random_below(4));
+    while (!model.started || model.since_release < 24) @(posedge clk_core);
+    apb_check(ADDR_ID);
+    apb_check(ADDR_BAND + 12'(4 * 5));
+    apb_write_reg(ADDR_BAND + 12'(4 * 5), 32'h0000_80D2);
+    wait_pclk(10);
+
+    @(negedge pclk);
+    #(pclk_period * (0.1 + 0.1 * random_below(4)));
+    core_rst_n = 0;
+    fork
+      begin
+        repeat (9) @(posedge clk_core);
+        #(core_period * 0.3);
+        core_rst_n = 1;
+      end
+      begin
+        @(posedge pclk);
+        pclk_run = 0;
+      end
+    join
+    wait_core(20 + random_below(61));
+    pclk_run = 1;
+    $display("%t pclk runs again after the core reset", $realtime);
+
+    band_pool.delete();
+    band_pool.push_back(5);
+    requests_on = 1;
+    request_rate = 100;
+    request_positions = 4'hF;
+    wait_crossings(40);
+    requests_on = 0;
+    wait_crossings(4);
+    check_all_registers();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit error;
@@ -1060,6 +1117,7 @@ module tds_core_tb;
       wait_crossings(120);
       check_counters();
     end
+    core_reset_pclk_stopped();
     quiet();
     wait_crossings(10);
   endtask
@@ -1606,6 +1664,7 @@ module tds_core_tb;
     pclk_offset = core_period * (random_below(1000) / 1000.0);
     core_run = 1;
     rx_run = 1;
+    pclk_run = 1;
 
     scan_clk = 0;
     test_mode = 0;
