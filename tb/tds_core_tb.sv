@@ -86,6 +86,7 @@ module tds_core_tb;
   bit      core_run;
   bit      rx_run;
   bit      pclk_run;
+  realtime rx_slip;
   tds_model model;
 
   int      failures;
@@ -124,6 +125,7 @@ module tds_core_tb;
     end
   endtask
 
+  // A slip lengthens one low phase of rx_clk, which moves its phase against clk_core.
   task automatic run_rx_clock();
     rx_clk = 0;
     #(rx_offset);
@@ -131,6 +133,10 @@ module tds_core_tb;
       #(rx_period / 2) rx_clk = 1;
       #(rx_period / 2) rx_clk = 0;
       while (!rx_run) #(rx_period / 2);
+      if (rx_slip > 0) begin
+        #(rx_slip);
+        rx_slip = 0;
+      end
     end
   endtask
 
@@ -169,9 +175,14 @@ module tds_core_tb;
   int      rx_since_rx_release;
   int      rx_since_core_release;
 
+  realtime core_edge_time;
+  realtime rx_edge_time;
+
   always @(negedge core_rst_n) core_fall_time = $realtime;
   always @(posedge core_rst_n) core_rise_time = $realtime;
   always @(posedge presetn) presetn_rise_time = $realtime;
+  always @(posedge clk_core) core_edge_time = $realtime;
+  always @(posedge rx_clk) rx_edge_time = $realtime;
 
   always @(posedge rx_clk) begin
     if (!rx_rst_n) rx_since_rx_release <= 0;
@@ -404,6 +415,16 @@ module tds_core_tb;
   int      probes_sent;
   int      probe_strip [PORTS];
 
+  // LOSS PROBE AND SCRIPTED HITS
+  // loss_probe sends one hit that must be lost on every port at the next falling rx_clk edge, on
+  // a quiet strip that a band reads, as the reopening probe does. scripted_hits sends the words in
+  // scripted_word on the marked ports at the next falling edge, also as hits that must be lost,
+  // whatever the state of the clocks.
+  bit      loss_probe;
+  bit [PORTS-1:0] scripted_hits;
+  logic [15:0] scripted_word [PORTS];
+  int      scripted_sent;
+
   function automatic bit strip_quiet(int port, int strip, longint crossing);
     for (longint c = crossing - 4; c <= crossing + 2; c++) begin
       if (c < 0 || c > model.k) continue;
@@ -413,7 +434,7 @@ module tds_core_tb;
     return 1;
   endfunction
 
-  task automatic drive_probe(realtime sampled, int edge_number);
+  task automatic drive_probe(realtime sampled, bit lost);
     longint crossing;
     crossing = model.crossing_at(sampled);
     if (crossing < 1) return;
@@ -423,22 +444,22 @@ module tds_core_tb;
       longint outcome;
       tag = predicted_number(crossing) % 8;
       if (!tag_outcome(tag, sampled, 2.0, 9.0, outcome) || outcome != crossing) begin
-        fail($sformatf("reopening probe of port %0d: the arrival crossing is not determined", p));
+        fail($sformatf("probe of port %0d: the arrival crossing is not determined", p));
         continue;
       end
       strip = -1;
       for (int attempt = 0; attempt < 40 && strip < 0; attempt++) begin
         int pick;
         pick = strip_pool[p][random_below(strip_pool[p].size())];
-        if (strip_quiet(p, pick, crossing) && (edge_number < REOPEN_EDGE || pick != probe_strip[p])) strip = pick;
+        if (strip_quiet(p, pick, crossing) && (lost || pick != probe_strip[p])) strip = pick;
       end
       if (strip < 0) begin
-        fail($sformatf("reopening probe of port %0d: no quiet strip", p));
+        fail($sformatf("probe of port %0d: no quiet strip", p));
         continue;
       end
       hit_valid[p] = 1;
       hit_word[p] = {7'(strip), 6'(1 + random_below(63)), 3'(tag)};
-      hit_kind[p] = (edge_number < REOPEN_EDGE) ? HIT_LOST : HIT_SURE;
+      hit_kind[p] = lost ? HIT_LOST : HIT_SURE;
       hit_window_low[p] = 2.0;
       hit_window_high[p] = 9.0;
       probe_strip[p] = strip;
@@ -461,7 +482,24 @@ module tds_core_tb;
     end
     if (reopen_probe && rx_rst_n && core_rst_n && rx_run && core_run && model.started && model.numbers_agree()
         && rx_since_rx_release + 1 >= REOPEN_EDGE - 1 && rx_since_rx_release + 1 <= REOPEN_EDGE) begin
-      drive_probe(sampled, rx_since_rx_release + 1);
+      drive_probe(sampled, rx_since_rx_release + 1 < REOPEN_EDGE);
+      return;
+    end
+    if (loss_probe) begin
+      loss_probe = 0;
+      if (rx_rst_n && core_rst_n && rx_run && core_run && model.started && model.numbers_agree()) drive_probe(sampled, 1);
+      else fail("loss probe: the FIFOs or the crossing numbers are not ready");
+      return;
+    end
+    if (|scripted_hits) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (!scripted_hits[p]) continue;
+        hit_valid[p] = 1;
+        hit_word[p] = scripted_word[p];
+        hit_kind[p] = HIT_LOST;
+        scripted_hits[p] = 0;
+        scripted_sent++;
+      end
       return;
     end
     if (!allowed) return;
@@ -1122,7 +1160,88 @@ module tds_core_tb;
     wait_crossings(10);
   endtask
 
+  // RX RESET RIGHT AFTER A FIFO WRITE
+  // The loss probe is sampled at one rx_clk edge and written into the FIFOs at the next, and
+  // rx_rst_n falls before the next clk_core edge, the given fraction of the way to it. The core
+  // side has seen no edge since the write, so the reset must take the word out of the FIFO. While
+  // the reset is held, rx_clk slips so that its rising edge follows that of clk_core by the given
+  // part of a period (none for 0). Without a probe the reset comes at the same place.
+  task automatic rx_reset_after_write(bit probe, real fraction, real phase);
+    realtime gap;
+    realtime shift;
+    @(posedge rx_clk);
+    loss_probe = probe;
+    @(posedge rx_clk);
+    @(posedge rx_clk);
+    gap = core_edge_time + core_period - $realtime;
+    #(gap * fraction);
+    rx_rst_n = 0;
+    repeat (3) @(posedge rx_clk);
+    if (phase > 0) begin
+      shift = phase * core_period - (rx_edge_time - core_edge_time);
+      while (shift < 0) shift += core_period;
+      rx_slip = shift;
+    end
+    repeat (6) @(posedge rx_clk);
+    #(rx_period * 0.3);
+    rx_rst_n = 1;
+    $display("%t rx reset %.2f ns after a FIFO write, %.2f ns before the next clk_core edge%s", $realtime,
+             gap * fraction, gap * (1.0 - fraction), probe ? ", probes sent" : "");
+  endtask
+
+  // HITS WHILE CLK_CORE IS STOPPED
+  // Bands 0 to 3 read the first 16 strips of ports 0 to 3, and each is requested in every group.
+  // With clk_core stopped, each of these ports takes one to three hits of the current crossing,
+  // the first at strip 2 with charge 20, and rx_rst_n empties the FIFOs before clk_core runs
+  // again. No hit may reach a frame or a counter.
+  task automatic rx_reset_core_stopped(int latency);
+    int count [4];
+    int tag;
+    for (int p = 0; p < 4; p++) apb_write_reg(ADDR_BAND + 12'(4 * p), 32'h8000 | 32'(128 * p));
+    band_pool.delete();
+    for (int p = 0; p < 4; p++) band_pool.push_back(p);
+    requests_on = 1;
+    request_rate = 100;
+    request_positions = 4'hF;
+    band_rotate = 1;
+    for (int p = 0; p < PORTS; p++) port_mode[p] = MODE_OFF;
+    wait_crossings(latency + 6);
+
+    @(negedge clk_core);
+    core_run = 0;
+    @(negedge clk_core);
+    tag = predicted_number(model.k) % 8;
+    scripted_sent = 0;
+    foreach (count[p]) count[p] = 1 + random_below(3);
+    repeat (1 + random_below(4)) @(posedge rx_clk);
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (i >= count[p]) continue;
+        if (i == 0) scripted_word[p] = {7'd2, 6'd20, 3'(tag)};
+        else scripted_word[p] = {7'(random_below(16)), 6'(1 + random_below(63)), 3'(tag)};
+        scripted_hits[p] = 1;
+      end
+      @(posedge rx_clk);
+    end
+    repeat (1 + random_below(4)) @(posedge rx_clk);
+    #(rx_period * 0.25);
+    rx_rst_n = 0;
+    repeat (9) @(posedge rx_clk);
+    #(rx_period * 0.3);
+    rx_rst_n = 1;
+    repeat (1 + random_below(30)) @(posedge rx_clk);
+    core_run = 1;
+    $display("%t clk_core resumes after %0d hits taken while it stood and an rx reset", $realtime, scripted_sent);
+    if (scripted_sent != count.sum()) fail($sformatf("%0d hits sent while clk_core stood, %0d planned", scripted_sent, count.sum()));
+    wait_crossings(latency + 8);
+    requests_on = 0;
+    wait_crossings(4);
+  endtask
+
   task automatic test_rx_reset();
+    int  latency;
+    real phases [6] = '{0.1, 0.26, 0.42, 0.58, 0.74, 0.9};
+    real fractions [3] = '{0.25, 0.5, 0.75};
     start_core(12, 30, 3564, 0);
     full_load(1);
     wait_crossings(60);
@@ -1155,6 +1274,26 @@ module tds_core_tb;
     $display("%t rx_clk resumes in crossing %0d", $realtime, model.k);
     start_core(12, 30, 3564, 0);
     wait_crossings(120);
+    check_counters();
+
+    // hits written into the FIFOs in the clk_core cycle in which rx_rst_n falls
+    latency = 8 + random_below(8);
+    apb_write_reg(ADDR_LATENCY, 32'(latency));
+    wait_crossings(10);
+    probes_sent = 0;
+    for (int round = 0; round <= 6; round++) begin
+      duplicate_window = 1;
+      wait_core(10 + random_below(4));
+      rx_reset_after_write(round > 0, fractions[round % 3], (round < 6) ? phases[round] : 0.0);
+      wait_core(2);
+      duplicate_window = 0;
+      wait_crossings(12);
+    end
+    if (probes_sent != 6 * PORTS) fail($sformatf("%0d loss probes sent, %0d planned", probes_sent, 6 * PORTS));
+    wait_crossings(latency + 4);
+    check_counters();
+
+    rx_reset_core_stopped(latency);
     check_counters();
     quiet();
     wait_crossings(10);
@@ -1665,6 +1804,7 @@ module tds_core_tb;
     core_run = 1;
     rx_run = 1;
     pclk_run = 1;
+    rx_slip = 0;
 
     scan_clk = 0;
     test_mode = 0;
