@@ -5,6 +5,12 @@ SIM_RUN = $(POPPY) sim --threads $(SIM_THREADS) -nospecify $(addprefix -v ,$(SIM
 sim_top = --top $(1)
 sim_args_file = -f $(1)
 
+# RANDOM START
+# Arguments: seed, module. Every instance of the module starts from two-state values drawn from the
+# seed, and the rest of the design runs in four states. The simulator calls this mode a trial and
+# says so in each log.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # ACTIVITY WINDOW
 # Arguments: SAIF file, scope, first and last tick (ps), log. The run is cut at the window's end and
 # then exits 1, so the status line tells that stop from a failure.
