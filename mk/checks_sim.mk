@@ -6,7 +6,8 @@ SIM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 	$(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-undefined bench-upset
+.PHONY: scan-sim xprop power-idle sim-check-faults stitched-netlist bench-faults bench-undefined bench-upset \
+	bench-powerup
 
 # STITCHED NETLIST
 # Taken from the newest layout database, so that the checks follow the flow from placement to the
@@ -208,3 +209,30 @@ bench-upset:
 	  echo "$$case: caught by the errors run with upsets"; \
 	done
 	@echo "BENCH UPSETS AS EXPECTED"
+
+# POWER-UP FROM RANDOM STARTS
+# The APB block starts from random values in every register, drawn from each seed in turn, and the
+# rest of the design starts unknown as in the other runs. pclk stands and presetn is held until the
+# first core reset has ended, and every register and band entry must then read its reset value. A
+# stale transfer shows only where the start leaves a register write in the request payload, about
+# one start in 200: on e52acc4, before the APB toggle fix, seeds 123, 152 and 408 of these failed
+# and no other below 450. Each seed runs on one thread, THREADS seeds at a time, about 100 s on 8.
+BENCH_POWERUP_DIR = $(SIM_CHECKS_DIR)/bench_powerup
+BENCH_POWERUP_SEEDS = 450
+bench_powerup_run = $(SIM_RUN) $(call sim_random_start,$(1),apb_config) $(RTL_FILES) $(BENCH_FILES) \
+	$(call sim_top,tds_core_tb) +test=powerup +seed=$(1) +period_ns=6.237 >$(BENCH_POWERUP_DIR)/$(1).log 2>&1; \
+	echo $$? >$(BENCH_POWERUP_DIR)/$(1).status
+
+bench-powerup: SIM_THREADS = 1
+bench-powerup:
+	@rm -rf $(BENCH_POWERUP_DIR) && mkdir -p $(BENCH_POWERUP_DIR)
+	@seq 1 $(BENCH_POWERUP_SEEDS) | xargs -P $(THREADS) -n 1 sh -c '$(call bench_powerup_run,$$1)' sh
+	@failed=0; for seed in $$(seq 1 $(BENCH_POWERUP_SEEDS)); do \
+	  log=$(BENCH_POWERUP_DIR)/$$seed.log; \
+	  if [ "$$(cat $(BENCH_POWERUP_DIR)/$$seed.status 2>/dev/null)" = 0 ] && [ "$$(tail -n 1 $$log 2>/dev/null)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL' $$log; then continue; fi; \
+	  failed=$$((failed + 1)); \
+	  echo "seed $$seed: FAILS, $$(grep -m 1 -e 'APB read of' -e 'link words differ' -e ERROR $$log 2>/dev/null || echo 'no result'), see $$log"; \
+	done; \
+	echo "power-up from random starts: $$(( $(BENCH_POWERUP_SEEDS) - failed )) of $(BENCH_POWERUP_SEEDS) seeds pass"; \
+	test $$failed -eq 0

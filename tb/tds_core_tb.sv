@@ -1765,6 +1765,32 @@ module tds_core_tb;
     check_counters();
   endtask
 
+  // POWER-UP
+  // pclk stands and presetn is held from power-up until the first core reset has ended. Every
+  // register and band entry must then read its reset value, whatever the registers that no reset
+  // reaches started at, and transfers work as usual.
+  task automatic test_powerup();
+    wait_core(20 + random_below(40));
+    pclk_run = 1;
+    wait_pclk(6);
+    #(pclk_period * 0.3);
+    presetn = 1;
+    wait_pclk(8);
+    check_all_registers();
+
+    apb_write_reg(ADDR_CONTROL, 32'h0001_0015);
+    apb_write_reg(ADDR_LATENCY, 32'd40);
+    apb_write_reg(ADDR_THRESHOLD + 12'(4 * 7), 32'h2A);
+    apb_write_reg(ADDR_BAND + 12'(4 * 9), 32'h0000_8123);
+    apb_check(ADDR_CONTROL);
+    apb_check(ADDR_LATENCY);
+    apb_check(ADDR_THRESHOLD + 12'(4 * 7));
+    apb_check(ADDR_BAND + 12'(4 * 9));
+    apb_write_reg(ADDR_CONTROL, 32'h0000_003F);
+    apb_check(ADDR_CONTROL);
+    wait_crossings(4);
+  endtask
+
   // WATCHDOG AND END
   task automatic watchdog(realtime limit);
     #(limit);
@@ -1803,7 +1829,7 @@ module tds_core_tb;
     pclk_offset = core_period * (random_below(1000) / 1000.0);
     core_run = 1;
     rx_run = 1;
-    pclk_run = 1;
+    pclk_run = (test_name != "powerup");
     rx_slip = 0;
 
     scan_clk = 0;
@@ -1859,10 +1885,10 @@ module tds_core_tb;
     #(core_period * 0.2);
     rx_rst_n = 1;
     #(core_period * 0.9);
-    presetn = 1;
+    if (pclk_run) presetn = 1;
     #(core_period * 1.3);
     core_rst_n = 1;
-    wait_pclk(8);
+    if (pclk_run) wait_pclk(8);
 
     case (test_name)
       "workload":     test_workload();
@@ -1876,6 +1902,7 @@ module tds_core_tb;
       "reset_lengths": test_reset_lengths();
       "sleep":        test_sleep();
       "errors":       test_errors();
+      "powerup":      test_powerup();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
