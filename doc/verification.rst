@@ -15,7 +15,9 @@ Runs
 
 The sign-off command runs the bench in Verilator, once for each run below. All
 twelve take about 13 s together (``rtl_simulation_s`` 12.7 at commit 24c5061),
-and twelve is the most that sign-off takes.
+and twelve is the most that sign-off takes. With the reset phases that close
+the core_reset and rx_reset runs (below), two sign-off runs on the RTL of
+790995c gave 10.7 and 11.3 s, against 11.7 s for the runs without them.
 
 ==================  ==============================================================
 run                 what it covers
@@ -32,10 +34,13 @@ first_bcr           the first ``req_bcr`` in each of the four phases
 realign             realignments with REALIGNED checked on every frame, a second
                     one inside the window of the first
 core_reset          core reset in full traffic, requests and an APB access right
-                    after it
+                    after it; a core reset that ``pclk`` sees at one edge before
+                    it stops (below)
 rx_reset            rx reset alone in full traffic, with the FIFO reopening edge
                     probed on every port after each of three rx resets (below),
-                    core reset with ``rx_clk`` stopped
+                    core reset with ``rx_clk`` stopped; rx resets that meet a
+                    word just written into a FIFO, and one with ``clk_core``
+                    stopped (below)
 apb                 every register kind and PSLVERR case, accesses during core
                     reset, ``presetn`` during a transfer, ``clk_core`` stopped;
                     events counted after COUNTER_CLEAR with no transfer between
@@ -101,6 +106,51 @@ touches nearby, so a lost hit that is taken, or a taken hit that is lost, shows
 in a MASK bit. A release through one stage or through three fails the run.
 This is stricter than the note: a change of the handshake's timing that the
 note allows fails it too, and then moves ``REOPEN_EDGE`` in the bench.
+
+Resets that meet a stopped clock or a FIFO write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_reset run ends with a core reset that falls while ``pclk`` is low.
+The last of three transfers since the core reset before it is a write of
+0x80D2 to BAND_5, so the APB request toggle is left at 1. ``pclk`` makes one
+rising edge inside the reset and then stands until 20 to 80 ``clk_core``
+cycles after it. Once ``pclk`` runs again, requests for band 5 must be dropped
+and counted in BAND_DISABLED, and every register and band entry must read its
+reset value. On e52acc4 the stale first stage of the ``pclk`` side's copy of
+the core reset cleared the toggle when ``pclk`` ran again, ``clk_core`` took
+that as a new request, and the BAND_5 write was carried out a second time.
+
+The rx_reset run then makes six rx resets that each fall after a word has been
+written into the FIFOs and before the next ``clk_core`` edge, with ``rx_clk``
+moved during each reset so that the six meet ``clk_core`` at 0.1 to 0.9 of a
+period. The note lets a hit that entered its FIFO before the fall reach the
+aligner at one of the first three ``clk_core`` edges after it. A word written
+in the same ``clk_core`` cycle as the fall needs two edges to cross the pointer
+synchronizer and a third to be popped, so it reaches the aligner at the fourth
+edge at the earliest, and the bench demands that it be lost. This is stricter
+than the note in the same way as the reopening probe. The run ends with
+``clk_core`` stopped while ports 0 to 3 take one to three hits each, followed
+by an rx reset, and none of these hits may reach a frame or a counter. On
+e52acc4 the pointer and the stop flag left their synchronizers at the same
+edge and the read side took one word before its hold register followed, so
+one word of each FIFO survived each case.
+
+Both runs failed on e52acc4 on the link words and pass since be59682. The
+power-up check ``make bench-powerup`` (Own checks) covers the same fault from a
+random start. It starts the APB block from random two-state values for each of
+450 seeds, keeps ``pclk`` stopped and ``presetn`` low until the first core reset
+has ended, and reads every register and band entry. On e52acc4 seeds 123, 152
+and 408 failed, each on a register that the random request payload had
+written. Such a payload comes in about one start in 200. The check passes on
+the RTL of be59682.
+
+On the RTL of 790995c the same three seeds fail in simulation, although the
+design is right in silicon. The toggle is now cleared by the ``pclk`` side's
+copy of the core reset. Where that copy starts at 0, its reset never falls, so
+the simulator leaves the toggle at its start value through the core reset and
+clears it only at the first ``pclk`` edge. A toggle that started at 1 then
+falls while ``clk_core`` runs, which is a new request. In silicon the reset
+level holds the toggle at 0 from power-up on.
 
 Known RTL fault: requests around the first req_bcr
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -495,6 +545,9 @@ make target             what it checks
                         in the SRAM models, charge and valid bits (SRAM upsets,
                         above); the charge parity check removed and a check of
                         valid slots only must fail it
+``bench-powerup``       the power-up run from 450 random starts of the APB block,
+                        every register and band entry at its reset value (above);
+                        failed on e52acc4 on three seeds
 ``check-views``         the hand-off views against each other and the design: LEF
                         outline, pins and supply pins, netlist ports, Liberty pins,
                         corners and arcs, SPEF nets and corner scale
