@@ -144,13 +144,15 @@ and 408 failed, each on a register that the random request payload had
 written. Such a payload comes in about one start in 200. The check passes on
 the RTL of be59682.
 
-On the RTL of 790995c the same three seeds fail in simulation, although the
-design is right in silicon. The toggle is now cleared by the ``pclk`` side's
-copy of the core reset. Where that copy starts at 0, its reset never falls, so
-the simulator leaves the toggle at its start value through the core reset and
-clears it only at the first ``pclk`` edge. A toggle that started at 1 then
-falls while ``clk_core`` runs, which is a new request. In silicon the reset
-level holds the toggle at 0 from power-up on.
+The core reset clears the toggle directly rather than through the ``pclk``
+side's copy of it. Cleared through that copy, the same three seeds failed in
+simulation: where the copy starts at 0 its reset never falls, so the simulator
+cleared the toggle only at the first ``pclk`` edge, after the core had left
+reset.
+
+Each fault is also planted in a copy of the RTL by ``make bench-faults``
+(``toggle_late_clear`` for the APB toggle, caught by the core_reset run, and
+``read_hold_late`` for the FIFO read side, caught by the rx_reset run).
 
 Known RTL fault: requests around the first req_bcr
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,13 +533,16 @@ make target             what it checks
 ``check-floorplan``     utilization, outline, SRAM pairs, keep-outs, pin sides, scan
                         chains, routing layers
 ``check-tm2``           TopMetal2 spacing against TM2.bR on the GDS
-``schedule``            insertion delay, skew, skew-group offsets and hold-buffer area
-                        on the routed database
+``schedule``            insertion delay (each sink's late arrival with the 5% OCV
+                        derate), skew, skew-group offsets and hold-buffer area on
+                        the routed database
 ``bench-faults``        the bench on copies of the RTL with planted faults: a wrong
                         result from each lane, a wrong first result of a group from
                         each lane, lane-order queueing, an rx reset release through
-                        one or three stages and a write performed in every cycle
-                        must fail their runs; a fixed lane pointer and a store read
+                        one or three stages, a write performed in every cycle, an
+                        APB toggle cleared late by a stopped ``pclk`` and a FIFO read
+                        side held a cycle late must fail their runs; a fixed lane
+                        pointer and a store read
                         in every phase must pass (not seen at the ports)
 ``bench-undefined``     requests around the first ``req_bcr``, above; failed on
                         the RTL of a736b7d, passes since 5acafbb

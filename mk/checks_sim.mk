@@ -139,7 +139,7 @@ sim-check-faults: $(STITCHED_NETLIST) $(SIM_CHECKS_DIR)/chain_lengths.f $(POWER_
 BENCH_FAULT_DIR = $(SIM_CHECKS_DIR)/bench_faults
 BENCH_FAULTS_CAUGHT = lane0:groups lane1:groups lane2:groups lane3:groups lane4:groups \
 	start0:groups start1:groups start2:groups start3:groups start4:groups lane_order:groups \
-	rx_sync_one:rx_reset rx_sync_three:rx_reset write_held:apb
+	rx_sync_one:rx_reset rx_sync_three:rx_reset write_held:apb toggle_late_clear:core_reset read_hold_late:rx_reset
 BENCH_FAULTS_UNSEEN = turn_fixed:groups read_every_phase:workload
 bench_fault_run = $(SIM_RUN) $(addprefix $(BENCH_FAULT_DIR)/$(1)/,$(notdir $(RTL_FILES))) $(BENCH_FILES) \
 	$(call sim_top,tds_core_tb) +test=$(2) +seed=1 +period_ns=6.237 >$(BENCH_FAULT_DIR)/$(1).log 2>&1

@@ -15,10 +15,10 @@ check-tools:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_function
 
-# The bench's planted faults, the requests around the first req_bcr and the SRAM upsets, outside
-# the twelve sign-off runs.
+# The bench's planted faults, the requests around the first req_bcr, the SRAM upsets and the
+# power-up from random starts, outside the twelve sign-off runs.
 ci-bench:
-	$(MAKE) bench-faults bench-undefined bench-upset
+	$(MAKE) bench-faults bench-undefined bench-upset bench-powerup
 
 ci-flow:
 	$(MAKE) $(CI_TARGET)

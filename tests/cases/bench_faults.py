@@ -62,6 +62,13 @@ def rx_reset_stages(stages):
     return apply
 
 
+def both(*steps):
+    def apply(files):
+        for step in steps:
+            step(files)
+    return apply
+
+
 CASES = {
     # Every lane carries results that reach the links.
     **{f"lane{l}": lane_result(lambda m, l=l: f"{m} == {l}") for l in range(LANES)},
@@ -84,6 +91,23 @@ CASES = {
     "write_held": replace("apb_config.sv",
                           "  assign access_write = access_pending && capture_write && !access_error;\n",
                           "  assign access_write = 1'b1 && capture_write && !access_error;\n"),
+    # The APB side's copy of the core reset without a reset of its own, and the toggle cleared by pclk
+    # while that copy shows the core in reset: a stale stage left by a stopped pclk clears the toggle
+    # after the core has left reset, and the last transfer is carried out again.
+    "toggle_late_clear": both(
+        replace("apb_config.sv",
+                "    .RESET_VALUE (1'b0)\n  ) u_core_reset_sync (\n    .clk   (pclk),\n    .rst_n (rst_n),\n"
+                "    .d     (1'b1),\n",
+                "    .RESET_VALUE (1'b1)\n  ) u_core_reset_sync (\n    .clk   (pclk),\n    .rst_n (1'b1),\n"
+                "    .d     (rst_n),\n"),
+        replace("apb_config.sv",
+                "  always_ff @(posedge pclk or negedge rst_n) begin\n    if (!rst_n)\n      request_toggle <= 1'b0;\n",
+                "  always_ff @(posedge pclk) begin\n    if (core_down)\n      request_toggle <= 1'b0;\n")),
+    # The FIFO's read side held only by its hold register, a cycle after the stop flag leaves its
+    # synchronizer: a word whose pointer comes out with an rx reset's stop flag is still popped.
+    "read_hold_late": replace("hit_receiver.sv",
+                              "  assign read_take        = ~read_block & (read_gray_q != write_gray_seen);\n",
+                              "  assign read_take        = ~read_hold_q & (read_gray_q != write_gray_seen);\n"),
     # A store's read enable in every phase (mutant 97).
     "read_every_phase": replace("hit_store.sv",
                                 "      read_enable_q  <= (phase == 2'd3) & ~asleep_q & read_allowed;\n",
