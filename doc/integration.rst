@@ -10,18 +10,21 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R23 (commit a8eda9a) is the closing run: it
+name the run that made them. Run R24 (commit 3117cc6) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks) and passes every own check of the
-project. Its build passed the release bars and is release 1.7. Release 1.6 was the build of run R22 (commit bf0e06f), release 1.5
+project. Its build passed the release bars and is release 1.8. Release 1.7 was
+the build of run R23 (commit a8eda9a), release 1.6 that of run R22 (commit bf0e06f), release 1.5
 that of run R21 (commit bea84bd), release 1.4 that of run
 R20 (commit 93732fe), release 1.3 that of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
 1.1 that of run R16 (commit 165288c) and release 1.0 that of run R15 (commit
-691540b). R23 puts the timer's crossing registers, the aligners' copies of
+691540b). R24 mends two reset faults of the RTL (the APB request toggle and
+the FIFO read side) and moves the buffer behind a far clock gate beside it;
+R23 puts the timer's crossing registers, the aligners' copies of
 them and the FIFO read pointers behind clock gates in the RTL, and is placed
 again; R22 added clock gates at the branch
 points of the tree, each on a branch of the free tree that leads to clock
 gates alone, opened by the OR of the enables behind it and by ``scan_en``
-(36 in R23); R21 added the scan latches at the chain
+(8 in R24); R21 added the scan latches at the chain
 heads and at late shift steps; R20 put the scan chains in
 order of clock arrival once the tree is built; R19 sized the clock buffers
 by their load before the tree is evened out; from run R17 on, the final
@@ -31,7 +34,7 @@ runs, and from R18 on the ECO repairs on it too.
 Outline and pins
 ----------------
 
-In run R23 the die is 1638.24 × 2426.76 µm, with the core 30.24 µm inside each
+In run R24 the die is 1638.72 × 2426.76 µm, with the core 30.24 µm inside each
 edge. Signal routing uses Metal1 to Metal5 and the power grid TopMetal1 and
 TopMetal2.
 
@@ -74,9 +77,10 @@ must not route other TopMetal2 over it.
 
 Static IR drop is held to 2% of the supply inside the block, with each supply
 fed over its TopMetal2 pins. The rest of the chip's drop budget belongs to the
-top. R23's sign-off run met the 2% limit at 129.35 mW, the full-load power of
-the workload at the typical corner, with a drop of 0.135% of the supply
-(1.61 mV on VDD); the drop figure is not among the recorded figures.
+top. R24's sign-off run met the 2% limit at 127.72 mW, the full-load power of
+the workload at the typical corner, with a drop of 0.141% of the supply
+(1.69 mV on VSS, 0.110% on VDD); the drop figure is not among the recorded
+figures.
 
 Clocks and the skew schedule
 ----------------------------
@@ -102,12 +106,14 @@ at its corner, and ``make check-views`` prints the latest one of each clock at
 each corner. To line the block's registers up with its own, the top's tree
 reaches the block's clock pin earlier by that latency. The aim is 2.3 ns or
 less at the mean of the ``clk_core`` registers and every sink under 2.8 ns,
-against a limit of 3.0 ns (Siberut-TDS specification, section Clock tree and
-skew schedule). In run R23 the mean latency at the slow corner, midway between
-early and late arrival, is 2.586 ns for ``clk_core``, 1.950 ns for ``rx_clk``
-and 0.898 ns for ``pclk``, and the latest sink is at 2.869 ns, so the block
-meets the limit with 131 ps to spare but misses the aim by 0.29 ns at the
-mean and 69 ps at the latest sink (see the open items below).
+against a limit of 3.0 ns, each read as the late arrival at the slow corner
+with the 5% OCV derate (Siberut-TDS specification, section Clock tree and
+skew schedule). In run R24 the mean latency so read is 2.644 ns for
+``clk_core``, 1.957 ns for ``rx_clk`` and 0.894 ns for ``pclk``, and the
+latest sink is at 2.981 ns, so the block meets the limit with 19 ps to spare
+but misses the aim by 0.34 ns at the mean and 0.18 ns at the latest sink (see
+the open items below). The models' clock tree paths carry no derate, so a
+top that applies its own 5% sees the same late figures.
 
 Inside the block ``clk_core`` runs a planned skew schedule, counted from the
 mean arrival at the unscheduled ``clk_core`` registers at the slow corner:
@@ -233,8 +239,8 @@ latch adds a bit to a chain. Hold in shift is met at every corner by the
 ECO's scan-shift repair. The number of
 latches and the chain lengths are read from the scan chain report of the run
 that is handed off, the same report from which ``make scan-sim`` checks the
-length of every chain. In runs R15 to R23 the chains held 875 or 876 flops.
-In R23, 16 head latches and 59 lockup latches at late steps stand in the
+length of every chain. In runs R15 to R24 the chains held 875 or 876 flops.
+In R24, 16 head latches and 41 lockup latches at late steps stand in the
 chains, besides the three where chains cross a domain or enter a group.
 
 The SRAMs have no test access from the ports. Their BIST inputs are tied off
@@ -305,7 +311,7 @@ and a twelfth that opens the gates in front of the head latches, so that
 ``scan_in`` reaches them in the functional mode without an arc, each failed the
 item that it breaks. In the functional models the ``scan_in`` pins carry no
 arc, since ``scan_en`` at 0 closes those gates.
-On R22's and R23's builds ``make views`` and ``make check-views`` ran as own
+On R22's, R23's and R24's builds ``make views`` and ``make check-views`` ran as own
 checks of the closing run and passed; the fault cases were not run again
 there.
 No view was read into a top-level design.
@@ -316,14 +322,16 @@ Open items and estimates
 These are inherited by the top. The block is signed off and its pending list
 is empty.
 
-* Idle power is 14.6% of full load on the routed netlist of R23 (15.1% in
-  R22), under the 15% target by about 0.5 mW, an estimate at the typical
-  corner (run record "R23"). Between placements the clock trees alone moved
-  it by about 0.5 mW.
-* The latest clock sink is 2.869 ns at the slow corner in R23, 131 ps inside
-  the 3.0 ns limit (``g_port[4].u_store.capture_q[48]``, a read-capture flop
-  at its planned offset of +0.25 ns), and the mean of 2.586 ns is above the
-  2.3 ns aimed at. The top's tree must allow for it.
+* Idle power is 14.4% of full load on the routed netlist of R24 (16.30 of
+  113.55 mW), under the 15% target by about 0.7 mW, an estimate at the
+  typical corner. Between placements the clock trees alone moved it by about
+  0.5 mW (run record "R23").
+* The latest clock sink is 2.981 ns at the slow corner in R24, late arrival
+  with the 5% OCV derate, 19 ps inside the 3.0 ns limit
+  (``g_port[5].u_store.capture_q[57]``, a read-capture flop 87 ps after its
+  planned offset of +0.25 ns, 13 ps inside that group's tolerance), and the
+  mean of 2.644 ns is above the 2.3 ns aimed at. The top's tree must allow for
+  it.
 * In scan shift, sign-off's setup figure is 0: each head latch takes
   ``scan_in`` while it is open and borrows time, which the timer reports as
   met with zero slack. The latches' margin to their closing edge was 0.77 to

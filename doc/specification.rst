@@ -243,16 +243,20 @@ word while the read side samples it. Each side sets a stop flag at once on its
 own reset and publishes it to the other side. A side clears its pointers only
 while it is stopped and sees the other side stopped, and lowers its flag only
 after its reset has been released for four of its cycles and the other side has
-acknowledged.
+acknowledged. Each side stops taking words as soon as either stop flag leaves
+its synchronizer, because a pointer that moved just before a reset leaves its
+own synchronizer at the same edge.
 
 ``presetn`` does not reset the APB request toggle and payload registers.
 Setting the toggle back while ``clk_core`` runs would start or finish a
-transfer that the other side did not ask for. The toggle is cleared only while
-a synchronized copy of the core reset shows the ``clk_core`` logic in reset,
-when the acknowledge toggle is held at 0 by the same reset. For 16 cycles
-after the core reset, the ``clk_core`` side answers any pending toggle with an
-error and no effect, which covers a toggle that changes while the APB side
-learns of the reset. After ``presetn`` or a timeout, the APB side answers with
+transfer that the other side did not ask for. The core reset clears the toggle
+at once, with the acknowledge toggle and the request synchronizer, and asserts
+the ``pclk`` side's synchronized copy of itself, so no clear can reach the
+toggle after the ``clk_core`` logic has left reset, even from a ``pclk`` that
+stopped inside the reset. No transfer starts until that copy shows the core up,
+so the toggle holds 0 while its reset is released. For 16 cycles after the
+core reset, the ``clk_core`` side answers any toggle change with an error and
+no effect. After ``presetn`` or a timeout, the APB side answers with
 PSLVERR until the acknowledge matches its toggle. The response registers on the
 ``clk_core`` side have no reset, because they are read only after an answer.
 
@@ -337,14 +341,23 @@ builder balances the registers, and then each SRAM gate and each port's capture
 gate is moved up the trunk to an earlier net, where the latest sink of its
 branch lands under the group's offset. One chain of delay cells in front of
 the branch sets its offset, so every sink of a group keeps the small spread of
-its own subtree. The layout stage that repairs the extracted design fits each
-chain again on the extracted wires. Before that it resizes the buffers of each
-capture branch, leaves first, to larger tree sizes where that narrows the
-spread of the branch's flops, since a port's capture flops lie along both
-SRAMs of its pair and one branch's leaves arrived up to 0.2 ns apart. The targets are a mean latency of about
+its own subtree. Before the buffers are sized, the first buffer behind a clock
+gate moves beside the gate where the tree builder put it far away, since a
+gate cell driving a long wire was 0.1 to 0.2 ns slower than the others. The
+layout stage that repairs the extracted design sizes up the buffers on the way
+to unscheduled registers more than 0.30 ns after the mean, and pads leaves
+more than 0.15 ns before it. It then fits each chain again on the extracted
+wires, and once more in its second round on the routes of the first. Before
+that it resizes the buffers of each capture branch, leaves first, to larger
+tree sizes where that narrows the spread of the branch's flops, since a
+port's capture flops lie along both SRAMs of its pair and one branch's leaves
+arrived up to 0.2 ns apart. A capture branch whose latest flop would pass
+2.97 ns is aimed earlier, by at most what keeps its earliest flop within
+80 ps of the offset. Every latency here is the late rising arrival at the
+slow corner with the 5% OCV derate. The targets are a mean latency of about
 2.3 ns or less, skew outside the groups well under 0.6 ns, every sink under
-2.8 ns at the slow corner against the limit of 3.0 ns, and every sink of a
-group within 100 ps of its offset. The port registers stay at the
+2.8 ns against the limit of 3.0 ns, and every sink of a group within 100 ps of
+its offset. The port registers stay at the
 mean arrival, since sign-off allows 500 ps there. ``rx_clk`` serves the west
 strip only, and ``pclk`` and ``scan_clk`` enter on the north edge.
 
@@ -433,6 +446,8 @@ The outline is derived from the five-lane design: the cell area after the scan
 swap, at 62% of the core area outside the macros, with the core 1.5 times as
 tall as it is wide. The figures are those of commit b1a4df1, after the parity
 fix; the RTL freeze commit 6fe8fa8 gave 1,598,505 µm² and the same outline.
+The RTL of d34cd57 gives 1,599,936 µm², and the core one site wider,
+1578.24 × 2366.28 µm (die 1638.72 × 2426.76 µm, 3.977 mm²).
 
 ===============================================  ==============
 quantity                                         value

@@ -15,9 +15,11 @@ Runs
 
 The sign-off command runs the bench in Verilator, once for each run below. All
 twelve take about 13 s together (``rtl_simulation_s`` 12.7 at commit 24c5061),
-and twelve is the most that sign-off takes. With the reset phases that close
-the core_reset and rx_reset runs (below), two sign-off runs on the RTL of
-790995c gave 10.7 and 11.3 s, against 11.7 s for the runs without them.
+and twelve is the most that sign-off takes. The reset phases that close the
+core_reset and rx_reset runs (below) added no time that could be measured:
+two sign-off runs with them gave 10.7 and 11.3 s, against 11.7 s without
+them, on an RTL that differs from the present one only in the reset of the
+APB toggle (commit 790995c).
 
 ==================  ==============================================================
 run                 what it covers

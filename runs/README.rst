@@ -6,9 +6,9 @@ named. Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.19 ns
 setup uncertainty; before the clock tree it uses ideal clocks with the skew
 schedule modelled as clock latency. Area is standard-cell area without macros.
 A record in this folder explains each run that decided something. The R1, R6,
-R11, R13, R14, R15, R16, R17, R18, R19, R20, R21, R22 and R23 rows give the figures of
+R11, R13, R14, R15, R16, R17, R18, R19, R20, R21, R22, R23 and R24 rows give the figures of
 their whole sign-off runs, with hold over both modes, and runs/signoff.csv
-holds the recorded figures of the closing run R23. From R21 on, setup in the
+holds the recorded figures of the closing run R24. From R21 on, setup in the
 sign-off rows is the functional mode's: in scan shift the chain head latches
 borrow time, and sign-off reports them at zero slack (run record "R21"). R17 repeats R16's layout byte for
 byte. rA was built at 4 threads. rB carries the RTL of
@@ -38,7 +38,13 @@ each was written after routing completed. The x3 runs put more registers
 behind clock gates in the RTL and mend two steps of the tree (run record
 "R23"); each row gives the flow's own final report, but x3s's, which was
 stopped in the ECO and gives the routing stage's report; x3c is the layout
-of R23.
+of R23. The x4 runs mend two reset faults of the RTL and bring the tree
+under the insertion limit read with its derate (run record "R24"); each row
+gives the flow's own final report. x4r rebuilds R23's code, x4c was stopped
+in routing and gives the tree stage's report, and x4d2 was rebuilt from the
+tree stage in x4d's folder, which overwrote x4d's reports. x4e is the layout
+of R24. The setup of x4a to x4c is a recovery path from the core reset into
+the APB toggle, which the constraints then bounded.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
 slack check alone. The S1 row, built at 6 threads, gives the figures of the sign-off slack
@@ -119,4 +125,12 @@ x3a    0835780  routed, ECO  +0.25    0.00      +0.05     0         0      1,868
 x3b    48a578c  routed, ECO  +0.22    0.00      +0.04     0         0      1,847,061   r23_idle_gates
 x3c    a8eda9a  routed, ECO  +0.24    0.00      +0.05     0         0      1,890,140   r23_idle_gates
 R23    a8eda9a  routed, ECO  +0.242   0.00      +0.047    0         0      1,890,140   r23_idle_gates
+x4r    e52acc4  routed, ECO  +0.24    0.00      +0.05     0         0      1,890,140   r24_reset_faults
+x4a    1c58d2d  routed, ECO  −3.63    −7.26     +0.03     0         0      1,881,605   r24_reset_faults
+x4b    1ea3a97  routed, ECO  −3.58    −7.16     +0.05     0         0      1,892,706   r24_reset_faults
+x4c    a19354e  tree         −3.99    −7.98     0.00      n/a       n/a    1,804,292   r24_reset_faults
+x4d    5c7b720  routed, ECO  n/a      n/a       n/a       n/a       n/a    n/a         r24_reset_faults
+x4d2   c6d34d6  routed, ECO  +0.20    0.00      +0.05     0         0      1,846,192   r24_reset_faults
+x4e    3117cc6  routed, ECO  +0.18    0.00      +0.05     0         0      1,875,836   r24_reset_faults
+R24    3117cc6  routed, ECO  +0.164   0.00      +0.046    0         0      1,875,836   r24_reset_faults
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================
