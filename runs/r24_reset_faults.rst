@@ -153,3 +153,11 @@ R23: on R24's tree 59 branches had no room for a gate's delay under their
 clock's latest register. Idle power fell all the same. Line and branch coverage are 99.7% and 99.0%;
 the branch left is the implied else of the FIFO read pointer's load, whose
 clock gate opens only when it is cleared or takes a word.
+
+From a clean clone of commit d179b6f (R24's code with this record), with an
+empty build folder, ``make signoff`` wrote R24's final DEF byte for byte and
+gave SIGNOFF PASS with 30 checks (the record check 24 of 24) and 8 of 8 own
+checks in 1,891 s. The CI dry run of the same commit passed its ten steps in
+1,752 s beside it, and the release bars on that build passed with 30 checks
+in 1,220 s (release 1.8).
+
