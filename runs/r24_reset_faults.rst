@@ -160,4 +160,3 @@ gave SIGNOFF PASS with 30 checks (the record check 24 of 24) and 8 of 8 own
 checks in 1,891 s. The CI dry run of the same commit passed its ten steps in
 1,752 s beside it, and the release bars on that build passed with 30 checks
 in 1,220 s (release 1.8).
-
