@@ -218,12 +218,12 @@ proc branch_nets {name loads} {
   return $nets
 }
 
-# Refits every scheduled branch to its offset from the given mean, on the parasitics that the timer
-# holds. The capture group is the latest on purpose, and the insertion limit holds its latest sink:
+# Refits every scheduled branch that lies more than the tolerance from its offset from the given mean,
+# on the parasitics that the timer holds. The capture group is the latest on purpose, and the insertion limit holds its latest sink:
 # its branch comes earlier, inside the group's tolerance, where the offset would put that sink over
 # the aim.
-proc trim_schedule {mean} {
-  global skew_groups sram_gate_pattern capture_gate_pattern cts_buffers eco_schedule_tolerance
+proc trim_schedule {mean tolerance} {
+  global skew_groups sram_gate_pattern capture_gate_pattern cts_buffers
   global eco_insertion_aim eco_offset_reach
   foreach {group offset patterns} $skew_groups {
     set target [expr {$mean + $offset}]
@@ -248,14 +248,14 @@ proc trim_schedule {mean} {
         set arrivals [lmap pin $pins { arrival $pin }]
         set half [expr {([tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]) / 2}]
         set lowest [expr {$target - $eco_offset_reach + $half}]
-        set branch_target [expr {max($lowest, min($target, $eco_insertion_aim - $eco_schedule_tolerance - $half))}]
+        set branch_target [expr {max($lowest, min($target, $eco_insertion_aim - $tolerance - $half))}]
         if {$branch_target < $target} {
           utl::info FLW 149 [format "%s aimed %+.3f ns from its offset to keep its latest sink under %.3f ns" \
             $name [expr {$branch_target - $target}] $eco_insertion_aim]
         }
       }
       unset_dont_touch [branch_nets $name $loads]
-      tune_branch $pins $loads $branch_target $name $eco_schedule_tolerance 0
+      tune_branch $pins $loads $branch_target $name $tolerance 0
       set_dont_touch [branch_nets $name $loads]
     }
   }

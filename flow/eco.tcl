@@ -178,7 +178,7 @@ utl::info FLW 150 [format "%d late clock registers behind %d buffers, %d sizes t
 # The branch delays were sized on estimated wires. Each branch is refitted on the extracted ones, so
 # that every group lies at its offset from the mean of this database.
 source flow/branch_delay.tcl
-trim_schedule $mean
+trim_schedule $mean $eco_schedule_tolerance
 
 set scan_holds [repair_holds $eco_hold_margin $eco_scan_hold_margin]
 

@@ -26,7 +26,9 @@ global_route -start_incremental
 # SCHEDULE TRIM
 # The first round's trim timed its new chain cells without wires, and their routes came out up to
 # 0.15 ns late (run x4d: the port 0 capture branch from its offset to +0.39 ns). The branches are
-# refitted once more on the routed wires, from the mean of this database.
+# refitted once more on the routed wires, from the mean of this database. Only a branch well off its
+# target is touched: a change reroutes the leaf net that feeds its chain, which can feed another
+# port's chain too (R24: port 4's refit moved port 5's capture branch 0.09 ns later).
 source flow/branch_delay.tcl
 set unscheduled {}
 foreach {group offset patterns} $skew_groups {
@@ -44,7 +46,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 utl::info FLW 151 [format "schedule trimmed again from a mean of %.3f ns" $mean]
-trim_schedule $mean
+trim_schedule $mean $eco_mend_schedule_tolerance
 
 # SETUP
 # Repair buffers of the first round can lengthen a path that met before, so the few endpoints that

@@ -136,5 +136,6 @@ set eco_late_window 0.30            ;# ns after the mean, from which the buffers
 set eco_clock_delay sg13g2_buf_4
 set eco_macro_slew_buffer sg13g2_buf_4
 set eco_schedule_tolerance 0.03    ;# ns, each branch mean against its offset on extracted wires
+set eco_mend_schedule_tolerance 0.05  ;# ns, in the second round, of the 0.1 ns that a group allows
 set eco_insertion_aim 2.97         ;# ns, late arrival at the slow corner, under the 3.0 ns insertion limit
 set eco_offset_reach 0.08          ;# ns that a branch's earliest sink may lie before its offset, of 0.1 allowed
