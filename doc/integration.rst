@@ -10,10 +10,11 @@ and clocking in the Siberut-TDS specification.
 The views are written by ``make views`` from the final database into the
 build's ``views`` folder and checked against each other and against the
 design by ``make check-views``. They are never committed. Figures in this note
-name the run that made them. Run R24 (commit 3117cc6) is the closing run: it
+name the run that made them. Run R24 (commit 7756607) is the closing run: it
 is signed off (SIGNOFF PASS, 29 checks) and passes every own check of the
-project. Its build passed the release bars and is release 1.8. Release 1.7 was
-the build of run R23 (commit a8eda9a), release 1.6 that of run R22 (commit bf0e06f), release 1.5
+project. Its build passed the release bars and is release 1.9. Release 1.8 was
+the build of run x4e (commit 3117cc6), which R24 replaced for its margins (run
+record "R24"), release 1.7 that of run R23 (commit a8eda9a), release 1.6 that of run R22 (commit bf0e06f), release 1.5
 that of run R21 (commit bea84bd), release 1.4 that of run
 R20 (commit 93732fe), release 1.3 that of run R19 (commit e5afdcf), release 1.2 that of run R18 (commit a4f1057), release
 1.1 that of run R16 (commit 165288c) and release 1.0 that of run R15 (commit
@@ -110,8 +111,8 @@ against a limit of 3.0 ns, each read as the late arrival at the slow corner
 with the 5% OCV derate (Siberut-TDS specification, section Clock tree and
 skew schedule). In run R24 the mean latency so read is 2.644 ns for
 ``clk_core``, 1.957 ns for ``rx_clk`` and 0.894 ns for ``pclk``, and the
-latest sink is at 2.981 ns, so the block meets the limit with 19 ps to spare
-but misses the aim by 0.34 ns at the mean and 0.18 ns at the latest sink (see
+latest sink is at 2.949 ns, so the block meets the limit with 51 ps to spare
+but misses the aim by 0.34 ns at the mean and 0.15 ns at the latest sink (see
 the open items below). The models' clock tree paths carry no derate, so a
 top that applies its own 5% sees the same late figures.
 
@@ -326,10 +327,10 @@ is empty.
   113.55 mW), under the 15% target by about 0.7 mW, an estimate at the
   typical corner. Between placements the clock trees alone moved it by about
   0.5 mW (run record "R23").
-* The latest clock sink is 2.981 ns at the slow corner in R24, late arrival
-  with the 5% OCV derate, 19 ps inside the 3.0 ns limit
-  (``g_port[5].u_store.capture_q[57]``, a read-capture flop 87 ps after its
-  planned offset of +0.25 ns, 13 ps inside that group's tolerance), and the
+* The latest clock sink is 2.949 ns at the slow corner in R24, late arrival
+  with the 5% OCV derate, 51 ps inside the 3.0 ns limit
+  (``g_port[4].u_store.capture_q[40]``, a read-capture flop 55 ps after its
+  planned offset of +0.25 ns, 45 ps inside that group's tolerance), and the
   mean of 2.644 ns is above the 2.3 ns aimed at. The top's tree must allow for
   it.
 * In scan shift, sign-off's setup figure is 0: each head latch takes

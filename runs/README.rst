@@ -42,8 +42,8 @@ of R23. The x4 runs mend two reset faults of the RTL and bring the tree
 under the insertion limit read with its derate (run record "R24"); each row
 gives the flow's own final report. x4r rebuilds R23's code, x4c was stopped
 in routing and gives the tree stage's report, and x4d2 was rebuilt from the
-tree stage in x4d's folder, which overwrote x4d's reports. x4e is the layout
-of R24. The setup of x4a to x4c is a recovery path from the core reset into
+tree stage in x4d's folder, which overwrote x4d's reports. x4e was signed
+off and released as 1.8 before x4f, the layout of R24, replaced it. The setup of x4a to x4c is a recovery path from the core reset into
 the APB toggle, which the constraints then bounded.
 rT7 was built at 6 threads. B3 is the tree stage alone, at 4 threads, on commit 63708b0 with the
 designed tree of commit 70a6b55 sourced in place of the tree hook. The rL row, built at 4 and 8 threads, gives the sign-off
@@ -132,5 +132,6 @@ x4c    a19354e  tree         −3.99    −7.98     0.00      n/a       n/a    1
 x4d    5c7b720  routed, ECO  n/a      n/a       n/a       n/a       n/a    n/a         r24_reset_faults
 x4d2   c6d34d6  routed, ECO  +0.20    0.00      +0.05     0         0      1,846,192   r24_reset_faults
 x4e    3117cc6  routed, ECO  +0.18    0.00      +0.05     0         0      1,875,836   r24_reset_faults
-R24    3117cc6  routed, ECO  +0.164   0.00      +0.046    0         0      1,875,836   r24_reset_faults
+x4f    7756607  routed, ECO  +0.18    0.00      +0.05     0         0      1,875,768   r24_reset_faults
+R24    7756607  routed, ECO  +0.164   0.00      +0.046    0         0      1,875,768   r24_reset_faults
 =====  =======  ===========  =======  ========  ========  ========  =====  ==========  ==================

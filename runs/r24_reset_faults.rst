@@ -91,9 +91,15 @@ The runs
   again in the second round, on the first round's routes. Rebuilt from the
   tree stage (**x4d2**), every figure passed, with the latest sink at
   2.894 ns; its RTL is that of 790995c, which failed the power-up check.
-* **x4e** (commit 3117cc6) is R24: d34cd57's RTL on c6d34d6's flow, with the
-  bench of the reset runs. Every schedule figure passes, the latest sink by
-  19 ps and the latest capture sink by 13 ps (below).
+* **x4e** (commit 3117cc6): d34cd57's RTL on c6d34d6's flow, with the bench of
+  the reset runs. Every schedule figure passed, but the latest sink only by
+  19 ps and the latest capture sink by 13 ps of its tolerance (below). It was
+  signed off (SIGNOFF PASS, 29 checks, and 8 of 8 own checks), rebuilt byte
+  for byte by a ``make signoff`` from a clean clone of d179b6f and passed the
+  release bars, before x4f replaced it.
+* **x4f** (commit 7756607) is R24: the second ECO round leaves a branch within
+  0.05 ns of its target as it is. The same placement and tree as x4e, with the
+  latest sink at 2.949 ns and the latest capture sink at +0.055 ns.
 
 =====  =======  ======  ======  ======  ======  =======================  =======================  ======  ======
 run    commit   mean    latest  skew    rx_clk  SRAM_CLK                 WIN_CAPTURE              setup   hold
@@ -104,7 +110,8 @@ x4a    1c58d2d  2.437   2.858   0.633   0.438   −0.595 to −0.444         +0.
 x4b    1ea3a97  2.422   2.850   0.618   0.344   −0.592 to −0.525         +0.224 to +0.279         −3.58   +0.05
 x4d    5c7b720  2.602   2.964   0.442   0.310   −0.567 to −0.512         +0.238 to +0.362         n/a     n/a
 x4d2   c6d34d6  2.598   2.894   0.442   0.310   −0.564 to −0.509         +0.245 to +0.295         +0.20   +0.05
-R24    3117cc6  2.644   2.981   0.384   0.293   −0.576 to −0.485         +0.229 to +0.337         +0.18   +0.05
+x4e    3117cc6  2.644   2.981   0.384   0.293   −0.576 to −0.485         +0.229 to +0.337         +0.18   +0.05
+R24    7756607  2.644   2.949   0.384   0.293   −0.576 to −0.485         +0.229 to +0.305         +0.18   +0.05
 =====  =======  ======  ======  ======  ======  =======================  =======================  ======  ======
 
 Every figure is a late arrival with the derate; the limits are 3.0 ns for the
@@ -112,23 +119,25 @@ latest sink, 0.6 ns for the skew and 100 ps from each group's offset. x4d2
 was built in x4d's folder, so x4d's setup and hold were overwritten. x4a's
 and x4b's setup is the recovery path above; their other paths met.
 
-What stays thin
----------------
+Shared feeds
+------------
 
-R24's trim left the port 5 capture branch 0.1 ns late once the second round
-had routed: the feed of its chain, a leaf net that also feeds another port's
-chain, was routed again when that chain changed, and its delay to the chain
-grew from 0.25 to 0.34 ns. The final extraction reads the branch 28 ps earlier
-than the ECO's, so the latest capture sink ends at +0.087 ns from its offset
-and at 2.981 ns. A change to one branch's chain can still move another that
-shares its feed.
+In x4e the second round refit port 4's capture chain from +0.035 ns, inside
+the group's tolerance, and the leaf net that feeds it, which also feeds port
+5's chain, was routed again. Its delay to port 5's chain grew from 0.25 to
+0.34 ns, and that branch ended at +0.087 ns from its offset and 2.981 ns at its
+latest sink. Commit 7756607 has the second round leave every branch within
+0.05 ns of its target as it is. In x4f the second round found every branch
+within that and changed no chain, so no shared feed moved, and the capture
+branches ended between −0.012 and +0.048 ns from their targets on the ECO's
+extraction. A change to one branch's chain can still move another that shares
+its feed, where the first round leaves a branch more than 0.05 ns off.
 
 Sign-off
 --------
 
-``signoff run signoff/tds_core.toml --record`` on x4e's build, at commit
-b5d834c (3117cc6 with the bench's fault cases and CI's bench step), in
-1,050 s::
+``signoff run signoff/tds_core.toml --record`` on x4f's build, at its commit
+7756607, in about 1,000 s::
 
     SIGNOFF PASS tds_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -137,26 +146,27 @@ figure                                 R23               R24
 =====================================  ================  ================
 functional setup, slow corner          +0.242 ns         +0.164 ns
 hold, both modes and all corners       +0.047 ns         +0.046 ns
-full-load power, typical corner        129.35 mW         127.72 mW
+full-load power, typical corner        129.35 mW         127.69 mW
 static IR drop                         0.135%            0.141% (VSS)
 wire length                            8,179 mm          7,867 mm
 synthesized cells                      78,663            78,797
-mutants, all / control logic           26 of 30, 17/20   26 of 30, 17/20
+mutants, all / control logic           26 of 30, 17/20   26 of 30, 18/20
 =====================================  ================  ================
 
 The crossing check took the core reset into the APB toggle as "other" on its
 reason (12 of 12 items). ``make own-checks`` passed 8 of 8 on the same build:
 idle power 16.30 of 113.55 mW (14.4%, an estimate at the typical corner, R23
-14.6%), 96.2% of flops gated, hold cells 1.31% of the cell area (scan shift
-0.44%). The step of gates at the branch points put in 8 gates, against 36 in
+14.6%), 96.2% of flops gated, hold cells 1.30% of the cell area (scan shift
+0.43%). In control logic the run set two mutants aside against the
+analysis's time limit, 104 and 107, of which 107 had survived in x4e's run. The step of gates at the branch points put in 8 gates, against 36 in
 R23: on R24's tree 59 branches had no room for a gate's delay under their
 clock's latest register. Idle power fell all the same. Line and branch coverage are 99.7% and 99.0%;
 the branch left is the implied else of the FIFO read pointer's load, whose
 clock gate opens only when it is cleared or takes a word.
 
-From a clean clone of commit d179b6f (R24's code with this record), with an
-empty build folder, ``make signoff`` wrote R24's final DEF byte for byte and
-gave SIGNOFF PASS with 30 checks (the record check 24 of 24) and 8 of 8 own
-checks in 1,891 s. The CI dry run of the same commit passed its ten steps in
-1,752 s beside it, and the release bars on that build passed with 30 checks
-in 1,220 s (release 1.8).
+x4e went through the same steps first. From a clean clone of commit d179b6f
+(its code with its record), with an empty build folder, ``make signoff`` wrote
+x4e's final DEF byte for byte and gave SIGNOFF PASS with 30 checks (the
+record check 24 of 24) and 8 of 8 own checks in 1,891 s. The CI dry run of
+that commit passed its ten steps in 1,752 s beside it, and the release bars on
+that build passed with 30 checks in 1,220 s (release 1.8).
