@@ -170,3 +170,10 @@ x4e's final DEF byte for byte and gave SIGNOFF PASS with 30 checks (the
 record check 24 of 24) and 8 of 8 own checks in 1,891 s. The CI dry run of
 that commit passed its ten steps in 1,752 s beside it, and the release bars on
 that build passed with 30 checks in 1,220 s (release 1.8).
+
+For R24, from a clean clone of commit 1b00c25 (its code with this record), with
+an empty build folder, ``make signoff`` wrote x4f's final DEF byte for byte and
+gave SIGNOFF PASS with 30 checks (the record check 24 of 24) and 8 of 8 own
+checks in 1,685 s. The CI dry run of that commit passed its ten steps in
+1,600 s beside it, and the release bars on that build passed with 30 checks
+in 983 s (release 1.9).
